@@ -1,0 +1,415 @@
+Interface
+=========
+
+The tile compositor has six clocks, four camera lanes, one AXI4-Stream master, one AXI4-Lite slave and the scan ports.
+This note gives what can be seen at those ports, with enough detail to verify the block from the outside.
+Times are given in cycles of the named clock.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - clock
+     - meaning
+   * - ``core_clk``
+     - 1
+     - in
+     -
+     - core clock, 1.125 GHz
+   * - ``cfg_clk``
+     - 1
+     - in
+     -
+     - register clock, 562.5 MHz, edge-aligned with ``core_clk`` at 2:1
+   * - ``core_rst_n``
+     - 1
+     - in
+     - async
+     - core reset, active low
+   * - ``cfg_rst_n``
+     - 1
+     - in
+     - async
+     - register reset, active low
+   * - ``rx_clk<k>``
+     - 1
+     - in
+     -
+     - lane k clock from the warp die, 1.0 GHz, both edges used
+   * - ``rx_data<k>``
+     - 14
+     - in
+     - ``rx_clk<k>``, both edges
+     - lane k data
+   * - ``rx_ctl<k>``
+     - 1
+     - in
+     - ``rx_clk<k>``, both edges
+     - lane k framing
+   * - ``rx_rst_n<k>``
+     - 1
+     - in
+     - async
+     - lane k reset, active low
+   * - ``m_axis_tdata``
+     - 64
+     - out
+     - ``core_clk``
+     - packet beat
+   * - ``m_axis_tvalid``
+     - 1
+     - out
+     - ``core_clk``
+     - beat valid
+   * - ``m_axis_tready``
+     - 1
+     - in
+     - ``core_clk``
+     - beat accepted
+   * - ``m_axis_tlast``
+     - 1
+     - out
+     - ``core_clk``
+     - last beat of a packet
+   * - ``s_axil_awaddr``
+     - 12
+     - in
+     - ``cfg_clk``
+     - write address
+   * - ``s_axil_awvalid``, ``s_axil_awready``
+     - 1
+     - in, out
+     - ``cfg_clk``
+     - write address handshake
+   * - ``s_axil_wdata``
+     - 32
+     - in
+     - ``cfg_clk``
+     - write data
+   * - ``s_axil_wstrb``
+     - 4
+     - in
+     - ``cfg_clk``
+     - write byte strobes
+   * - ``s_axil_wvalid``, ``s_axil_wready``
+     - 1
+     - in, out
+     - ``cfg_clk``
+     - write data handshake
+   * - ``s_axil_bresp``
+     - 2
+     - out
+     - ``cfg_clk``
+     - write response
+   * - ``s_axil_bvalid``, ``s_axil_bready``
+     - 1
+     - out, in
+     - ``cfg_clk``
+     - write response handshake
+   * - ``s_axil_araddr``
+     - 12
+     - in
+     - ``cfg_clk``
+     - read address
+   * - ``s_axil_arvalid``, ``s_axil_arready``
+     - 1
+     - in, out
+     - ``cfg_clk``
+     - read address handshake
+   * - ``s_axil_rdata``
+     - 32
+     - out
+     - ``cfg_clk``
+     - read data
+   * - ``s_axil_rresp``
+     - 2
+     - out
+     - ``cfg_clk``
+     - read response
+   * - ``s_axil_rvalid``, ``s_axil_rready``
+     - 1
+     - out, in
+     - ``cfg_clk``
+     - read data handshake
+   * - ``scan_en``
+     - 1
+     - in
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``scan_mode``
+     - 1
+     - in
+     -
+     - scan test mode, 0 in functional mode
+   * - ``scan_in``
+     - 12
+     - in
+     - per chain
+     - scan chain inputs
+   * - ``scan_out``
+     - 12
+     - out
+     - per chain
+     - scan chain outputs, low while ``scan_mode`` is 0
+
+Scan chain 0 to 3 belong to ``rx_clk0`` to ``rx_clk3``, chain 4 to ``cfg_clk`` and chains 5 to 11 to ``core_clk``.
+In functional mode ``scan_en`` and ``scan_mode`` are held low, ``scan_in`` is ignored and ``scan_out`` is low.
+
+Lane words
+----------
+
+Each lane carries one 30-bit word per ``rx_clk`` cycle.
+The rising edge carries the first half and the falling edge that follows carries the second half.
+Each half is the 14 bits of ``rx_data`` and one bit of ``rx_ctl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+   * - kind
+     - {``rx_ctl`` at the rising edge, ``rx_ctl`` at the falling edge}
+   * - payload[27:14]
+     - ``rx_data`` at the rising edge
+   * - payload[13:0]
+     - ``rx_data`` at the falling edge
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - word
+     - payload
+   * - 00
+     - idle
+     - ignored
+   * - 01
+     - header
+     - tile ID [27:12], expected contributor count [11:9], reserved [8:0]
+   * - 10
+     - pixel
+     - intensity [27:16], feather weight [15:8], in-tile address [7:0]
+   * - 11
+     - last pixel of a contribution
+     - as a pixel
+
+The in-tile address is {row[3:0], column[3:0]}.
+A contribution is one header, then pixels, then one last pixel, all on one lane.
+Idle words may stand anywhere.
+A header with an expected count of 0 or more than 4 is malformed.
+
+Lane rules
+~~~~~~~~~~
+
+* The receiver keeps an open bit. A header sets it and a last pixel clears it.
+* A pixel or last pixel that arrives while the bit is clear is dropped and counted.
+* A header that arrives while the bit is set ends the open contribution as lost-last, and opens the new one.
+* When a word of an open contribution cannot be stored, because the lane FIFO is full, the word is dropped and counted, and the rest of the contribution up to its last pixel is discarded and counted. The contribution ends as lost-words.
+* A lane reset, or a core reset, ends the open contribution as reset, and the receiver discards words until the next header.
+* A contribution that ends in any of these ways still counts as one arrival of its tile, and the tile's packet carries the reason as a flag.
+
+The lane FIFO holds 32 words and the core reads it at up to one word per ``core_clk`` cycle, against 0.889 arriving.
+Words are never dropped at the full lane rate unless the core has no free slot for a new tile or the stream output is held off.
+
+Tiles and slots
+---------------
+
+A tile is 16x16 pixels. Every pixel adds weight x intensity to a 22-bit sum and its weight to a 10-bit sum.
+A tile waits in one of 8 slots until its arrivals (contributions ended, normally or not) equal its expected count.
+It is then normalized and sent, and its slot is cleared for reuse.
+
+* The first header of a tile allocates a free slot and sets the expected count. A header whose tile is already in a slot that is still open joins it.
+* A joining header with a different expected count sets the mismatch flag. The expected count stays that of the first header.
+* A header that finds no free slot waits, and its lane waits behind it. Words that then overflow the lane FIFO are dropped.
+* A malformed header is dropped and counted in ``MALFORMED``, and the pixels of its contribution are dropped and counted.
+* A slot times out ``TIMEOUT`` cycles of ``core_clk`` after its allocation, unless it completed before. The tile is then sent with the time-out flag, with the arrivals it has.
+* Once a slot is no longer open, words of its tile are dropped and counted.
+* The IDs of the last eight tiles that ended by time-out or mismatch are remembered for ``LATE_WINDOW`` cycles of ``core_clk``. A header of such a tile within that time is treated as malformed but counted in ``LATE`` instead, so no tile leaves twice. After that time the ID may open a new tile.
+* Two lanes that present headers of one tile in the same cycle share one slot. The lane with the lower number is served first.
+* Tiles are sent in the order in which they complete. Tiles that complete in the same cycle are sent in the order of their slot numbers.
+* The same pixel address may be sent by several contributions, and its sums then add. The order in which the lanes' pixels are added is free, since the sums commute.
+
+Normalization and the pyramid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each pixel with weighted sum A and weight sum W, the full-resolution value is
+
+* 0 when W is 0 (a pixel that no camera covered);
+* else min(4095, floor((A + floor(W / 2)) / W)).
+
+The 8x8 level is formed from the full-resolution values, and the 4x4 level from the 8x8 values, each as
+
+  L[i][j] = floor((v[2i][2j] + v[2i][2j+1] + v[2i+1][2j] + v[2i+1][2j+1] + 2) / 4).
+
+A carry out of either sum of any pixel sets the overflow flag of the tile. The wrapped sum is used as it is.
+
+Packets
+-------
+
+Each tile leaves as one packet of 64 beats, with ``m_axis_tlast`` on the last.
+Beat 0 is the header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - tile ID
+   * - 18:16
+     - expected contributor count
+   * - 21:19
+     - arrivals when the tile completed or timed out
+   * - 23:22
+     - 0
+   * - 24
+     - time-out
+   * - 25
+     - lost words (a contribution ended as lost-words)
+   * - 26
+     - reset (a contribution ended by a lane or core reset)
+   * - 27
+     - sum overflow
+   * - 28
+     - contributor mismatch
+   * - 29
+     - lost last (a contribution ended by a header while open)
+   * - 63:30
+     - 0
+
+Beats 1 to 63 carry 336 values of 12 bits, packed densely from bit 0 of beat 1: value n occupies bits 12n to 12n+11 of the 4032-bit payload, and payload bit p is bit p mod 64 of beat 1 + floor(p / 64).
+The values come in groups of four full-resolution rows, g = 0 to 3:
+
+#. full row 4g, columns 0 to 15;
+#. full row 4g+1;
+#. 8x8 row 2g, columns 0 to 7;
+#. full row 4g+2;
+#. full row 4g+3;
+#. 8x8 row 2g+1;
+#. 4x4 row g, columns 0 to 3.
+
+``m_axis_tvalid`` may fall between beats of one packet. A beat is held, with ``m_axis_tvalid`` high, until ``m_axis_tready`` takes it.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+With all four lanes at the full rate and tiles of 257 words or more, the block rides out ``m_axis_tready`` held low for up to 48 consecutive ``core_clk`` cycles without dropping a word, for any phase of the lanes.
+With the lanes' tile boundaries evenly staggered it rides out about 250 cycles.
+Longer stalls fill the slots and the lane FIFOs, and the words that overflow are dropped, counted, and flagged on their tile's packet.
+
+Over any run of more than eight tiles, the block keeps up only if tiles carry at least 228 pixels on average, since each packet takes 64 beats.
+
+Registers
+---------
+
+The registers are 32 bits wide at 4-byte aligned addresses. ``wstrb`` selects bytes of a write.
+A read of an unmapped address returns 0 with ``SLVERR``, and a write to one is ignored with ``SLVERR``.
+A write to a read-only register is ignored with ``OKAY``.
+The port takes one read and one write at a time. When a read and a write of one address are accepted in the same ``cfg_clk`` cycle, the read returns the value before the write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - R
+     - 0x54430100
+     - block identifier and version
+   * - 0x004
+     - ``CONTROL``
+     - W
+     - 0
+     - [0] clear all counters (reads 0)
+   * - 0x008
+     - ``STATUS``
+     - R
+     - 0
+     - [7:0] slot not free, [8] core ready, [15:12] lane k ready, [16] packet in progress
+   * - 0x00C
+     - ``TIMEOUT``
+     - RW
+     - 0x010000
+     - [23:0] slot time-out in ``core_clk`` cycles, 0 for none
+   * - 0x010
+     - ``LATE_WINDOW``
+     - RW
+     - 0x040000
+     - [23:0] how long a failed tile ID is remembered, in ``core_clk`` cycles
+   * - 0x014
+     - ``ERRORS``
+     - RW1C
+     - 0
+     - sticky: [0] malformed header, [1] time-out, [2] lost words, [3] reset, [4] sum overflow, [5] mismatch, [6] lost last, [7] late contribution, [8] word dropped in a lane, [9] word dropped in the core
+   * - 0x020 + 4k
+     - ``LANE_DROPPED<k>``
+     - R
+     - 0
+     - [15:0] words of lane k dropped at the receiver
+   * - 0x030 + 4k
+     - ``CORE_DROPPED<k>``
+     - R
+     - 0
+     - [31:0] words of lane k dropped in the core
+   * - 0x040
+     - ``TILES_SENT``
+     - R
+     - 0
+     - [31:0] packets sent
+   * - 0x044
+     - ``TILES_FLAGGED``
+     - R
+     - 0
+     - [31:0] packets sent with any flag
+   * - 0x048
+     - ``MALFORMED``
+     - R
+     - 0
+     - [31:0] malformed headers
+   * - 0x04C
+     - ``LATE``
+     - R
+     - 0
+     - [31:0] headers of remembered failed tiles
+
+Counters wrap. ``TIMEOUT`` and ``LATE_WINDOW`` take effect for slots allocated, and IDs remembered, after the write.
+A clear of the counters and a count in the same cycle leave the counter at 0.
+
+Resets
+------
+
+Every reset is asserted asynchronously and released through a synchronizer in its own domain. All clocks must run while any reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - the other domains see
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - slots (all marked for clearing), pipes, drain, stream output, core counters and errors, the read side of every lane FIFO
+     - each lane's open contribution ends and the receiver discards words until the next header; the registers read 0 from core counters
+   * - ``cfg_rst_n``
+     - 8 ``cfg_clk`` cycles
+     - ``TIMEOUT``, ``LATE_WINDOW`` and the AXI4-Lite port
+     - the core uses the reset values of ``TIMEOUT`` and ``LATE_WINDOW`` from then on
+   * - ``rx_rst_n<k>``
+     - 16 ``rx_clk<k>`` cycles
+     - lane k's capture, framing and the write side of its FIFO, and ``LANE_DROPPED<k>``
+     - the core ends lane k's contribution as reset and discards the words still in its FIFO
+
+* After ``core_rst_n`` is released the core clears the 8 slots in 128 cycles and then sets ``STATUS`` core ready. Each lane sets its ready bit once the FIFO pointers of both sides are cleared. Words that arrive on a lane before its ready bit is set are dropped and counted.
+* During ``core_rst_n``, ``m_axis_tvalid`` is low. During ``cfg_rst_n``, ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low and no response is pending after it.
+* The resets are independent, and may be asserted alone or together in any order.
+* A register access in the first ``cfg_clk`` cycle after ``cfg_rst_n`` is released is accepted as usual.
