@@ -329,7 +329,7 @@ The port takes one read and one write at a time. When a read and a write of one 
      - ``CONTROL``
      - W
      - 0
-     - [0] clear all counters (reads 0)
+     - [0] clear the counters other than ``LANE_DROPPED<k>`` (reads 0)
    * - 0x008
      - ``STATUS``
      - R
@@ -381,7 +381,13 @@ The port takes one read and one write at a time. When a read and a write of one 
      - 0
      - [31:0] headers of remembered failed tiles
 
-Counters wrap. ``TIMEOUT`` and ``LATE_WINDOW`` take effect for slots allocated, and IDs remembered, after the write.
+Counters wrap. ``LANE_DROPPED<k>`` is cleared by a reset of lane k or of the core, which clear the lane FIFO's pointers and count base, and not by ``CONTROL``.
+Address bits [1:0] are ignored and reserved bits read 0.
+``STATUS`` follows its sources one or two ``core_clk`` cycles late.
+An error in the same cycle as a write of 1 to its ``ERRORS`` bit leaves the bit set.
+``ERRORS`` bit 8 is set when a ``LANE_DROPPED<k>`` value changes to a value other than 0.
+The port accepts a read or write at most every third ``cfg_clk`` cycle, since ready stays low until the response has been taken.
+``TIMEOUT`` and ``LATE_WINDOW`` take effect for slots allocated, and IDs remembered, after the write.
 A clear of the counters and a count in the same cycle leave the counter at 0.
 
 Resets
@@ -398,7 +404,7 @@ Every reset is asserted asynchronously and released through a synchronizer in it
      - the other domains see
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles
-     - slots (all marked for clearing), pipes, drain, stream output, core counters and errors, the read side of every lane FIFO
+     - slots (all marked for clearing), pipes, drain, stream output, core counters and errors, the read side of every lane FIFO, and ``LANE_DROPPED<k>`` through the handshake
      - each lane's open contribution ends and the receiver discards words until the next header; the registers read 0 from core counters
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles
@@ -409,7 +415,9 @@ Every reset is asserted asynchronously and released through a synchronizer in it
      - lane k's capture, framing and the write side of its FIFO, and ``LANE_DROPPED<k>``
      - the core ends lane k's contribution as reset and discards the words still in its FIFO
 
-* After ``core_rst_n`` is released the core clears the 8 slots in 128 cycles and then sets ``STATUS`` core ready. Each lane sets its ready bit once the FIFO pointers of both sides are cleared. Words that arrive on a lane before its ready bit is set are dropped and counted.
+* After ``core_rst_n`` is released the core clears the 8 slots in 128 cycles and then sets ``STATUS`` core ready. Each lane sets its ready bit once the FIFO pointers of both sides are cleared, about 8 ``core_clk`` cycles after a core reset and 5 ``rx_clk`` cycles after a lane reset.
+* Words that arrive on a lane while its reset is asserted, or while the handshake after a reset of either side is in progress, are dropped. The lane takes words again at the latest when its ready bit is set, and a word taken before the core is ready waits in the FIFO.
+* The minimum lengths cover the other side's response as well: a core reset must last until the lane side has stopped writing (4 ``core_clk`` cycles), and a lane reset until the drop count is cleared (9 ``rx_clk`` cycles).
 * During ``core_rst_n``, ``m_axis_tvalid`` is low. During ``cfg_rst_n``, ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low and no response is pending after it.
 * The resets are independent, and may be asserted alone or together in any order.
 * A register access in the first ``cfg_clk`` cycle after ``cfg_rst_n`` is released is accepted as usual.

@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed before any design work, from the requirements and the plan alone, by working concrete cases through it.
+A second set of cases came later from another reading of the plan and the requirements.
+Each row gives the failing case, its severity, the fix now in the design, and the bench run, model or layout run that covers it.
+Bench runs are named by their ``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Four lanes at full rate with one contributor per tile. The drain at lowest priority finds both of its banks free in about 21% of cycles, a tile drains in about 230 cycles, the slots fill and a FIFO overflows about 616 cycles in.
+     - serious
+     - The drain takes its two banks before the pipes pick, and the window grows to four words.
+     - ``workload`` (no dropped word, drain cycles per tile)
+   * - R2
+     - A camera rolled by 90 degrees sends tiles column by column. With bank = column[2:0] both words of a window sit in one bank, and the rate falls to 3.30 pixels per cycle with 6.7% of words dropped.
+     - serious
+     - Bank = column[2:0] XOR row[2:0], word {slot, row}, half column[3].
+     - ``hazards`` (column-order cameras at full rate), ``workload``
+   * - R3
+     - O dispatched at 10, Y to the same half at 14. Y's read at 16 returns the old data because O's write has left the pipeline, so Y overwrites O's pixel.
+     - serious
+     - A two-entry write history per bank. Only older writes are forwarded, the youngest winning.
+     - ``hazards`` (one address from all lanes back to back), pipeline model
+   * - R4
+     - Headers of one tile on lanes 0 and 1 in the same cycle both miss, the tile gets two slots, neither completes and it leaves as two partial packets.
+     - serious
+     - One header served a cycle, each against the table as updated by the one before.
+     - ``hazards`` (two headers of one tile in one cycle), slot protocol model
+   * - R5
+     - Half-covered tiles complete every 36 cycles against one packet every 64, and the first word is dropped about 330 cycles in.
+     - moderate
+     - The specification states the workload bound of 228 pixels per tile, and the workload generator checks it.
+     - ``workload`` (its generator rejects a workload under the bound)
+   * - R6
+     - A core reset in mid-tile leaves old sums in the banks, so the next tile in that slot starts from them with clean flags.
+     - serious
+     - Core reset marks every slot dirty, and the drain clears a dirty slot before it can be allocated.
+     - ``resets`` (core reset in mid-traffic, then exact packets)
+   * - R7
+     - A header corrupted into a pixel code makes 256 pixels join the previous tile, whose last pixel then completes it without the other lane.
+     - serious
+     - The receiver's open bit. Pixels while it is clear are dropped and counted, and a header while it is set first closes the old tile.
+     - ``errors`` (lost header, lost last), slot protocol model
+   * - R8
+     - With the output held off for 400 cycles, about 150 pixels in mid-contribution are dropped and the tile still completes with clean flags.
+     - serious
+     - After a dropped word the receiver discards the rest of the contribution and writes a close word with the lost-words reason.
+     - ``backpressure`` (long stall), ``errors``
+   * - R9
+     - A slot times out while lane 1 still sends. Its pixels read behind the drain and leak into the next tile in that slot. A late header reopens the tile.
+     - serious
+     - A slot takes no words once it leaves the open state, its drain waits for writes in flight, and the IDs of failed tiles are remembered.
+     - ``timeout``, slot protocol model
+   * - R10
+     - A lane reset clears the write pointer of an empty FIFO at 17 (Gray 011001). The core's synchronizer can resolve 010000 and see 14 stale words.
+     - serious
+     - A request and acknowledge handshake stops the far side before both pointers and the count base are cleared.
+     - ``resets`` (each lane reset alone, swept over the cycles of the handshake), slot protocol model
+   * - R11
+     - Five cameras at weight 255 and intensity 4095 wrap both sums silently.
+     - moderate
+     - Carries are registered into a per-slot overflow flag, and counts above 4 are malformed.
+     - ``errors`` (overflowing sums)
+   * - R12
+     - The pick of four distinct banks and the 8x12 multiply in one cycle take about 1,140 ps at SS.
+     - serious
+     - The multiply moves to d+1, and the tag-to-slot lookup moves into the lane reader.
+     - placed timing at SS (run records)
+   * - R13
+     - A two-word window loaded behind a registered FIFO read sustains 3.46 pixels per cycle and drops 2.7% of words.
+     - serious
+     - Credit reads into a prefetch stage, so the window refills in the cycle after a dispatch, and a window of four words.
+     - ``workload`` (3.556 lane words per core cycle, no dropped word)
+   * - R14
+     - Ungated readers, dispatcher, bank ports and register block leave no margin under the 15% idle limit.
+     - moderate
+     - Those registers are gated too. Only capture, framing, pointer synchronizers and the AXI4-Lite handshake run free.
+     - ``idle`` and ``workload`` power on the final netlist
+   * - R15
+     - Point feeds at 2.2 W/mm\ :sup:`2` read about 3.7% of drop, and 4.7% over the banks.
+     - moderate
+     - Bumps as points along the M9 strap under each pad, wider M8 and M9 straps over the bank field, and an IR check at the floorplan.
+     - IR at the floorplan and at sign-off
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Tile 0x0123 times out in one exposure and its ID is remembered with no end, so its complete contributions in every later exposure are dropped.
+     - serious
+     - Each remembered ID expires after ``LATE_WINDOW`` cycles, which the specification bounds from both sides.
+     - ``timeout`` (reuse of a timed-out ID after the window)
+   * - S2
+     - A core reset alone while lane 0 pauses in mid-contribution. The receiver keeps its open bit, and the rest of the old contribution completes a new tile without a flag.
+     - serious
+     - The core's FIFO-clear request also clears the receiver's open bit, so it discards words until the next header.
+     - ``resets`` (core reset with a lane paused)
+   * - S3
+     - An asynchronously asserted reset reaches some synchronous-reset flops before an edge and others after it, and a pixel is stored with half a tag.
+     - serious
+     - Each reset synchronizer's output passes through two more flops without asynchronous reset before it resets the domain.
+     - ``resets`` (assertion swept over successive cycles), reset synchronizer structure
+   * - S4
+     - The last pixel of T1 is dropped at a full FIFO and the header of T2 follows. The close of T1 and the header of T2 need the same FIFO write cycle.
+     - serious
+     - A combined close-and-header word carries the closed ID as its tag and the new header in its payload.
+     - ``errors`` (overflow followed at once by a header)
+   * - S5
+     - Lanes in step with tiles of 257 words lose words after about 73 cycles of output stall, not the 250 first stated.
+     - moderate
+     - The specification states 48 cycles at any phase and about 250 only for evenly staggered lanes.
+     - ``backpressure`` (48 cycles with the lanes in step)

@@ -1,0 +1,343 @@
+Tile compositor specification
+=============================
+
+The tile compositor takes four source-synchronous camera lanes from one warp die and merges the warped pixels of up to 30 microcameras into 16x16 output tiles.
+Every pixel is weighted into an accumulator.
+When all contributors of a tile have arrived, the tile is normalized, reduced to 8x8 and 4x4, and sent as one packet on a 64-bit AXI4-Stream in completion order.
+The block is one flat level in ASAP7, named ``tile_compositor``.
+The camera's aggregation chip carries four of them, one for each warp die.
+
+What the ports and registers show is given in the interface note (``interface.rst``).
+This note covers the structure behind them, the sizes and margins, the floorplan and the clocking.
+
+Data flow
+---------
+
+A lane word is captured on both edges of its ``rx_clk`` next to the west pins, framed, tagged with the tile ID of its contribution and written into the lane's FIFO macro.
+The core reads each FIFO into a window of four words.
+Each cycle the dispatcher gives the drain its two banks first and then picks up to ``PIPES`` pixels with distinct banks from the four windows.
+Each picked pixel goes down an accumulate pipe, which reads the pixel's half word from its bank, adds the weighted intensity and the weight, and writes the half word back four cycles after the read.
+When a tile completes, the drain reads it two words a cycle, the four normalizers divide, the reducer forms the 8x8 and 4x4 levels and the packer sends the packet.
+The drain writes zero behind itself, so the slot is clean for the next tile.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - job
+     - cell budget
+   * - lane capture (x4)
+     - ``lane_capture``
+     - ``rx_clk<k>``
+     - DDR capture and word assembly next to the pins
+     - with the receiver
+   * - lane receiver (x4)
+     - ``lane_receiver``
+     - ``rx_clk<k>``
+     - framing, open bit, tile tag, close words, FIFO write, drop count
+     - 6,000 for all lanes
+   * - lane FIFO (x4)
+     - ``lane_fifo``
+     - both
+     - FIFO macro, Gray pointers, reset handshake
+     - with the receiver
+   * - lane reader (x4)
+     - ``lane_reader``
+     - ``core_clk``
+     - credit reads, prefetch, four-word window, slot of the contribution
+     - with the receiver
+   * - tile-slot scheduler
+     - ``tile_scheduler``
+     - ``core_clk``
+     - allocation, contributor counting, time-out, completion queue, failed-ID list
+     - 4,500
+   * - dispatcher and crossbar
+     - ``dispatcher``, ``bank_crossbar``
+     - ``core_clk``
+     - drain banks first, pick of distinct banks, 4x8 crossbar both ways
+     - 6,500
+   * - accumulate pipe (x4)
+     - ``accumulate_pipe``
+     - ``core_clk``
+     - multiply, bank read, forwarding, accumulate, write-back
+     - 4,000 each
+   * - accumulator bank (x8)
+     - ``accumulator_bank``
+     - ``core_clk``
+     - port registers, clock gates, write history
+     - 2,000 for all
+   * - drain, normalizers, reducer
+     - ``tile_drain``, ``normalizer``, ``pyramid_reducer``
+     - ``core_clk``
+     - tile read-out, division, 2x2 averaging, zero write
+     - 8,500
+   * - packer and stream output
+     - ``packet_packer``
+     - ``core_clk``
+     - dense 12-bit packing, AXI4-Stream master
+     - 2,000
+   * - registers
+     - ``register_block``, ``core_counters``
+     - ``cfg_clk``, ``core_clk``
+     - AXI4-Lite slave, configuration, counters, sticky errors
+     - 3,000
+
+The budget adds up to about 48,000 cells with ``PIPES`` = 4.
+``PIPES`` may be 4 to 6 and was set from the first synthesis, whose count per unit is in the run records.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - count
+     - macro
+     - clocks
+     - size (um)
+   * - accumulator banks
+     - 8
+     - ``fakeregfile_128x64``
+     - read and write on ``core_clk``, each through its own clock gate
+     - 8.36 x 33.6
+   * - lane FIFOs
+     - 4
+     - ``fakeregfile_32x46``
+     - write on ``rx_clk<k>``, read on ``core_clk``
+     - 6.08 x 16.8
+
+Both are 1R1W macros with a bit mask and all pins on one long edge (M4).
+The kit ships them with a typical Liberty only and a simulation model whose ports differ from the LEF, so we use our own behavioural models (``rtl/macros``) with the LEF's pins.
+A read and a write of one address at the same edge return the old word, and the read data holds while the read enable is low.
+Both are timed with the 10% derate for typical-only views, and every figure that rests on them is an estimate.
+The macros have no GDS, so DRC and LVS treat them as black boxes.
+
+Formats
+-------
+
+Lane FIFO word
+~~~~~~~~~~~~~~
+
+Idle words are never stored, so the fourth kind code is used for a close word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 45:44
+     - kind: 00 close, 01 header, 10 pixel, 11 last pixel
+   * - 43:28
+     - tag, the tile ID of the contribution (a close carries the ID that it closes)
+   * - 27:0
+     - payload as received; for a close, [27:12] the tile ID of a header that follows, [11:9] its count, [8] a header follows, [2] reset, [1] lost words, [0] lost last
+
+A close owed and a header arriving in the same ``rx_clk`` cycle are written as one combined word, because the FIFO takes one word a cycle and the lane cannot be stalled.
+The reader performs the close and then the header.
+
+Bank word and bank map
+~~~~~~~~~~~~~~~~~~~~~~
+
+A bank word holds two pixels. Each half holds the 22-bit weighted sum in bits [31:10] and the 10-bit weight sum in bits [9:0].
+The pixel at {row[3:0], column[3:0]} of slot s lives in bank column[2:0] XOR row[2:0], word {s, row}, half column[3].
+A row of a tile is one word in each of the eight banks, and so is a column, so both raster and column order keep all eight banks busy.
+Every write is a masked half-word write, so the two pixels of a word never interfere.
+
+Carries out of either sum are registered into a flag of the slot, so the one-cycle accumulate is untouched.
+
+Accumulate pipeline
+-------------------
+
+Every pipe has the same latency, so a bank's read port at cycle t implies its write port at t + 4.
+The dispatcher owns both ports of every bank and never gives one to two requesters in a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - d
+     - dispatch: pick pixels with distinct banks (the slot is already resolved in the lane reader)
+   * - d+1
+     - multiply weight by intensity; the request crosses to the bank port register
+   * - d+2
+     - the macro samples the read address
+   * - d+3
+     - read data returns through the crossbar to the pipe; hit vector against older writes
+   * - d+4
+     - accumulate with bypass select
+   * - d+5
+     - write-back crosses to the bank port register
+   * - d+6
+     - the macro samples the write; the bank keeps it in a two-entry history
+
+A read sampled at t must see every older write to its half word that the macro samples at t or later.
+Those come from at most the four earlier dispatch cycles to the same bank, and they sit in the pipes' result registers, the bank port registers and the bank's history.
+A pixel dispatched at d reads at d+2, and an older pixel dispatched at d-k writes at d-k+6, so forwarding is needed for k = 1 to 4.
+At the accumulate (d+4) the older write of k = 1 is in its pipe's result register, k = 2 in the bank port register and k = 3 and 4 in the history.
+Only older writes are forwarded, and the youngest of them wins.
+
+The multiply sits in d+1, after the pick, because the pick of four distinct banks and an 8x12 multiply do not fit one cycle at SS together.
+
+Dispatch rules
+~~~~~~~~~~~~~~
+
+* A pixel may overtake an older pixel of its own lane in the window, because the sums commute.
+* A header, a last pixel or a close word acts only as the oldest word of its lane, and the pixels behind it wait.
+* At most one header is served a cycle, and each sees the slot table as updated by the header before it, so two lanes that open one tile together share a slot.
+* The drain's banks are taken before the pipes pick. At the lowest priority the drain would find both of its banks free in only about a fifth of the cycles at the full lane rate.
+
+Slot states
+-----------
+
+A slot is dirty, clean, open, complete or draining.
+
+* A core reset marks all eight slots dirty. The drain clears a dirty slot with all eight banks in parallel in 16 cycles, so the first slot is usable 16 cycles after reset and all eight after 128.
+* Only a clean slot is allocated. The first header of a tile opens it.
+* A slot leaves the open state when its arrivals equal its expected count, or when its time-out expires. From then on words of its tile are dropped and counted.
+* The slot enters the completion queue once no pixel has been dispatched to it for 8 cycles, so every write in flight has landed.
+* The drain takes slots from the queue in order. A slot is clean again once the drain's last zero write has landed.
+* The IDs of the last eight tiles that ended by time-out or mismatch are kept for ``LATE_WINDOW`` cycles, and late contributions to them are dropped. The entry expires so that a later exposure can use the ID again. ``LATE_WINDOW`` must be longer than the greatest lateness of a contribution and shorter than the shortest reuse interval of a tile ID, which is about 4.2 ms of full-rate traffic for 65,536 IDs at one tile every 64 ns.
+
+Throughput and margins
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - derivation
+   * - lane words
+     - 3.556 per core cycle
+     - 4 lanes x 1.0 words/ns / 1.125 cycles/ns
+   * - lane FIFO read rate
+     - 1 word per core cycle against 0.889 arriving
+     - 12.5% margin, kept only because the window refills in the cycle after a dispatch
+   * - pipes
+     - 4 pixels per cycle against 3.56
+     - distinct banks per cycle, window of four words per lane
+   * - bank ports
+     - below 70% busy
+     - pipes 3.56 of 8 each way, drain 2 of 8 for 64 of every 72 or more cycles
+   * - tile service
+     - 64 cycles per tile
+     - 128 words at two words a cycle; a tile without overlap arrives every 72 cycles (256 pixels / 3.556)
+   * - workload bound
+     - 228 pixels per completed tile on average
+     - 64 cycles per packet x 3.556 words per cycle
+   * - read-modify-write
+     - 4 cycles from bank address to write-back
+     - at most 6 allowed
+
+The link sends one 64-beat packet per 64 cycles whatever the tile's coverage, so a long run of sparse tiles (the edge of the camera field) fills the slots.
+The workload bound holds over any run longer than the slot buffer, and the sustained bench run checks its workload against it.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+When ``m_axis_tready`` is low, the drain stops, completed tiles wait in their slots and new headers find no free slot.
+A lane whose header waits fills its FIFO and window at 0.889 words per cycle.
+The FIFO (32 words, about 29 usable behind the pointer synchronizers), the prefetch stage and the window hold about 36 words, or about 40 cycles of lane traffic.
+In the worst phase, four lanes in step with single-contributor tiles of 257 words, all four need new slots in the same cycle after four drains that a stall has pushed back, and the last lane waits for three drains beyond the stall.
+This gives about 33 + 40 = 73 cycles of stall before a word is lost, less the drain's own overhead, so we state 48 cycles at any phase.
+With the lanes' tile boundaries evenly staggered the slack of the other slots adds up to about 250 cycles.
+A storage neighbour that needs more must be told that words are then lost and flagged.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - tree
+   * - ``core_clk``
+     - 889 ps
+     - chip PLL, north pin
+     - main tree, root clock gates per unit
+   * - ``cfg_clk``
+     - 1778 ps
+     - chip PLL, north pin beside ``core_clk``
+     - balanced to ``core_clk``, since paths between the two are timed
+   * - ``rx_clk<k>``
+     - 1000 ps, both edges
+     - warp die, west pin of lane k
+     - a small tree for the capture flops and the FIFO write side
+   * - all six in ``shift``
+     - 10 ns
+     - tester
+     -
+
+Lane capture
+~~~~~~~~~~~~
+
+Lane data is centre-aligned. At the pins every bit is valid from 170 ps before to 170 ps after each edge, so the constraints give input delays of 330 ps (max) and 170 ps (min) from the opposite edge, against the clock at its pin.
+With a clock insertion L\ :sub:`c` and a data path L\ :sub:`d` to a capture flop, setup at SS leaves 500 - 330 - 30 = 140 ps less the flop's setup time plus L\ :sub:`c` - L\ :sub:`d`, and hold leaves 170 - 8 ps less the hold time minus L\ :sub:`c` - L\ :sub:`d`.
+The capture flops of both edges therefore sit in a cluster between the lane's pins and its FIFO, placed by script with matched data routes, and the lane tree is kept short (about 175 ps of insertion at SS at most).
+The spread of L\ :sub:`c` - L\ :sub:`d` over a lane's 15 capture paths must stay within 20 ps at SS and FF, and the lane insertion within 350 ps.
+
+Crossings
+~~~~~~~~~
+
+* The lane crossing is the FIFO macro plus Gray pointers through two-flop synchronizers. Each pointer path is bounded by ``set_max_delay`` of one ``core_clk`` period with the clock latencies ignored.
+* Drop counts cross as Gray counts through the same kind of synchronizer.
+* ``cfg_clk`` and ``core_clk`` are synchronous, so their paths are timed and need no synchronizer. A one-cycle ``cfg_clk`` pulse is seen by the core in two consecutive cycles, and every action it starts is idempotent.
+
+Resets
+~~~~~~
+
+Every reset is asserted asynchronously and released through a two-flop synchronizer in its domain.
+The synchronizer's output passes through two more flops without asynchronous reset, and only that result resets the domain, synchronously.
+An assertion close to a clock edge then reaches every flop of the domain in the same cycle.
+Flops use synchronous reset, because no ASAP7 scan flop has an asynchronous reset.
+
+A reset of one side of a lane FIFO never clears a pointer or count that the other side is still reading.
+The reset side sends a request that stops the far reader or writer, the far side acknowledges, both pointers and the count base are cleared, and the far side resumes once the cleared value has passed its synchronizer.
+A core reset makes the receiver clear its open bit as well, so the rest of a contribution that was cut by the reset is discarded up to the next header.
+The minimum reset lengths in the interface note cover each domain's own synchronizer and pipeline, and the handshake finishes after the release, when the lane's ready bit rises.
+
+Idle power
+~~~~~~~~~~
+
+With the lanes running and no valid words, only the capture and framing flops, the pointer synchronizers and the AXI4-Lite handshake run free.
+Root clock gates stop the pipes, the drain, the normalizers, the packer, the dispatcher and crossbar registers, the reader windows, the bank port registers (from each bank's own enables), most of the scheduler and the counters.
+Each enable comes straight from a flop one cycle ahead, because a gate near the root sees its clock earlier than the flops it feeds.
+
+Modes
+-----
+
+* ``func``: all clocks at their periods, ``scan_en`` and ``scan_mode`` held at 0.
+* ``shift``: all six clocks at 100 MHz, ``scan_en`` and ``scan_mode`` at 1. Chains never mix domains: one chain per lane, one for ``cfg_clk`` and seven for ``core_clk``. Falling-edge flops come first in a lane chain. No chain ends on a synchronizer's first stage, and the reset synchronizers are left out.
+
+Floorplan
+---------
+
+* The outline is a 1.5:1 rectangle (wide) at 52% utilization of cells and macros. At about 48,000 cells of 0.12 um\ :sup:`2` and 2,660 um\ :sup:`2` of macros we expect a core of roughly 156 x 104 um. The outline is fixed at RTL freeze from the synthesized area.
+* West strip: four lane groups, each about a quarter of the height, lane 0 at the north. Each holds the lane's pins centred on its clock pin, the capture cluster and the FIFO macro with its pin edge facing the cluster.
+* Centre: the eight banks in two rows of four, pin edges facing each other across vertical channels. The pipes and the crossbar sit in the channels and between the rows, so the forwarding network stays local.
+* West of the banks the scheduler and dispatcher, east of them the drain, normalizers, packer and stream registers, south the register block and the scan ports.
+* Signals route on M1 to M7. M8 and M9 carry power.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid has M1 and M2 rails, M5 and M6 straps, a macro grid of M5 over the banks' M4 pins, and an M7 to M9 mesh with wider M8 and M9 straps over the bank field, aligned to the bump grid.
+Supply is fed at modelled bumps, each as points along the M9 strap under its pad.
+The macros draw 2.0 mW per bank and 0.6 mW per FIFO (18.4 mW together), about 2.8 W/mm\ :sup:`2` over the bank field.
+The limit is 2.5% of the supply per rail. In the camera's aggregation chip this block's drop adds to the chip's own, so the chip-level budget must leave the block its 2.5%.
+
+Clock trees
+~~~~~~~~~~~
+
+* ``core_clk`` and ``cfg_clk``: insertion at most 350 ps and skew at most 80 ps, balanced to each other. Clock wires are estimated on M5.
+* Lane trees: insertion at most 350 ps (about 175 ps for the capture flops, so the window holds), and the capture spread within 20 ps.
+* The macros' clock pins hang on the register tree, at an arrival chosen to meet their 50 ps hold without chains of hold buffers.
