@@ -191,6 +191,9 @@ Dispatch rules
 * A pixel may overtake an older pixel of its own lane in the window, because the sums commute.
 * A header, a last pixel or a close word acts only as the oldest word of its lane, and the pixels behind it wait.
 * At most one header is served a cycle, and each sees the slot table as updated by the header before it, so two lanes that open one tile together share a slot.
+  The scheduler picks one lane (round robin, but the lowest lane first among lanes that show the same tile) and registers it, then compares the tile ID against the 8 slots and the 8 remembered IDs in the next cycle, so a header is answered two cycles after it is picked.
+* The window's entries stay in place and a six-bit age matrix keeps their order, because a compacting window did not fit the cycle at SS.
+  One word a cycle refills the lowest free entry. The dispatcher gives priority by entry index, which is always correct, although an older pixel can then wait a few cycles.
 * The drain's banks are taken before the pipes pick. At the lowest priority the drain would find both of its banks free in only about a fifth of the cycles at the full lane rate.
 
 Slot states
@@ -203,6 +206,8 @@ A slot is dirty, clean, open, complete or draining.
 * A slot leaves the open state when its arrivals equal its expected count, or when its time-out expires. From then on words of its tile are dropped and counted.
 * The slot enters the completion queue once no pixel has been dispatched to it for 8 cycles, so every write in flight has landed.
 * The drain takes slots from the queue in order. A slot is clean again once the drain's last zero write has landed.
+* The drain reads row r in four requests. Request n takes bank pair k = n XOR r[2:1] (banks 2k and 2k+1), which gives columns 2n, 2n+1, 2n+8 and 2n+9 of the row, so the reducer's row buffer fills in column order and is never overwritten early at a tile boundary.
+* The normalizer computes floor((A + floor(W/2)) / W) as q + [2r >= W], where q and r are the quotient and remainder of A / W, with one restoring step per stage (13 stages). The value saturates when A[21:12] >= W.
 * The IDs of the last eight tiles that ended by time-out or mismatch are kept for ``LATE_WINDOW`` cycles, and late contributions to them are dropped. The entry expires so that a later exposure can use the ID again. ``LATE_WINDOW`` must be longer than the greatest lateness of a contribution and shorter than the shortest reuse interval of a tile ID, which is about 4.2 ms of full-rate traffic for 65,536 IDs at one tile every 64 ns.
 
 Throughput and margins
@@ -303,7 +308,29 @@ Flops use synchronous reset, because no ASAP7 scan flop has an asynchronous rese
 A reset of one side of a lane FIFO never clears a pointer or count that the other side is still reading.
 The reset side sends a request that stops the far reader or writer, the far side acknowledges, both pointers and the count base are cleared, and the far side resumes once the cleared value has passed its synchronizer.
 A core reset makes the receiver clear its open bit as well, so the rest of a contribution that was cut by the reset is discarded up to the next header.
-The minimum reset lengths in the interface note cover each domain's own synchronizer and pipeline, and the handshake finishes after the release, when the lane's ready bit rises.
+The minimum reset lengths in the interface note cover each domain's own synchronizer and pipeline and the other side's response, and the handshake finishes after the release, when the lane's ready bit rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - handshake step
+     - cycles
+   * - synchronized lane reset to request
+     - 1 ``rx_clk``
+   * - request to stop
+     - 2 to 3 ``core_clk``
+   * - stop to the lane's hold (write pointer and drop count cleared)
+     - 2 to 3 ``rx_clk``
+   * - hold to acknowledge seen, stop falls and the read pointer clears
+     - 2 to 3 ``core_clk``
+   * - stop falls to hold falls (writes resume the next cycle)
+     - 2 to 3 ``rx_clk``
+   * - hold falls to lane ready
+     - 2 to 3 ``core_clk``
+
+A round trip started by a lane takes 5 to 7 ``rx_clk`` and 6 to 9 ``core_clk`` cycles, about 10 to 15 ns, and about 18 ns when every synchronizer takes its extra cycle.
+A core reset must last 4 ``core_clk`` cycles, so that the stop has reached the lane's hold before the core acts on the acknowledge, and a lane reset 9 ``rx_clk`` cycles, so that the drop count clears inside the reset.
+The interface states 16 cycles for both, which leaves a margin of four and almost two.
 
 Idle power
 ~~~~~~~~~~
