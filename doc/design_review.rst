@@ -31,7 +31,7 @@ First review
    * - R3
      - O dispatched at 10, Y to the same half at 14. Y's read at 16 returns the old data because O's write has left the pipeline, so Y overwrites O's pixel.
      - serious
-     - A two-entry write history per bank. Only older writes are forwarded, the youngest winning.
+     - Every older write that the read cannot see is forwarded: the bank merges the write crossing to its port, its port register and a one-entry history into the read data, and the pipe adds the write of the cycle before from the pipes' result registers. Only older writes are forwarded, the youngest winning.
      - ``hazards`` (one address from all lanes back to back), pipeline model
    * - R4
      - Headers of one tile on lanes 0 and 1 in the same cycle both miss, the tile gets two slots, neither completes and it leaves as two partial packets.

@@ -228,7 +228,8 @@ It is then normalized and sent, and its slot is cleared for reuse.
 * A header that finds no free slot waits, and its lane waits behind it. Words that then overflow the lane FIFO are dropped.
 * A malformed header is dropped and counted in ``MALFORMED``, and the pixels of its contribution are dropped and counted.
 * A slot times out ``TIMEOUT`` cycles of ``core_clk`` after its allocation, unless it completed before. The tile is then sent with the time-out flag, with the arrivals it has.
-* Once a slot is no longer open, words of its tile are dropped and counted.
+* Once a slot is no longer open, words of its tile are dropped and counted, and so are the contributions whose headers arrive while the slot is complete or draining.
+* Every header of a tile must carry the tile's true contributor count. A tile whose first header gives too low a count leaves early with a clean packet, and a contribution that arrives after its slot has been cleared opens the tile again.
 * The IDs of the last eight tiles that ended by time-out or mismatch are remembered for ``LATE_WINDOW`` cycles of ``core_clk``. A header of such a tile within that time is treated as malformed but counted in ``LATE`` instead, so no tile leaves twice. After that time the ID may open a new tile.
 * Two lanes that present headers of one tile in the same cycle share one slot. The lane with the lower number is served first.
 * Tiles are sent in the order in which they complete. Tiles that complete in the same cycle are sent in the order of their slot numbers.

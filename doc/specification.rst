@@ -165,25 +165,28 @@ The dispatcher owns both ports of every bank and never gives one to two requeste
    * - d
      - dispatch: pick pixels with distinct banks (the slot is already resolved in the lane reader)
    * - d+1
-     - multiply weight by intensity; the request crosses to the bank port register
+     - first half of the multiply (two 8x6 partial products); the request crosses to the bank port register
    * - d+2
-     - the macro samples the read address
+     - the macro samples the read address; the partial products are added
    * - d+3
-     - read data returns through the crossbar to the pipe; hit vector against older writes
+     - read data returns; the bank merges the older writes of k = 2 to 4 into it, and it crosses to the pipe register
    * - d+4
-     - accumulate with bypass select
+     - accumulate, with the older write of k = 1 bypassed from any pipe's result register
    * - d+5
      - write-back crosses to the bank port register
    * - d+6
-     - the macro samples the write; the bank keeps it in a two-entry history
+     - the macro samples the masked half-word write; the bank keeps it in a one-entry history
 
 A read sampled at t must see every older write to its half word that the macro samples at t or later.
-Those come from at most the four earlier dispatch cycles to the same bank, and they sit in the pipes' result registers, the bank port registers and the bank's history.
 A pixel dispatched at d reads at d+2, and an older pixel dispatched at d-k writes at d-k+6, so forwarding is needed for k = 1 to 4.
-At the accumulate (d+4) the older write of k = 1 is in its pipe's result register, k = 2 in the bank port register and k = 3 and 4 in the history.
+The bank merges k = 2 (the write crossing to its port), k = 3 (its port register) and k = 4 (its one-entry history) into the read data in d+3, youngest first.
+The pipe adds k = 1 at d+4 from the result register of whichever pipe holds it, or zero for a drain write.
 Only older writes are forwarded, and the youngest of them wins.
+This is equivalent to a two-entry history searched at d+4, and needs only one 32-bit return path per pipe.
 
-The multiply sits in d+1, after the pick, because the pick of four distinct banks and an 8x12 multiply do not fit one cycle at SS together.
+The multiply is split over d+1 and d+2, after the pick, because the pick of four distinct banks and an 8x12 multiply do not fit one cycle at SS together, and the multiply alone takes about 1,010 ps in RVT.
+The drain's reads are not forwarded. A drain read comes at least 8 cycles after the slot's last dispatch, and 5 are enough for every write to have landed.
+The lane priority of the pick moves on by one lane after every cycle with a grant.
 
 Dispatch rules
 ~~~~~~~~~~~~~~
@@ -204,7 +207,8 @@ A slot is dirty, clean, open, complete or draining.
 * A core reset marks all eight slots dirty. The drain clears a dirty slot with all eight banks in parallel in 16 cycles, so the first slot is usable 16 cycles after reset and all eight after 128.
 * Only a clean slot is allocated. The first header of a tile opens it.
 * A slot leaves the open state when its arrivals equal its expected count, or when its time-out expires. From then on words of its tile are dropped and counted.
-* The slot enters the completion queue once no pixel has been dispatched to it for 8 cycles, so every write in flight has landed.
+* The slot joins the completion queue when it leaves the open state, so tiles leave in that order. Its drain starts only once no pixel has been dispatched to it for 8 cycles, so every write in flight has landed (5 would be enough).
+* A header whose tile is still held by a slot that is complete or draining is dropped with its contribution, so the tile cannot open a second time behind its own drain.
 * The drain takes slots from the queue in order. A slot is clean again once the drain's last zero write has landed.
 * The drain reads row r in four requests. Request n takes bank pair k = n XOR r[2:1] (banks 2k and 2k+1), which gives columns 2n, 2n+1, 2n+8 and 2n+9 of the row, so the reducer's row buffer fills in column order and is never overwritten early at a tile boundary.
 * The normalizer computes floor((A + floor(W/2)) / W) as q + [2r >= W], where q and r are the quotient and remainder of A / W, with one restoring step per stage (13 stages). The value saturates when A[21:12] >= W.

@@ -227,11 +227,13 @@ module tile_scheduler
   // HEADER LOOKUP
   logic [SLOTS-1:0] join_hit;
   logic [SLOTS-1:0] failed_hit;
+  logic [SLOTS-1:0] gone_hit;          // tile still held by a slot that is no longer open
   logic             list_hit;
   logic [2:0]       join_expected;
   logic             late;
   logic             reject_malformed;
   logic             reject_late;
+  logic             reject_gone;
   logic             accept_join;
   logic             accept_new;
   logic             served;
@@ -243,6 +245,7 @@ module tile_scheduler
     for (int s = 0; s < SLOTS; s++) begin
       join_hit[s] = open_q[s] && pick_tile_q == tile[s];
       failed_hit[s] = remember_q[s] && pick_tile_q == tile[s];
+      gone_hit[s] = (closed_q[s] || (draining_q[s] && !dirty_q[s])) && pick_tile_q == tile[s];
       if (join_hit[s]) begin
         join_expected = join_expected | expected[s];
       end
@@ -252,9 +255,12 @@ module tile_scheduler
   assign late = (|failed_hit) || list_hit;
   assign reject_malformed = pick_valid_q && pick_malformed_q;
   assign reject_late = pick_valid_q && !pick_malformed_q && late;
-  assign accept_join = pick_valid_q && !pick_malformed_q && !late && (|join_hit);
-  assign accept_new = pick_valid_q && !pick_malformed_q && !late && !(|join_hit) && (|clean);
-  assign served = reject_malformed || reject_late || accept_join || accept_new;
+
+  // A contribution behind the one that completed its tile must not open the tile again.
+  assign reject_gone = pick_valid_q && !pick_malformed_q && !late && (|gone_hit);
+  assign accept_join = pick_valid_q && !pick_malformed_q && !late && !(|gone_hit) && (|join_hit);
+  assign accept_new = pick_valid_q && !pick_malformed_q && !late && !(|gone_hit) && !(|join_hit) && (|clean);
+  assign served = reject_malformed || reject_late || reject_gone || accept_join || accept_new;
   assign allocate = {SLOTS{accept_new}} & free_slot;
   assign mismatch_set = {SLOTS{accept_join && pick_count_q != join_expected}} & join_hit;
 

@@ -1,0 +1,2642 @@
+`timescale 1ns/1ps
+
+module tile_compositor_tb;
+
+  // REGISTER MAP
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONTROL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_TIMEOUT = 12'h00C;
+  localparam logic [11:0] REG_LATE_WINDOW = 12'h010;
+  localparam logic [11:0] REG_ERRORS = 12'h014;
+  localparam logic [11:0] REG_LANE_DROPPED = 12'h020;
+  localparam logic [11:0] REG_CORE_DROPPED = 12'h030;
+  localparam logic [11:0] REG_TILES_SENT = 12'h040;
+  localparam logic [11:0] REG_TILES_FLAGGED = 12'h044;
+  localparam logic [11:0] REG_MALFORMED = 12'h048;
+  localparam logic [11:0] REG_LATE = 12'h04C;
+
+  localparam logic [31:0] ID_VALUE = 32'h5443_0100;
+  localparam logic [31:0] TIMEOUT_RESET = 32'h0001_0000;
+  localparam logic [31:0] LATE_WINDOW_RESET = 32'h0004_0000;
+  localparam logic [31:0] STATUS_READY = 32'h0000_F100;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // ERRORS bits
+  localparam int ERROR_MALFORMED = 0;
+  localparam int ERROR_TIMEOUT = 1;
+  localparam int ERROR_LOST_WORDS = 2;
+  localparam int ERROR_RESET = 3;
+  localparam int ERROR_OVERFLOW = 4;
+  localparam int ERROR_MISMATCH = 5;
+  localparam int ERROR_LOST_LAST = 6;
+  localparam int ERROR_LATE = 7;
+  localparam int ERROR_LANE_DROP = 8;
+  localparam int ERROR_CORE_DROP = 9;
+
+  // Packet flags, from bit 24 of the header beat
+  localparam int FLAG_TIMEOUT = 0;
+  localparam int FLAG_LOST_WORDS = 1;
+  localparam int FLAG_RESET = 2;
+  localparam int FLAG_OVERFLOW = 3;
+  localparam int FLAG_MISMATCH = 4;
+  localparam int FLAG_LOST_LAST = 5;
+
+  // Lane word kinds
+  localparam logic [1:0] KIND_IDLE = 2'b00;
+  localparam logic [1:0] KIND_HEADER = 2'b01;
+  localparam logic [1:0] KIND_PIXEL = 2'b10;
+  localparam logic [1:0] KIND_LAST = 2'b11;
+
+  // Pixel orders
+  localparam int ORDER_RASTER = 0;
+  localparam int ORDER_COLUMN = 1;
+  localparam int ORDER_RANDOM = 2;
+
+  // Minimum reset lengths, in cycles of each reset's own clock
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int CFG_RESET_CYCLES = 8;
+  localparam int LANE_RESET_CYCLES = 16;
+
+  // Ports go quiet within this many cycles of a reset's assertion, the depth of the reset synchronizer.
+  localparam int RESET_GRACE = 4;
+
+  localparam int RECORDS = 512;
+  localparam int PACKETS = 512;
+  localparam int LANE_BUFFER = 16384;
+  localparam int WORKLOAD_ROWS = 16384;
+  localparam int WORKLOAD_BEATS = 32768;
+
+  // CLOCKS AND PINS
+  logic        core_clk = 1'b0;
+  logic        cfg_clk = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic        cfg_rst_n = 1'b0;
+  logic [3:0]  rx_clk = '0;
+  logic [13:0] rx_data [4];
+  logic [3:0]  rx_ctl = '0;
+  logic [3:0]  rx_rst_n = '0;
+
+  logic [63:0] m_axis_tdata;
+  logic        m_axis_tvalid;
+  logic        m_axis_tready = 1'b1;
+  logic        m_axis_tlast;
+
+  logic [11:0] s_axil_awaddr = '0;
+  logic        s_axil_awvalid = 1'b0;
+  logic        s_axil_awready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0]  s_axil_wstrb = '0;
+  logic        s_axil_wvalid = 1'b0;
+  logic        s_axil_wready;
+  logic [1:0]  s_axil_bresp;
+  logic        s_axil_bvalid;
+  logic        s_axil_bready = 1'b0;
+  logic [11:0] s_axil_araddr = '0;
+  logic        s_axil_arvalid = 1'b0;
+  logic        s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0]  s_axil_rresp;
+  logic        s_axil_rvalid;
+  logic        s_axil_rready = 1'b0;
+
+  logic [11:0] scan_out;
+
+  tile_compositor dut (
+    .core_clk(core_clk),
+    .cfg_clk(cfg_clk),
+    .core_rst_n(core_rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .rx_clk0(rx_clk[0]),
+    .rx_data0(rx_data[0]),
+    .rx_ctl0(rx_ctl[0]),
+    .rx_rst_n0(rx_rst_n[0]),
+    .rx_clk1(rx_clk[1]),
+    .rx_data1(rx_data[1]),
+    .rx_ctl1(rx_ctl[1]),
+    .rx_rst_n1(rx_rst_n[1]),
+    .rx_clk2(rx_clk[2]),
+    .rx_data2(rx_data[2]),
+    .rx_ctl2(rx_ctl[2]),
+    .rx_rst_n2(rx_rst_n[2]),
+    .rx_clk3(rx_clk[3]),
+    .rx_data3(rx_data[3]),
+    .rx_ctl3(rx_ctl[3]),
+    .rx_rst_n3(rx_rst_n[3]),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .m_axis_tlast(m_axis_tlast),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .scan_en(1'b0),
+    .scan_mode(1'b0),
+    .scan_in(12'h000),
+    .scan_out(scan_out)
+  );
+
+  // RUN STATE
+  string test_name = "workload";
+  int    failures = 0;
+  int    seed = 1;
+  real   core_period_ns = 0.889;
+  int    core_high_ps = 444;
+  int    core_low_ps = 445;
+  longint core_cycle = 0;
+  longint cfg_cycle = 0;
+
+  // Lane clocks: a small frequency offset each, spread around 1.0 GHz, and their own phases.
+  int lane_period_ps [4] = '{996, 998, 1002, 1004};
+  int lane_phase_ps [4] = '{130, 610, 370, 850};
+
+  // REPORTING
+  task automatic fail(input string check, input string detail);
+    failures++;
+    $display("FAIL %s: %s (at %0.1f ns)", check, detail, $realtime);
+  endtask
+
+  // Closes a group of checks with a PASS line when none of them failed.
+  int group_failures = 0;
+
+  task automatic group_done(input string group);
+    if (failures == group_failures) begin
+      $display("PASS %s", group);
+    end
+    group_failures = failures;
+  endtask
+
+  task automatic expect_equal(input string check, input longint got, input longint want);
+    if (got != want) begin
+      fail(check, $sformatf("got 0x%0h, expected 0x%0h", got, want));
+    end
+  endtask
+
+  task automatic finish_run();
+    $display("run %s ended at %0.2f us", test_name, $realtime / 1000.0);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d checks failed", failures);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic abort_run(input string check, input string detail);
+    fail(check, detail);
+    finish_run();
+  endtask
+
+  // CLOCK GENERATION
+  // cfg_clk toggles in the same statement group as the core_clk rising edge, so both rise together.
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period)) begin
+      core_period_ns = period;
+    end
+    core_high_ps = int'(core_period_ns * 1000.0) / 2;
+    core_low_ps = int'(core_period_ns * 1000.0) - core_high_ps;
+    #(0.5);
+    forever begin
+      core_clk = 1'b1;
+      cfg_clk = !cfg_clk;
+      #(core_high_ps / 1000.0);
+      core_clk = 1'b0;
+      #(core_low_ps / 1000.0);
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : lane_clock
+    initial begin
+      #(lane_phase_ps[lane] / 1000.0);
+      forever begin
+        rx_clk[lane] = 1'b1;
+        #((lane_period_ps[lane] / 2) / 1000.0);
+        rx_clk[lane] = 1'b0;
+        #((lane_period_ps[lane] - lane_period_ps[lane] / 2) / 1000.0);
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    core_cycle = core_cycle + 1;
+  end
+
+  always @(posedge cfg_clk) begin
+    cfg_cycle = cfg_cycle + 1;
+  end
+
+  // LANE DRIVERS
+  // Each lane sends the words queued for it, one per rx_clk cycle, and idle words when none is queued.
+  // Data changes a quarter period after each edge, so it is centred on the edge that samples it.
+  logic [29:0] lane_buffer [4][LANE_BUFFER];
+  int          lane_write [4] = '{0, 0, 0, 0};
+  int          lane_read [4] = '{0, 0, 0, 0};
+  logic [29:0] lane_word [4] = '{30'd0, 30'd0, 30'd0, 30'd0};
+  int          lane_sent [4] = '{0, 0, 0, 0};
+  int          lane_current_tile [4] = '{-1, -1, -1, -1};
+  realtime     lane_first_time [4];
+  realtime     lane_last_time [4];
+  int          lane_gaps [4] = '{0, 0, 0, 0};
+  int          lane_idles [4] = '{0, 0, 0, 0};
+  realtime     tile_done_time [65536];
+  bit          track_lanes = 1'b0;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : lane_driver
+    initial begin
+      rx_data[lane] = '0;
+    end
+
+    always @(negedge rx_clk[lane]) begin
+      logic [29:0] word;
+      #((lane_period_ps[lane] / 4) / 1000.0);
+      word = '0;
+      if (lane_read[lane] != lane_write[lane]) begin
+        word = lane_buffer[lane][lane_read[lane] % LANE_BUFFER];
+        lane_read[lane] = lane_read[lane] + 1;
+      end
+      lane_word[lane] = word;
+      rx_ctl[lane] = word[29];
+      rx_data[lane] = word[27:14];
+      if (word[29:28] != KIND_IDLE) begin
+        lane_sent[lane] = lane_sent[lane] + 1;
+        if (track_lanes) begin
+          if (lane_sent[lane] == 1) begin
+            lane_first_time[lane] = $realtime;
+          end
+          lane_last_time[lane] = $realtime;
+        end
+        if (word[29:28] == KIND_HEADER) begin
+          lane_current_tile[lane] = int'(word[27:12]);
+        end
+        if (word[29:28] == KIND_LAST && lane_current_tile[lane] >= 0) begin
+          tile_done_time[lane_current_tile[lane]] = $realtime;
+        end
+      end else if (track_lanes && lane_sent[lane] > 0) begin
+        lane_idles[lane] = lane_idles[lane] + 1;
+      end
+      if (word[29:28] != KIND_IDLE && track_lanes) begin
+        lane_gaps[lane] = lane_gaps[lane] + lane_idles[lane];
+        lane_idles[lane] = 0;
+      end
+    end
+
+    always @(posedge rx_clk[lane]) begin
+      #((lane_period_ps[lane] / 4) / 1000.0);
+      rx_ctl[lane] = lane_word[lane][28];
+      rx_data[lane] = lane_word[lane][13:0];
+    end
+  end
+
+  task automatic lane_push(input int lane, input logic [29:0] word);
+    if (lane_write[lane] - lane_read[lane] >= LANE_BUFFER) begin
+      abort_run("lane buffer", "too many words queued");
+    end
+    lane_buffer[lane][lane_write[lane] % LANE_BUFFER] = word;
+    lane_write[lane] = lane_write[lane] + 1;
+  endtask
+
+  task automatic lane_idle(input int lane, input int words);
+    for (int index = 0; index < words; index++) begin
+      lane_push(lane, '0);
+    end
+  endtask
+
+  function automatic logic [29:0] header_word(input int tile, input int count);
+    return {KIND_HEADER, 16'(tile), 3'(count), 9'd0};
+  endfunction
+
+  function automatic logic [29:0] pixel_word(input int intensity, input int weight, input int address, input bit last);
+    return {last ? KIND_LAST : KIND_PIXEL, 12'(intensity), 8'(weight), 8'(address)};
+  endfunction
+
+  // Waits until every queued word has left the pins.
+  task automatic wait_lanes_sent();
+    int waited;
+    waited = 0;
+    while (lane_read[0] != lane_write[0] || lane_read[1] != lane_write[1]
+           || lane_read[2] != lane_write[2] || lane_read[3] != lane_write[3]) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 200000) begin
+        abort_run("lane drain", "queued words never left the lanes");
+      end
+    end
+    repeat (4) @(posedge core_clk);
+  endtask
+
+  // Waits until lane k has sent the word at queue position index.
+  task automatic wait_lane_position(input int lane, input int position);
+    while (lane_read[lane] <= position) begin
+      @(posedge rx_clk[lane]);
+    end
+  endtask
+
+  // SCOREBOARD
+  // Expected tiles, built from the words the bench sends, with the sums of the specification.
+  int          record_count = 0;
+  int          record_tile [RECORDS];
+  int          record_expected [RECORDS];
+  int          record_arrivals [RECORDS];
+  logic [5:0]  record_flags [RECORDS];
+  int          record_words [RECORDS];
+  logic [21:0] record_sum [RECORDS][256];
+  logic [9:0]  record_weight [RECORDS][256];
+  int          next_tile = 16'h1000;
+
+  function automatic int new_record(input int tile, input int expected);
+    int record;
+    record = record_count;
+    if (record >= RECORDS) begin
+      $display("FAIL scoreboard: too many tiles");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    record_count++;
+    record_tile[record] = tile;
+    record_expected[record] = expected;
+    record_arrivals[record] = 0;
+    record_flags[record] = '0;
+    record_words[record] = 0;
+    for (int address = 0; address < 256; address++) begin
+      record_sum[record][address] = '0;
+      record_weight[record][address] = '0;
+    end
+    return record;
+  endfunction
+
+  function automatic int new_tile(input int expected);
+    int tile;
+    tile = next_tile;
+    next_tile = (next_tile + 16'h0101) & 16'hFFFF;
+    return new_record(tile, expected);
+  endfunction
+
+  function automatic void accumulate(input int record, input int intensity, input int weight, input int address);
+    logic [22:0] sum;
+    logic [10:0] total;
+    sum = {1'b0, record_sum[record][address]} + 23'(intensity * weight);
+    total = {1'b0, record_weight[record][address]} + 11'(weight);
+    if (sum[22] || total[10]) begin
+      record_flags[record][FLAG_OVERFLOW] = 1'b1;
+    end
+    record_sum[record][address] = sum[21:0];
+    record_weight[record][address] = total[9:0];
+  endfunction
+
+  // Pixel orders for a contribution: the first `pixels` addresses of the order are covered.
+  int order_address [256];
+
+  function automatic void make_order(input int order);
+    for (int index = 0; index < 256; index++) begin
+      if (order == ORDER_COLUMN) begin
+        order_address[index] = ((index % 16) << 4) | (index / 16);
+      end else begin
+        order_address[index] = index;
+      end
+    end
+    if (order == ORDER_RANDOM) begin
+      for (int index = 255; index > 0; index--) begin
+        int other;
+        int swap;
+        other = $urandom_range(index, 0);
+        swap = order_address[index];
+        order_address[index] = order_address[other];
+        order_address[other] = swap;
+      end
+    end
+  endfunction
+
+  function automatic int random_weight();
+    int choice;
+    choice = $urandom_range(99, 0);
+    if (choice < 3) begin
+      return 0;
+    end
+    if (choice < 10) begin
+      return 255;
+    end
+    return $urandom_range(255, 1);
+  endfunction
+
+  function automatic int random_intensity();
+    int choice;
+    choice = $urandom_range(99, 0);
+    if (choice < 3) begin
+      return 0;
+    end
+    if (choice < 6) begin
+      return 4095;
+    end
+    return $urandom_range(4095, 0);
+  endfunction
+
+  // One process queues words and adds them to the records; the tasks below post a request to it.
+  // Each request takes 1 ps, so that long series of requests stay within the simulator's limit of
+  // iterations in one time step.
+  localparam int FEED_HEADER = 0;
+  localparam int FEED_PIXEL = 1;
+  localparam int FEED_CONTRIBUTION = 2;
+
+  int feed_command = 0;
+  int feed_lane = 0;
+  int feed_record = 0;
+  int feed_count = 0;
+  int feed_pixels = 0;
+  int feed_order = 0;
+  int feed_intensity = 0;
+  int feed_weight = 0;
+  int feed_address = 0;
+  bit feed_last = 1'b0;
+  bit feed_counted = 1'b0;
+  bit feed_go = 1'b0;
+
+  initial begin
+    forever begin
+      int pixels;
+      wait (feed_go);
+      pixels = feed_command == FEED_CONTRIBUTION ? feed_pixels : feed_command == FEED_PIXEL ? 1 : 0;
+      if (feed_command == FEED_CONTRIBUTION) begin
+        make_order(feed_order);
+      end
+      if (feed_command != FEED_PIXEL) begin
+        lane_push(feed_lane, header_word(record_tile[feed_record], feed_count));
+        record_words[feed_record]++;
+      end
+      for (int index = 0; index < pixels; index++) begin
+        int intensity;
+        int weight;
+        int address;
+        bit last;
+        if (feed_command == FEED_CONTRIBUTION) begin
+          intensity = random_intensity();
+          weight = random_weight();
+          address = order_address[index];
+          last = feed_last && index == pixels - 1;
+        end else begin
+          intensity = feed_intensity;
+          weight = feed_weight;
+          address = feed_address;
+          last = feed_last;
+        end
+        lane_push(feed_lane, pixel_word(intensity, weight, address, last));
+        if (feed_record >= 0) begin
+          record_words[feed_record]++;
+          if (feed_counted) begin
+            accumulate(feed_record, intensity, weight, address);
+            if (last) begin
+              record_arrivals[feed_record]++;
+            end
+          end
+        end
+      end
+      feed_go = 1'b0;
+    end
+  end
+
+  task automatic push_header(input int lane, input int record, input int count);
+    feed_command = FEED_HEADER;
+    feed_lane = lane;
+    feed_record = record;
+    feed_count = count;
+    feed_go = 1'b1;
+    wait (!feed_go);
+    #(0.001);
+  endtask
+
+  // One pixel word on a lane, added to the record when `counted` is set.
+  task automatic push_pixel(input int lane, input int record, input int intensity, input int weight,
+                            input int address, input bit last, input bit counted);
+    feed_command = FEED_PIXEL;
+    feed_lane = lane;
+    feed_record = record;
+    feed_intensity = intensity;
+    feed_weight = weight;
+    feed_address = address;
+    feed_last = last;
+    feed_counted = counted;
+    feed_go = 1'b1;
+    wait (!feed_go);
+    #(0.001);
+  endtask
+
+  // A whole contribution: header, pixels in the given order, and a last pixel when `ended` is set.
+  task automatic push_contribution(input int lane, input int record, input int count, input int pixels,
+                                   input int order, input bit ended);
+    feed_command = FEED_CONTRIBUTION;
+    feed_lane = lane;
+    feed_record = record;
+    feed_count = count;
+    feed_pixels = pixels;
+    feed_order = order;
+    feed_last = ended;
+    feed_counted = 1'b1;
+    feed_go = 1'b1;
+    wait (!feed_go);
+    #(0.001);
+  endtask
+
+  // EXPECTED PACKETS
+  logic [63:0] expected_beats [64];
+  int          value_full [16][16];
+  int          value_eight [8][8];
+  int          value_four [4][4];
+  int          band_values [336];
+
+  function automatic int normalize(input int sum, input int weight);
+    int value;
+    if (weight == 0) begin
+      return 0;
+    end
+    value = (sum + weight / 2) / weight;
+    return value > 4095 ? 4095 : value;
+  endfunction
+
+  // Loop bounds are variables, so that Verilator keeps these loops as loops.
+  int side_full = 16;
+  int side_eight = 8;
+  int side_four = 4;
+
+  function automatic void build_packet(input int record);
+    int position;
+    for (int row = 0; row < side_full; row++) begin
+      for (int column = 0; column < side_full; column++) begin
+        value_full[row][column] = normalize(int'(record_sum[record][16 * row + column]),
+                                            int'(record_weight[record][16 * row + column]));
+      end
+    end
+    for (int row = 0; row < side_eight; row++) begin
+      for (int column = 0; column < side_eight; column++) begin
+        value_eight[row][column] = (value_full[2 * row][2 * column] + value_full[2 * row][2 * column + 1]
+                                    + value_full[2 * row + 1][2 * column] + value_full[2 * row + 1][2 * column + 1] + 2) / 4;
+      end
+    end
+    for (int row = 0; row < side_four; row++) begin
+      for (int column = 0; column < side_four; column++) begin
+        value_four[row][column] = (value_eight[2 * row][2 * column] + value_eight[2 * row][2 * column + 1]
+                                   + value_eight[2 * row + 1][2 * column] + value_eight[2 * row + 1][2 * column + 1] + 2) / 4;
+      end
+    end
+
+    // Band order: two full rows, their 8x8 row, two more, their 8x8 row, then the 4x4 row.
+    position = 0;
+    for (int group = 0; group < side_four; group++) begin
+      for (int band = 0; band < 7; band++) begin
+        int width;
+        width = band == 6 ? 4 : (band == 2 || band == 5) ? 8 : 16;
+        for (int column = 0; column < width; column++) begin
+          case (band)
+            0: band_values[position] = value_full[4 * group][column];
+            1: band_values[position] = value_full[4 * group + 1][column];
+            2: band_values[position] = value_eight[2 * group][column];
+            3: band_values[position] = value_full[4 * group + 2][column];
+            4: band_values[position] = value_full[4 * group + 3][column];
+            5: band_values[position] = value_eight[2 * group + 1][column];
+            default: band_values[position] = value_four[group][column];
+          endcase
+          position++;
+        end
+      end
+    end
+    expected_beats[0] = {34'd0, record_flags[record], 2'b00, 3'(record_arrivals[record]),
+                         3'(record_expected[record]), 16'(record_tile[record])};
+    for (int beat = 1; beat < 64; beat++) begin
+      expected_beats[beat] = '0;
+    end
+    for (int bit_index = 0; bit_index < 4032; bit_index++) begin
+      expected_beats[1 + bit_index / 64][bit_index % 64] = band_values[bit_index / 12][bit_index % 12];
+    end
+  endfunction
+
+  // PACKET MONITOR
+  logic [63:0] packet_beats [PACKETS][64];
+  longint      packet_start_cycle [PACKETS];
+  longint      packet_end_cycle [PACKETS];
+  realtime     packet_start_time [PACKETS];
+  int          packet_count = 0;
+  int          packet_beat = 0;
+  int          packets_cut = 0;
+  int          sent_since_clear = 0;
+  int          flagged_since_clear = 0;
+  bit          monitor_on = 1'b0;
+  logic        last_valid = 1'b0;
+  logic        last_ready = 1'b0;
+  logic [63:0] last_data = '0;
+  logic        last_last = 1'b0;
+  longint      last_beat_cycle = 0;
+  int          core_reset_edges = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_reset_edges = core_reset_edges + 1;
+    end else begin
+      core_reset_edges = 0;
+    end
+    if (monitor_on) begin
+      if (!core_rst_n) begin
+        if (core_reset_edges > RESET_GRACE && m_axis_tvalid) begin
+          fail("stream in reset", "m_axis_tvalid high while core_rst_n is asserted");
+        end
+        if (packet_beat != 0) begin
+          packets_cut = packets_cut + 1;
+          packet_beat = 0;
+        end
+        last_valid = 1'b0;
+      end else begin
+        if (last_valid && !last_ready) begin
+          if (!m_axis_tvalid) begin
+            fail("stream hold", "m_axis_tvalid fell before m_axis_tready took the beat");
+          end else if (m_axis_tdata !== last_data || m_axis_tlast !== last_last) begin
+            fail("stream hold", "beat changed before m_axis_tready took it");
+          end
+        end
+        if ($isunknown(m_axis_tvalid)) begin
+          fail("stream unknown", "m_axis_tvalid is unknown after reset");
+        end
+        if (m_axis_tvalid && m_axis_tready) begin
+          if (packet_count >= PACKETS) begin
+            abort_run("packet store", "too many packets");
+          end
+          if (packet_beat == 0) begin
+            packet_start_cycle[packet_count] = core_cycle;
+            packet_start_time[packet_count] = $realtime;
+          end
+          packet_beats[packet_count][packet_beat] = m_axis_tdata;
+          last_beat_cycle = core_cycle;
+          if (m_axis_tlast != (packet_beat == 63)) begin
+            fail("stream tlast", $sformatf("m_axis_tlast is %0b on beat %0d", m_axis_tlast, packet_beat));
+          end
+          if (packet_beat == 63 || m_axis_tlast) begin
+            packet_end_cycle[packet_count] = core_cycle;
+            sent_since_clear = sent_since_clear + 1;
+            if (packet_beats[packet_count][0][29:24] != '0) begin
+              flagged_since_clear = flagged_since_clear + 1;
+            end
+            packet_count = packet_count + 1;
+            packet_beat = 0;
+          end else begin
+            packet_beat = packet_beat + 1;
+          end
+        end
+        last_valid = m_axis_tvalid;
+        last_ready = m_axis_tready;
+        last_data = m_axis_tdata;
+        last_last = m_axis_tlast;
+      end
+    end
+  end
+
+  function automatic int packets_of(input int tile);
+    int count;
+    count = 0;
+    for (int index = 0; index < packet_count; index++) begin
+      if (int'(packet_beats[index][0][15:0]) == tile) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int find_packet(input int tile, input int occurrence);
+    int seen;
+    seen = 0;
+    for (int index = 0; index < packet_count; index++) begin
+      if (int'(packet_beats[index][0][15:0]) == tile) begin
+        if (seen == occurrence) begin
+          return index;
+        end
+        seen++;
+      end
+    end
+    return -1;
+  endfunction
+
+  // PACKET CHECKS
+  // One process compares packets with records; the tasks below post a request to it.
+  localparam int CHECK_EXACT = 0;
+  localparam int CHECK_HEADER = 1;
+  localparam int CHECK_ABSENT = 2;
+  localparam int CHECK_NOT_CLEAN = 3;
+  localparam int CHECK_LOOSE = 4;
+  localparam int CHECK_QUERY = 5;
+  localparam int CHECK_BUILD = 6;
+
+  int         check_kind = 0;
+  string      check_name = "";
+  int         check_record = 0;
+  int         check_occurrence = 0;
+  int         check_total = 1;
+  int         check_arrivals = 0;
+  logic [5:0] check_flags = '0;
+  bit         check_result = 1'b0;
+  bit         check_go = 1'b0;
+
+  initial begin
+    forever begin
+      int tile;
+      int count;
+      int index;
+      logic [63:0] header;
+      wait (check_go);
+      tile = record_tile[check_record];
+      count = packets_of(tile);
+      index = find_packet(tile, check_occurrence);
+      check_result = 1'b1;
+      if (check_kind != CHECK_HEADER && check_kind != CHECK_ABSENT && check_kind != CHECK_NOT_CLEAN) begin
+        build_packet(check_record);
+      end
+      case (check_kind)
+        CHECK_BUILD: begin
+        end
+        CHECK_EXACT, CHECK_QUERY: begin
+          if (count != check_total || index < 0) begin
+            check_result = 1'b0;
+            if (check_kind == CHECK_EXACT) begin
+              fail(check_name, $sformatf("tile %04h left %0d times, expected %0d", tile, count, check_total));
+            end
+          end else begin
+            for (int beat = 0; beat < 64 && check_result; beat++) begin
+              if (packet_beats[index][beat] !== expected_beats[beat]) begin
+                check_result = 1'b0;
+                if (check_kind == CHECK_EXACT) begin
+                  fail(check_name, $sformatf("tile %04h beat %0d is %016h, expected %016h", tile, beat,
+                                             packet_beats[index][beat], expected_beats[beat]));
+                end
+              end
+            end
+          end
+        end
+        CHECK_HEADER: begin
+          if (count != 1) begin
+            fail(check_name, $sformatf("tile %04h left %0d times, expected once", tile, count));
+          end else begin
+            header = packet_beats[index][0];
+            if (header[18:16] != 3'(record_expected[check_record]) || header[21:19] != 3'(check_arrivals)
+                || header[29:24] != check_flags || header[63:30] != '0 || header[23:22] != '0) begin
+              fail(check_name, $sformatf("tile %04h header %016h, expected count %0d, arrivals %0d, flags %06b",
+                                         tile, header, record_expected[check_record], check_arrivals, check_flags));
+            end
+          end
+        end
+        CHECK_ABSENT: begin
+          if (count != 0) begin
+            fail(check_name, $sformatf("tile %04h left %0d times, expected never", tile, count));
+          end
+        end
+        CHECK_NOT_CLEAN: begin
+          if (count > 1) begin
+            fail(check_name, $sformatf("tile %04h left %0d times", tile, count));
+          end else if (count == 1 && packet_beats[index][0][29:24] == '0) begin
+            fail(check_name, $sformatf("tile %04h left clean", tile));
+          end
+        end
+        default: begin
+          // A clean packet must equal the record. A flagged one may carry only the allowed flags.
+          header = count == 1 ? packet_beats[index][0] : '0;
+          if (count > 1) begin
+            fail(check_name, $sformatf("tile %04h left %0d times", tile, count));
+          end else if (count == 1 && header[29:24] != '0) begin
+            if ((header[29:24] & ~check_flags) != '0 || (check_arrivals > 0 && header[21:19] != 3'(check_arrivals))
+                || header[18:16] != 3'(record_expected[check_record])) begin
+              fail(check_name, $sformatf("tile %04h header %016h, allowed flags %06b, arrivals %0d", tile, header,
+                                         check_flags, check_arrivals));
+            end
+          end else if (count == 1) begin
+            for (int beat = 0; beat < 64; beat++) begin
+              if (packet_beats[index][beat] !== expected_beats[beat]) begin
+                fail(check_name, $sformatf("tile %04h left clean with beat %0d %016h, expected %016h", tile, beat,
+                                           packet_beats[index][beat], expected_beats[beat]));
+                break;
+              end
+            end
+          end
+        end
+      endcase
+      check_go = 1'b0;
+    end
+  end
+
+  task automatic post_check(input int kind, input string check, input int record, input int occurrence,
+                            input int total, input int arrivals, input logic [5:0] flags);
+    check_kind = kind;
+    check_name = check;
+    check_record = record;
+    check_occurrence = occurrence;
+    check_total = total;
+    check_arrivals = arrivals;
+    check_flags = flags;
+    check_go = 1'b1;
+    wait (!check_go);
+    #(0.001);
+  endtask
+
+  // Packet equal to the record, sent exactly once.
+  task automatic check_exact(input string check, input int record);
+    post_check(CHECK_EXACT, check, record, 0, 1, 0, '0);
+  endtask
+
+  // The given occurrence of the tile equals the record, and the tile left `total` times.
+  task automatic check_exact_at(input string check, input int record, input int occurrence, input int total);
+    post_check(CHECK_EXACT, check, record, occurrence, total, 0, '0);
+  endtask
+
+  // Header of the tile's single packet: expected count, arrivals and flags; values not compared.
+  task automatic check_header(input string check, input int record, input int arrivals, input logic [5:0] flags);
+    post_check(CHECK_HEADER, check, record, 0, 1, arrivals, flags);
+  endtask
+
+  task automatic check_absent(input string check, input int record);
+    post_check(CHECK_ABSENT, check, record, 0, 0, 0, '0);
+  endtask
+
+  // The tile is either absent or flagged, never clean.
+  task automatic check_not_clean(input string check, input int record);
+    post_check(CHECK_NOT_CLEAN, check, record, 0, 0, 0, '0);
+  endtask
+
+  task automatic check_clean_exact_or_flagged(input string check, input int record);
+    post_check(CHECK_LOOSE, check, record, 0, 0, 0, 6'h3F);
+  endtask
+
+  // Clean and exact, or flagged with allowed flags only and the given arrivals, or absent.
+  task automatic check_loose(input string check, input int record, input int arrivals, input logic [5:0] allowed);
+    post_check(CHECK_LOOSE, check, record, 0, 0, arrivals, allowed);
+  endtask
+
+  task automatic clean_and_exact(input int record, output bit result);
+    post_check(CHECK_QUERY, "", record, 0, 1, 0, '0);
+    result = check_result && packet_beats[find_packet(record_tile[record], 0)][0][29:24] == '0;
+  endtask
+
+  // Waits until the lanes are empty and the stream has been quiet for `quiet` core cycles.
+  task automatic wait_quiet(input int quiet);
+    longint limit;
+    longint sent;
+    wait_lanes_sent();
+    sent = core_cycle;
+    limit = core_cycle + 400000;
+    while (core_cycle - last_beat_cycle < quiet || core_cycle - sent < quiet || m_axis_tvalid === 1'b1) begin
+      @(posedge core_clk);
+      if (core_cycle > limit) begin
+        abort_run("quiet", "the stream never went quiet");
+      end
+    end
+  endtask
+
+  task automatic wait_packets(input int count, input int limit_cycles);
+    longint limit;
+    limit = core_cycle + limit_cycles;
+    while (packet_count < count && core_cycle < limit) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic set_ready(input logic level);
+    @(posedge core_clk);
+    #(0.2);
+    m_axis_tready = level;
+  endtask
+
+  // AXI4-LITE MASTER
+  int          aw_count = 0;
+  int          w_count = 0;
+  int          b_count = 0;
+  int          ar_count = 0;
+  int          r_count = 0;
+  longint      aw_cycle = 0;
+  longint      w_cycle = 0;
+  longint      ar_cycle = 0;
+  logic [1:0]  b_response = '0;
+  logic [1:0]  r_response = '0;
+  logic [31:0] r_value = '0;
+  int          cfg_reset_edges = 0;
+  int          writes_open = 0;
+  int          reads_open = 0;
+  int          aw_open = 0;
+  int          w_open = 0;
+  bit          axil_monitor_on = 1'b0;
+
+  always @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      cfg_reset_edges = cfg_reset_edges + 1;
+      aw_open = 0;
+      w_open = 0;
+      writes_open = 0;
+      reads_open = 0;
+      if (axil_monitor_on && cfg_reset_edges > RESET_GRACE
+          && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid)) begin
+        fail("register port in reset", "a ready or response is high while cfg_rst_n is asserted");
+      end
+    end else begin
+      cfg_reset_edges = 0;
+      if (s_axil_awvalid && s_axil_awready) begin
+        aw_count = aw_count + 1;
+        aw_cycle = cfg_cycle;
+        aw_open = aw_open + 1;
+      end
+      if (s_axil_wvalid && s_axil_wready) begin
+        w_count = w_count + 1;
+        w_cycle = cfg_cycle;
+        w_open = w_open + 1;
+      end
+      if (aw_open > 0 && w_open > 0) begin
+        aw_open = aw_open - 1;
+        w_open = w_open - 1;
+        writes_open = writes_open + 1;
+      end
+      if (s_axil_arvalid && s_axil_arready) begin
+        ar_count = ar_count + 1;
+        ar_cycle = cfg_cycle;
+        reads_open = reads_open + 1;
+      end
+      if (s_axil_bvalid && s_axil_bready) begin
+        b_count = b_count + 1;
+        b_response = s_axil_bresp;
+        if (axil_monitor_on && writes_open == 0) begin
+          fail("register response", "write response without an accepted write");
+        end
+        writes_open = writes_open > 0 ? writes_open - 1 : 0;
+      end
+      if (s_axil_rvalid && s_axil_rready) begin
+        r_count = r_count + 1;
+        r_response = s_axil_rresp;
+        r_value = s_axil_rdata;
+        if (axil_monitor_on && reads_open == 0) begin
+          fail("register response", "read response without an accepted read");
+        end
+        reads_open = reads_open > 0 ? reads_open - 1 : 0;
+      end
+    end
+  end
+
+  task automatic cfg_step();
+    @(posedge cfg_clk);
+    #(0.2);
+  endtask
+
+  // Each channel pair has one process that runs the handshakes; the tasks below only post a request,
+  // which keeps the code that Verilator inlines at every call small.
+  logic [11:0] write_address = '0;
+  logic [31:0] write_data = '0;
+  logic [3:0]  write_strobe = '0;
+  int          write_address_delay = 0;
+  int          write_data_delay = 0;
+  int          write_response_delay = 0;
+  logic [1:0]  write_response = '0;
+  bit          write_go = 1'b0;
+
+  initial begin
+    forever begin
+      int aw_start;
+      int w_start;
+      int b_start;
+      int step;
+      wait (write_go);
+      aw_start = aw_count;
+      w_start = w_count;
+      b_start = b_count;
+      step = 0;
+      cfg_step();
+      while (b_count == b_start) begin
+        if (step == write_address_delay && aw_count == aw_start) begin
+          s_axil_awaddr = write_address;
+          s_axil_awvalid = 1'b1;
+        end
+        if (step == write_data_delay && w_count == w_start) begin
+          s_axil_wdata = write_data;
+          s_axil_wstrb = write_strobe;
+          s_axil_wvalid = 1'b1;
+        end
+        s_axil_bready = step >= write_response_delay;
+        cfg_step();
+        step++;
+        if (aw_count != aw_start) begin
+          s_axil_awvalid = 1'b0;
+        end
+        if (w_count != w_start) begin
+          s_axil_wvalid = 1'b0;
+        end
+        if (step > 64) begin
+          s_axil_awvalid = 1'b0;
+          s_axil_wvalid = 1'b0;
+          s_axil_bready = 1'b0;
+          abort_run("register write", $sformatf("no response to a write of 0x%03h", write_address));
+        end
+      end
+      s_axil_bready = 1'b0;
+      write_response = b_response;
+      write_go = 1'b0;
+    end
+  end
+
+  // A write with its address and data offered `address_delay` and `data_delay` cycles after the start.
+  task automatic axil_write_timed(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                  input int address_delay, input int data_delay, input int response_delay,
+                                  output logic [1:0] response);
+    write_address = address;
+    write_data = data;
+    write_strobe = strobe;
+    write_address_delay = address_delay;
+    write_data_delay = data_delay;
+    write_response_delay = response_delay;
+    write_go = 1'b1;
+    wait (!write_go);
+    response = write_response;
+  endtask
+
+  task automatic axil_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                            output logic [1:0] response);
+    axil_write_timed(address, data, strobe, 0, 0, 0, response);
+  endtask
+
+  logic [11:0] read_address = '0;
+  int          read_response_delay = 0;
+  logic [31:0] read_data = '0;
+  logic [1:0]  read_response = '0;
+  bit          read_go = 1'b0;
+
+  initial begin
+    forever begin
+      int ar_start;
+      int r_start;
+      int step;
+      logic [31:0] held;
+      bit held_valid;
+      wait (read_go);
+      ar_start = ar_count;
+      r_start = r_count;
+      step = 0;
+      held_valid = 1'b0;
+      held = '0;
+      cfg_step();
+      s_axil_araddr = read_address;
+      s_axil_arvalid = 1'b1;
+      s_axil_rready = read_response_delay == 0;
+      while (r_count == r_start) begin
+        cfg_step();
+        step++;
+        if (ar_count != ar_start) begin
+          s_axil_arvalid = 1'b0;
+        end
+        if (s_axil_rvalid && !s_axil_rready) begin
+          if (held_valid && held !== s_axil_rdata) begin
+            fail("register read hold", "rdata changed before rready");
+          end
+          held = s_axil_rdata;
+          held_valid = 1'b1;
+        end
+        s_axil_rready = step >= read_response_delay;
+        if (step > 64) begin
+          s_axil_arvalid = 1'b0;
+          s_axil_rready = 1'b0;
+          abort_run("register read", $sformatf("no response to a read of 0x%03h", read_address));
+        end
+      end
+      s_axil_rready = 1'b0;
+      read_data = r_value;
+      read_response = r_response;
+      read_go = 1'b0;
+    end
+  end
+
+  task automatic axil_read_timed(input logic [11:0] address, input int response_delay,
+                                 output logic [31:0] data, output logic [1:0] response);
+    read_address = address;
+    read_response_delay = response_delay;
+    read_go = 1'b1;
+    wait (!read_go);
+    data = read_data;
+    response = read_response;
+  endtask
+
+  task automatic axil_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    axil_read_timed(address, 0, data, response);
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axil_read(address, data, response);
+    if (response != OKAY) begin
+      fail("register response", $sformatf("read of 0x%03h answered %0b", address, response));
+    end
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    axil_write(address, data, 4'hF, response);
+    if (response != OKAY) begin
+      fail("register response", $sformatf("write of 0x%03h answered %0b", address, response));
+    end
+  endtask
+
+  task automatic check_register(input string check, input logic [11:0] address, input logic [31:0] want);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== want) begin
+      fail(check, $sformatf("register 0x%03h reads 0x%08h, expected 0x%08h", address, data, want));
+    end
+  endtask
+
+  // Dropped words of every lane, at the receiver and in the core.
+  task automatic read_dropped(output longint total);
+    logic [31:0] data;
+    total = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      read_register(REG_LANE_DROPPED + 12'(4 * lane), data);
+      total += data;
+      read_register(REG_CORE_DROPPED + 12'(4 * lane), data);
+      total += data;
+    end
+  endtask
+
+  task automatic read_lane_dropped(input int lane, output longint total);
+    logic [31:0] data;
+    read_register(REG_LANE_DROPPED + 12'(4 * lane), data);
+    total = data;
+    read_register(REG_CORE_DROPPED + 12'(4 * lane), data);
+    total += data;
+  endtask
+
+  // The counters that count packets agree with the packets seen since the last clear.
+  task automatic check_packet_counters(input string check);
+    check_register({check, " TILES_SENT"}, REG_TILES_SENT, 32'(sent_since_clear));
+    check_register({check, " TILES_FLAGGED"}, REG_TILES_FLAGGED, 32'(flagged_since_clear));
+  endtask
+
+  // RESETS
+  task automatic wait_ready(input string check);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    status = '0;
+    while (status[8] !== 1'b1 || status[15:12] !== 4'hF) begin
+      read_register(REG_STATUS, status);
+      polls++;
+      if (polls > 400) begin
+        abort_run(check, $sformatf("STATUS stays 0x%08h, core and lanes never ready", status));
+      end
+    end
+  endtask
+
+  task automatic pulse_core_reset(input int cycles);
+    @(posedge core_clk);
+    #(0.3);
+    core_rst_n = 1'b0;
+    repeat (cycles) @(posedge core_clk);
+    #(0.3);
+    core_rst_n = 1'b1;
+    sent_since_clear = 0;
+    flagged_since_clear = 0;
+  endtask
+
+  task automatic pulse_cfg_reset(input int cycles);
+    @(posedge cfg_clk);
+    #(0.3);
+    cfg_rst_n = 1'b0;
+    repeat (cycles) @(posedge cfg_clk);
+    #(0.3);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_lane_reset(input int lane, input int cycles);
+    @(posedge rx_clk[lane]);
+    #(0.3);
+    rx_rst_n[lane] = 1'b0;
+    repeat (cycles) @(posedge rx_clk[lane]);
+    #(0.3);
+    rx_rst_n[lane] = 1'b1;
+  endtask
+
+  // All resets from time 0, each held a little past its minimum length.
+  // Every reset from time 0, each released after its minimum length in its own clock.
+  task automatic start_up();
+    // Assertions inside the design wait until the resets have acted on a random start state.
+    $assertoff;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    rx_rst_n = '0;
+    monitor_on = 1'b1;
+    axil_monitor_on = 1'b1;
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+        #(0.3);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (CFG_RESET_CYCLES) @(posedge cfg_clk);
+        #(0.3);
+        cfg_rst_n = 1'b1;
+      end
+      begin
+        repeat (LANE_RESET_CYCLES) @(posedge rx_clk[0]);
+        #(0.3);
+        rx_rst_n[0] = 1'b1;
+      end
+      begin
+        repeat (LANE_RESET_CYCLES) @(posedge rx_clk[1]);
+        #(0.3);
+        rx_rst_n[1] = 1'b1;
+      end
+      begin
+        repeat (LANE_RESET_CYCLES) @(posedge rx_clk[2]);
+        #(0.3);
+        rx_rst_n[2] = 1'b1;
+      end
+      begin
+        repeat (LANE_RESET_CYCLES) @(posedge rx_clk[3]);
+        #(0.3);
+        rx_rst_n[3] = 1'b1;
+      end
+    join
+    $asserton;
+    wait_ready("start up");
+  endtask
+
+  // WATCHDOG
+  initial begin
+    real limit_us;
+    limit_us = 150.0;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    abort_run("watchdog", $sformatf("run %s still going after %0.1f us", test_name, limit_us));
+  end
+
+  // WORKLOAD
+  logic [119:0] workload_rows [WORKLOAD_ROWS];
+  logic [63:0]  workload_beats [WORKLOAD_BEATS];
+
+  task automatic run_workload();
+    int rows;
+    int tiles;
+    int record;
+    int tile_record [65536];
+    int lane_tile [4];
+    longint dropped;
+    longint missing;
+    longint words;
+    longint in_window;
+    realtime window_start;
+    realtime window_end;
+    real rate;
+    real drain;
+    int saturated;
+    longint spacing;
+
+    workload_rows[0] = '0;
+    workload_beats[0] = '0;
+    $readmemh("tests/cases/workload_lanes.hex", workload_rows);
+    $readmemh("tests/cases/workload_packets.hex", workload_beats);
+    rows = int'(workload_rows[0]);
+    tiles = int'(workload_beats[0]);
+    if (rows <= 0 || rows >= WORKLOAD_ROWS || tiles <= 0 || 64 * tiles >= WORKLOAD_BEATS || tiles > RECORDS) begin
+      abort_run("workload cases", $sformatf("case files give %0d rows and %0d packets", rows, tiles));
+    end
+
+    // The bench's own sums must agree with the model's packets.
+    for (int tile = 0; tile < 65536; tile++) begin
+      tile_record[tile] = -1;
+    end
+    lane_tile = '{-1, -1, -1, -1};
+    for (int row = 1; row <= rows; row++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [29:0] word;
+        word = workload_rows[row][30 * lane +: 30];
+        if (word[29:28] == KIND_HEADER) begin
+          if (tile_record[word[27:12]] < 0) begin
+            tile_record[word[27:12]] = new_record(int'(word[27:12]), int'(word[11:9]));
+          end
+          lane_tile[lane] = tile_record[word[27:12]];
+          record_words[lane_tile[lane]]++;
+        end else if (word[29:28] != KIND_IDLE && lane_tile[lane] >= 0) begin
+          accumulate(lane_tile[lane], int'(word[27:16]), int'(word[15:8]), int'(word[7:0]));
+          record_words[lane_tile[lane]]++;
+          if (word[29:28] == KIND_LAST) begin
+            record_arrivals[lane_tile[lane]]++;
+          end
+        end
+      end
+    end
+    for (int tile = 0; tile < tiles; tile++) begin
+      record = tile_record[workload_beats[1 + 64 * tile][15:0]];
+      if (record < 0) begin
+        fail("model agreement", $sformatf("expected packet %0d has a tile the lanes never send", tile));
+        continue;
+      end
+      post_check(CHECK_BUILD, "", record, 0, 0, 0, '0);
+      for (int beat = 0; beat < 64; beat++) begin
+        if (expected_beats[beat] !== workload_beats[1 + 64 * tile + beat]) begin
+          fail("model agreement", $sformatf("tile %04h beat %0d: bench %016h, model %016h",
+                                            record_tile[record], beat, expected_beats[beat],
+                                            workload_beats[1 + 64 * tile + beat]));
+          break;
+        end
+      end
+    end
+    if (record_count != tiles) begin
+      fail("model agreement", $sformatf("lanes open %0d tiles, model sends %0d", record_count, tiles));
+    end
+
+    // Full lane rate from all four lanes.
+    track_lanes = 1'b1;
+    lane_sent = '{0, 0, 0, 0};
+    for (int row = 1; row <= rows; row++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_push(lane, workload_rows[row][30 * lane +: 30]);
+      end
+    end
+    wait_lanes_sent();
+    track_lanes = 1'b0;
+    wait_packets(tiles, 20000);
+    wait_quiet(300);
+
+    // Packets against the model, each exactly once.
+    missing = 0;
+    for (int tile = 0; tile < tiles; tile++) begin
+      int tile_id;
+      int index;
+      bit equal;
+      tile_id = int'(workload_beats[1 + 64 * tile][15:0]);
+      index = find_packet(tile_id, 0);
+      equal = index >= 0 && packets_of(tile_id) == 1;
+      for (int beat = 0; beat < 64 && equal; beat++) begin
+        if (packet_beats[index][beat] !== workload_beats[1 + 64 * tile + beat]) begin
+          fail("workload packet", $sformatf("tile %04h beat %0d is %016h, expected %016h", tile_id, beat,
+                                            packet_beats[index][beat], workload_beats[1 + 64 * tile + beat]));
+          equal = 1'b0;
+        end
+      end
+      if (index < 0 || packets_of(tile_id) != 1) begin
+        fail("workload packet", $sformatf("tile %04h left %0d times, expected once", tile_id, packets_of(tile_id)));
+      end
+      if (!equal && tile_record[tile_id] >= 0) begin
+        missing += record_words[tile_record[tile_id]];
+      end
+    end
+    if (packet_count != tiles) begin
+      fail("workload packet count", $sformatf("%0d packets, expected %0d", packet_count, tiles));
+    end
+    if (packets_cut != 0) begin
+      fail("workload packet count", "a packet was cut short");
+    end
+
+    read_dropped(dropped);
+    check_packet_counters("workload counters");
+    check_register("workload errors", REG_ERRORS, 32'h0);
+    check_register("workload malformed", REG_MALFORMED, 32'h0);
+    group_done("workload packets");
+
+    // Lane words per core cycle while all four lanes are sending.
+    window_start = lane_first_time[0];
+    window_end = lane_last_time[0];
+    for (int lane = 1; lane < 4; lane++) begin
+      window_start = lane_first_time[lane] > window_start ? lane_first_time[lane] : window_start;
+      window_end = lane_last_time[lane] < window_end ? lane_last_time[lane] : window_end;
+    end
+    in_window = 0;
+    words = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      real period;
+      words += lane_sent[lane];
+      if (lane_gaps[lane] != 0) begin
+        fail("workload lane rate", $sformatf("lane %0d had %0d idle cycles inside the traffic", lane, lane_gaps[lane]));
+      end
+      period = (lane_last_time[lane] - lane_first_time[lane]) / (lane_sent[lane] - 1);
+      in_window += longint'((window_end - window_start) / period) + 1;
+    end
+    rate = (in_window - dropped - missing) / ((window_end - window_start) / core_period_ns);
+
+    // Packet spacing where the next tile was complete at the lanes 40 cycles before the previous packet began.
+    saturated = 0;
+    spacing = 0;
+    for (int index = 1; index < packet_count; index++) begin
+      if (tile_done_time[packet_beats[index][0][15:0]] < packet_start_time[index - 1] - 40 * core_period_ns) begin
+        saturated++;
+        spacing += packet_start_cycle[index] - packet_start_cycle[index - 1];
+      end
+    end
+    if (saturated > 0) begin
+      drain = real'(spacing) / saturated;
+      spacing = 0;
+      for (int index = 1; index < packet_count; index++) begin
+        if (tile_done_time[packet_beats[index][0][15:0]] < packet_start_time[index - 1] - 40 * core_period_ns
+            && (spacing == 0 || packet_start_cycle[index] - packet_start_cycle[index - 1] < spacing)) begin
+          spacing = packet_start_cycle[index] - packet_start_cycle[index - 1];
+        end
+      end
+      $display("workload: packets queued behind another start %0.2f cycles apart on average, %0d at least", drain, spacing);
+    end else begin
+      drain = 0.0;
+      for (int index = 1; index < packet_count; index++) begin
+        if (index == 1 || packet_end_cycle[index] - packet_end_cycle[index - 1] < drain) begin
+          drain = packet_end_cycle[index] - packet_end_cycle[index - 1];
+        end
+      end
+    end
+    $display("workload: %0d words, %0d tiles, %0d packets queued behind another", words, tiles, saturated);
+    $display("FIGURE lane_words_per_core_cycle %0.3f", rate);
+    $display("FIGURE dropped_words %0d", dropped + missing);
+    $display("FIGURE drain_cycles_per_tile %0.2f", drain);
+    $display("FIGURE workload_from_ns %0.1f", window_start);
+    $display("FIGURE workload_to_ns %0.1f", window_end);
+    $display("FIGURE cycles %0d", longint'((window_end - window_start) / core_period_ns));
+    if (dropped + missing != 0) begin
+      fail("workload dropped words", $sformatf("%0d words dropped or missing", dropped + missing));
+    end
+    group_done("workload counters and drops");
+  endtask
+
+  // IDLE
+  task automatic run_idle();
+    realtime idle_start;
+    longint dropped;
+    idle_start = $realtime;
+    repeat (int'(6000.0 / core_period_ns)) @(posedge core_clk);
+    $display("FIGURE idle_from_ns %0.1f", idle_start);
+    $display("FIGURE idle_to_ns %0.1f", $realtime);
+    if (packet_count != 0 || last_beat_cycle != 0) begin
+      fail("idle stream", "a beat left while the lanes were idle");
+    end
+    check_register("idle status", REG_STATUS, STATUS_READY);
+    read_dropped(dropped);
+    expect_equal("idle dropped words", dropped, 0);
+    check_register("idle tiles", REG_TILES_SENT, 32'h0);
+  endtask
+
+  // REGISTERS
+  task automatic check_response(input string check, input logic [1:0] got, input logic [1:0] want);
+    if (got !== want) begin
+      fail(check, $sformatf("response %02b, expected %02b", got, want));
+    end
+  endtask
+
+  // A read and a write of one address offered with the read `offset` cycles after the write.
+  task automatic read_during_write(input logic [11:0] address, input logic [31:0] old_value,
+                                   input logic [31:0] new_value, input int offset, output bit same_cycle);
+    logic [31:0] data;
+    logic [1:0]  read_answer;
+    logic [1:0]  write_answer;
+    longint      write_cycle;
+    fork
+      begin
+        repeat (offset < 0 ? -offset : 0) cfg_step();
+        axil_write(address, new_value, 4'hF, write_answer);
+      end
+      begin
+        repeat (offset > 0 ? offset : 0) cfg_step();
+        axil_read(address, data, read_answer);
+      end
+    join
+    check_response("read during write", read_answer, OKAY);
+    check_response("write during read", write_answer, OKAY);
+    write_cycle = aw_cycle > w_cycle ? aw_cycle : w_cycle;
+    same_cycle = ar_cycle == write_cycle;
+    if (ar_cycle <= write_cycle && data !== old_value) begin
+      fail("read during write", $sformatf("read accepted %0d cycles before the write returned 0x%08h, expected 0x%08h",
+                                          write_cycle - ar_cycle, data, old_value));
+    end
+    if (ar_cycle >= write_cycle + 2 && data !== new_value) begin
+      fail("read during write", $sformatf("read accepted %0d cycles after the write returned 0x%08h, expected 0x%08h",
+                                          ar_cycle - write_cycle, data, new_value));
+    end
+    write_register(address, old_value);
+  endtask
+
+  task automatic ready_pulse(input int cycles);
+    set_ready(1'b1);
+    repeat (cycles - 1) @(posedge core_clk);
+    set_ready(1'b0);
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [1:0]  response;
+    logic [11:0] unmapped [8] = '{12'h018, 12'h01C, 12'h050, 12'h054, 12'h0FC, 12'h100, 12'h7FC, 12'hFFC};
+    logic [11:0] read_only [14] = '{REG_ID, REG_STATUS, 12'h020, 12'h024, 12'h028, 12'h02C, 12'h030, 12'h034,
+                                    12'h038, 12'h03C, REG_TILES_SENT, REG_TILES_FLAGGED, REG_MALFORMED, REG_LATE};
+    int          tile;
+    int          lost;
+    int          next;
+    bit          same_cycle;
+    int          same_cycles;
+
+    // Reset values
+    check_register("register reset ID", REG_ID, ID_VALUE);
+    check_register("register reset CONTROL", REG_CONTROL, 32'h0);
+    check_register("register reset STATUS", REG_STATUS, STATUS_READY);
+    check_register("register reset TIMEOUT", REG_TIMEOUT, TIMEOUT_RESET);
+    check_register("register reset LATE_WINDOW", REG_LATE_WINDOW, LATE_WINDOW_RESET);
+    check_register("register reset ERRORS", REG_ERRORS, 32'h0);
+    for (int index = 2; index < 14; index++) begin
+      check_register("register reset counters", read_only[index], 32'h0);
+    end
+    group_done("register reset values");
+
+    // Unmapped addresses
+    for (int index = 0; index < 8; index++) begin
+      axil_read(unmapped[index], data, response);
+      check_response($sformatf("unmapped read 0x%03h", unmapped[index]), response, SLVERR);
+      expect_equal($sformatf("unmapped read 0x%03h data", unmapped[index]), data, 0);
+      axil_write(unmapped[index], 32'hFFFF_FFFF, 4'hF, response);
+      check_response($sformatf("unmapped write 0x%03h", unmapped[index]), response, SLVERR);
+    end
+    check_register("unmapped write ignored", REG_TIMEOUT, TIMEOUT_RESET);
+    check_register("unmapped write ignored", REG_LATE_WINDOW, LATE_WINDOW_RESET);
+    check_register("unmapped write ignored", REG_ERRORS, 32'h0);
+    group_done("unmapped addresses");
+
+    // Read-only registers ignore writes
+    for (int index = 0; index < 14; index++) begin
+      axil_write(read_only[index], 32'hFFFF_FFFF, 4'hF, response);
+      check_response($sformatf("read-only write 0x%03h", read_only[index]), response, OKAY);
+    end
+    check_register("read-only ID", REG_ID, ID_VALUE);
+    check_register("read-only STATUS", REG_STATUS, STATUS_READY);
+    for (int index = 2; index < 14; index++) begin
+      check_register("read-only counters", read_only[index], 32'h0);
+    end
+    write_register(REG_CONTROL, 32'h0);
+    check_register("CONTROL reads 0", REG_CONTROL, 32'h0);
+    group_done("read-only registers");
+
+    // Byte strobes on both configuration registers
+    write_register(REG_TIMEOUT, 32'h00A5_C3E1);
+    check_register("TIMEOUT write", REG_TIMEOUT, 32'h00A5_C3E1);
+    axil_write(REG_TIMEOUT, 32'hFFFF_FFFF, 4'b0000, response);
+    check_register("TIMEOUT strobe none", REG_TIMEOUT, 32'h00A5_C3E1);
+    axil_write(REG_TIMEOUT, 32'h1122_3344, 4'b0001, response);
+    check_register("TIMEOUT strobe 0", REG_TIMEOUT, 32'h00A5_C344);
+    axil_write(REG_TIMEOUT, 32'h1122_3344, 4'b0010, response);
+    check_register("TIMEOUT strobe 1", REG_TIMEOUT, 32'h00A5_3344);
+    axil_write(REG_TIMEOUT, 32'h1122_3344, 4'b0100, response);
+    check_register("TIMEOUT strobe 2", REG_TIMEOUT, 32'h0022_3344);
+    axil_write(REG_TIMEOUT, 32'hFFFF_FFFF, 4'b1000, response);
+    check_register("TIMEOUT strobe 3", REG_TIMEOUT, 32'h0022_3344);
+    write_register(REG_TIMEOUT, 32'hFFFF_FFFF);
+    check_register("TIMEOUT width", REG_TIMEOUT, 32'h00FF_FFFF);
+    write_register(REG_LATE_WINDOW, 32'h005A_3C1E);
+    check_register("LATE_WINDOW write", REG_LATE_WINDOW, 32'h005A_3C1E);
+    axil_write(REG_LATE_WINDOW, 32'hFFFF_FFFF, 4'b1010, response);
+    check_register("LATE_WINDOW strobes 1 and 3", REG_LATE_WINDOW, 32'h005A_FF1E);
+    axil_write(REG_LATE_WINDOW, 32'h0000_0000, 4'b0101, response);
+    check_register("LATE_WINDOW strobes 0 and 2", REG_LATE_WINDOW, 32'h0000_FF00);
+    write_register(REG_LATE_WINDOW, 32'hFFFF_FFFF);
+    check_register("LATE_WINDOW width", REG_LATE_WINDOW, 32'h00FF_FFFF);
+    group_done("byte strobes");
+
+    // Address and data in either order, and responses held off
+    axil_write_timed(REG_TIMEOUT, 32'h0000_0123, 4'hF, 3, 0, 0, response);
+    check_response("write data first", response, OKAY);
+    check_register("write data first", REG_TIMEOUT, 32'h0000_0123);
+    axil_write_timed(REG_TIMEOUT, 32'h0000_0456, 4'hF, 0, 3, 0, response);
+    check_response("write address first", response, OKAY);
+    check_register("write address first", REG_TIMEOUT, 32'h0000_0456);
+    axil_write_timed(REG_LATE_WINDOW, 32'h0000_0789, 4'hF, 0, 0, 4, response);
+    check_response("write response held", response, OKAY);
+    axil_read_timed(REG_LATE_WINDOW, 4, data, response);
+    expect_equal("read response held", data, 32'h0000_0789);
+    write_register(REG_TIMEOUT, TIMEOUT_RESET);
+    write_register(REG_LATE_WINDOW, LATE_WINDOW_RESET);
+    group_done("write channel order and held responses");
+
+    // A read and a write of one address in one cycle
+    same_cycles = 0;
+    for (int offset = -2; offset <= 2; offset++) begin
+      read_during_write(REG_TIMEOUT, TIMEOUT_RESET, 32'h0000_0777, offset, same_cycle);
+      same_cycles += same_cycle;
+      read_during_write(REG_LATE_WINDOW, LATE_WINDOW_RESET, 32'h0000_0999, offset, same_cycle);
+      same_cycles += same_cycle;
+    end
+    $display("read during write: %0d of 10 pairs accepted in the same cycle", same_cycles);
+    group_done("read and write of one address");
+
+    // Errors, drops and their counters
+    lost = 5;
+    for (int index = 0; index < lost; index++) begin
+      lane_push(1, pixel_word(100, 10, index, index == lost - 1));
+    end
+    tile = new_tile(0);
+    push_contribution(2, tile, 0, 7, ORDER_RASTER, 1'b1);
+    wait_quiet(150);
+    check_register("lost header LANE_DROPPED", REG_LANE_DROPPED + 12'h4, 32'(lost));
+    check_register("lost header CORE_DROPPED", REG_CORE_DROPPED + 12'h4, 32'h0);
+    begin
+      longint total;
+      read_lane_dropped(2, total);
+      expect_equal("malformed dropped words", total, 7);
+    end
+    check_register("malformed MALFORMED", REG_MALFORMED, 32'h1);
+    read_register(REG_ERRORS, data);
+    if (data[ERROR_MALFORMED] !== 1'b1 || data[ERROR_LANE_DROP] !== 1'b1 || data[7:1] !== '0 || data[31:10] !== '0) begin
+      fail("ERRORS bits", $sformatf("ERRORS 0x%08h after a malformed header and a lost header", data));
+    end
+    write_register(REG_ERRORS, 32'h0);
+    check_register("ERRORS write 0", REG_ERRORS, data);
+    axil_write(REG_ERRORS, 32'hFFFF_FFFF, 4'b0000, response);
+    check_register("ERRORS strobe none", REG_ERRORS, data);
+    axil_write(REG_ERRORS, 32'h0000_0100, 4'b0001, response);
+    check_register("ERRORS strobe 0 only", REG_ERRORS, data);
+    axil_write(REG_ERRORS, 32'h0000_0001, 4'b0001, response);
+    data[ERROR_MALFORMED] = 1'b0;
+    check_register("ERRORS clear bit 0", REG_ERRORS, data);
+    axil_write(REG_ERRORS, 32'h0000_0300, 4'b0010, response);
+    check_register("ERRORS clear bits 8 and 9", REG_ERRORS, 32'h0);
+    group_done("ERRORS and drop counters");
+
+    // Packets and flagged packets
+    tile = new_tile(1);
+    push_contribution(0, tile, 1, 256, ORDER_RASTER, 1'b1);
+    lost = new_tile(1);
+    push_contribution(3, lost, 1, 30, ORDER_RANDOM, 1'b0);
+    record_arrivals[lost] = 1;
+    record_flags[lost][FLAG_LOST_LAST] = 1'b1;
+    next = new_tile(1);
+    push_contribution(3, next, 1, 40, ORDER_COLUMN, 1'b1);
+    wait_quiet(150);
+    check_exact("register run packet", tile);
+    check_exact("lost last packet", lost);
+    check_exact("after lost last packet", next);
+    check_packet_counters("packet counters");
+    check_register("ERRORS lost last", REG_ERRORS, 32'h1 << ERROR_LOST_LAST);
+    group_done("packet counters");
+
+    // Clear of all counters
+    write_register(REG_CONTROL, 32'h1);
+    sent_since_clear = 0;
+    flagged_since_clear = 0;
+    check_register("CONTROL reads 0", REG_CONTROL, 32'h0);
+    for (int index = 6; index < 14; index++) begin
+      check_register("CONTROL clears counters", read_only[index], 32'h0);
+    end
+    check_register("CONTROL keeps LANE_DROPPED", REG_LANE_DROPPED + 12'h4, 32'h5);
+    group_done("counter clear");
+
+    // STATUS while a packet is held
+    set_ready(1'b0);
+    tile = new_tile(1);
+    push_contribution(0, tile, 1, 20, ORDER_RASTER, 1'b1);
+    wait_lanes_sent();
+    while (m_axis_tvalid !== 1'b1) begin
+      @(posedge core_clk);
+    end
+    ready_pulse(3);
+    read_register(REG_STATUS, data);
+    if (data[16] !== 1'b1 || data[7:0] == 8'h00 || data[8] !== 1'b1 || data[15:12] !== 4'hF) begin
+      fail("STATUS busy", $sformatf("STATUS 0x%08h with a packet half sent", data));
+    end
+    set_ready(1'b1);
+    wait_quiet(150);
+    check_register("STATUS idle", REG_STATUS, STATUS_READY);
+    check_exact("held packet", tile);
+    check_packet_counters("packet counters after clear");
+    group_done("STATUS");
+  endtask
+
+  // TIME-OUT
+  task automatic run_timeout();
+    int          first;
+    int          late;
+    int          reuse;
+    int          disabled;
+    int          earlier;
+    int          later;
+    int          index;
+    longint      header_cycle;
+    longint      timeout_cycle;
+    longint      dropped_before;
+    longint      dropped_after;
+    logic [31:0] data;
+
+    write_register(REG_TIMEOUT, 32'd1200);
+    write_register(REG_LATE_WINDOW, 32'd5000);
+
+    // A tile with one of its two contributions times out with the arrivals it has.
+    first = new_tile(2);
+    push_contribution(0, first, 2, 200, ORDER_RASTER, 1'b1);
+    wait_lane_position(0, lane_write[0] - 200);
+    header_cycle = core_cycle;
+    repeat (60) @(posedge core_clk);
+    write_register(REG_TIMEOUT, 32'd100000);
+    wait_packets(packet_count + 1, 3000);
+    record_flags[first][FLAG_TIMEOUT] = 1'b1;
+    check_exact("time-out packet", first);
+    index = find_packet(record_tile[first], 0);
+    if (index >= 0) begin
+      timeout_cycle = packet_start_cycle[index];
+      if (timeout_cycle - header_cycle < 1200 || timeout_cycle - header_cycle > 1200 + 300) begin
+        fail("time-out delay", $sformatf("packet began %0d cycles after the header, TIMEOUT is 1200",
+                                         timeout_cycle - header_cycle));
+      end
+    end else begin
+      timeout_cycle = core_cycle;
+    end
+    group_done("time-out");
+
+    // A late contribution within LATE_WINDOW is dropped and counted.
+    read_lane_dropped(1, dropped_before);
+    late = new_record(record_tile[first], 2);
+    push_contribution(1, late, 2, 50, ORDER_RANDOM, 1'b1);
+    wait_quiet(150);
+    check_register("late LATE", REG_LATE, 32'h1);
+    check_register("late MALFORMED", REG_MALFORMED, 32'h0);
+    read_lane_dropped(1, dropped_after);
+    expect_equal("late dropped words", dropped_after - dropped_before, 50);
+    if (packets_of(record_tile[first]) != 1) begin
+      fail("late contribution", "the timed-out tile left again");
+    end
+    group_done("late contribution");
+
+    // After LATE_WINDOW the same ID opens a new tile.
+    while (core_cycle < timeout_cycle + 5000 + 200) begin
+      @(posedge core_clk);
+    end
+    reuse = new_record(record_tile[first], 1);
+    push_contribution(2, reuse, 1, 256, ORDER_COLUMN, 1'b1);
+    wait_quiet(150);
+    check_exact_at("reuse after LATE_WINDOW", reuse, 1, 2);
+    check_register("reuse LATE", REG_LATE, 32'h1);
+    group_done("reuse after LATE_WINDOW");
+
+    // TIMEOUT 0 waits for ever.
+    write_register(REG_TIMEOUT, 32'd0);
+    disabled = new_tile(2);
+    push_contribution(3, disabled, 2, 100, ORDER_RASTER, 1'b1);
+    repeat (3000) @(posedge core_clk);
+    if (packets_of(record_tile[disabled]) != 0) begin
+      fail("TIMEOUT 0", "an incomplete tile left with the time-out disabled");
+    end
+    push_contribution(0, disabled, 2, 100, ORDER_RANDOM, 1'b1);
+    wait_quiet(150);
+    check_exact("TIMEOUT 0 completes", disabled);
+    group_done("TIMEOUT 0");
+
+    // A slot keeps the TIMEOUT of its allocation.
+    write_register(REG_TIMEOUT, 32'd600);
+    earlier = new_tile(3);
+    push_contribution(1, earlier, 3, 64, ORDER_COLUMN, 1'b1);
+    wait_lanes_sent();
+    repeat (40) @(posedge core_clk);
+    write_register(REG_TIMEOUT, 32'd100000);
+    later = new_tile(2);
+    push_contribution(2, later, 2, 64, ORDER_RASTER, 1'b1);
+    repeat (1500) @(posedge core_clk);
+    record_flags[earlier][FLAG_TIMEOUT] = 1'b1;
+    check_exact("time-out taken at allocation", earlier);
+    if (packets_of(record_tile[later]) != 0) begin
+      fail("new TIMEOUT for new slots", "a tile allocated after TIMEOUT grew has timed out");
+    end
+    push_contribution(3, later, 2, 64, ORDER_RANDOM, 1'b1);
+    wait_quiet(150);
+    check_exact("new TIMEOUT for new slots", later);
+
+    read_register(REG_ERRORS, data);
+    if (data[ERROR_TIMEOUT] !== 1'b1 || data[ERROR_LATE] !== 1'b1) begin
+      fail("ERRORS time-out and late", $sformatf("ERRORS 0x%08h", data));
+    end
+    check_packet_counters("time-out counters");
+    group_done("TIMEOUT at allocation");
+  endtask
+
+  // ERRORS
+  // Tries a FIFO overflow that ends a contribution just before the next header arrives.
+  // Full-resolution values of a received packet that are not 0.
+  function automatic int covered_pixels(input int index);
+    int covered;
+    int position;
+    int payload_bit;
+    logic [11:0] value;
+    covered = 0;
+    for (int group = 0; group < side_four; group++) begin
+      for (int offset = 0; offset < 72; offset++) begin
+        if (offset < 32 || offset >= 40) begin
+          position = 84 * group + offset;
+          for (int value_bit = 0; value_bit < 12; value_bit++) begin
+            payload_bit = 12 * position + value_bit;
+            value[value_bit] = packet_beats[index][1 + payload_bit / 64][payload_bit % 64];
+          end
+          covered += value != '0;
+        end
+      end
+    end
+    return covered;
+  endfunction
+
+  // Tries a FIFO overflow that ends a contribution just before the next header arrives. Every pixel of
+  // both contributions has a nonzero weight and intensity, so the words that reached a packet can be
+  // counted from its values, and every other word must be counted as dropped.
+  task automatic overflow_probe(input int length, output bit next_present);
+    int          fill [8];
+    int          over;
+    int          next;
+    int          index;
+    int          polls;
+    int          missing;
+    longint      dropped_before;
+    longint      dropped_after;
+    logic [31:0] status;
+
+    set_ready(1'b0);
+    for (int slot = 0; slot < 8; slot++) begin
+      fill[slot] = new_tile(1);
+      push_contribution(1 + slot % 3, fill[slot], 1, 4, ORDER_RASTER, 1'b1);
+    end
+    status = '0;
+    polls = 0;
+    while (status[7:0] !== 8'hFF) begin
+      read_register(REG_STATUS, status);
+      polls++;
+      if (polls > 200) begin
+        abort_run("overflow set-up", $sformatf("STATUS 0x%08h, the slots never all fill", status));
+      end
+    end
+    read_dropped(dropped_before);
+    over = new_tile(1);
+    next = new_tile(1);
+    make_order(ORDER_RANDOM);
+    push_header(0, over, 1);
+    for (int pixel = 0; pixel < length; pixel++) begin
+      push_pixel(0, over, $urandom_range(4095, 1), $urandom_range(255, 1), order_address[pixel], pixel == length - 1, 1'b1);
+    end
+    push_header(0, next, 1);
+    for (int pixel = 0; pixel < 6; pixel++) begin
+      push_pixel(0, next, $urandom_range(4095, 1), $urandom_range(255, 1), pixel, pixel == 5, 1'b1);
+    end
+    wait_lane_position(0, lane_write[0] - 8 - length);
+    #(10.0);
+    set_ready(1'b1);
+    wait_quiet(200);
+
+    for (int slot = 0; slot < 8; slot++) begin
+      check_exact("overflow probe fill", fill[slot]);
+    end
+    check_header("overflow close", over, 1, 6'(1 << FLAG_LOST_WORDS));
+    index = find_packet(record_tile[over], 0);
+    missing = index >= 0 ? length - covered_pixels(index) : 0;
+    index = find_packet(record_tile[next], 0);
+    next_present = index >= 0;
+    if (index >= 0 && packet_beats[index][0][29:24] == 6'(1 << FLAG_LOST_WORDS)) begin
+      check_header("overflow next header", next, 1, 6'(1 << FLAG_LOST_WORDS));
+      missing += 6 - covered_pixels(index);
+    end else if (index >= 0) begin
+      check_exact("overflow next header", next);
+    end else begin
+      missing += 7;
+    end
+    read_dropped(dropped_after);
+    if (find_packet(record_tile[over], 0) >= 0 && dropped_after - dropped_before != missing) begin
+      fail("overflow dropped words", $sformatf("%0d words counted as dropped, %0d missing from the packets",
+                                               dropped_after - dropped_before, missing));
+    end
+    $display("overflow probe %0d words: %0d dropped, next tile %s", length, missing, next_present ? "sent" : "dropped");
+  endtask
+
+  task automatic run_errors();
+    int          malformed [3];
+    int          counts [3] = '{0, 5, 7};
+    int          lost;
+    int          next;
+    int          mismatch;
+    int          late;
+    int          overflow;
+    int          weight_only;
+    int          fifth;
+    int          extra;
+    int          low;
+    int          high;
+    int          middle;
+    bit          present;
+    longint      dropped_before [4];
+    longint      dropped_after;
+    logic [31:0] data;
+
+    // Malformed headers
+    for (int lane = 0; lane < 3; lane++) begin
+      read_lane_dropped(lane, dropped_before[lane]);
+      malformed[lane] = new_tile(counts[lane]);
+      push_contribution(lane, malformed[lane], counts[lane], 20, ORDER_RANDOM, 1'b1);
+    end
+
+    // Pixels with no header
+    read_lane_dropped(3, dropped_before[3]);
+    for (int index = 0; index < 12; index++) begin
+      lane_push(3, pixel_word(300, 20, index, index == 11));
+    end
+    wait_quiet(150);
+    check_register("malformed MALFORMED", REG_MALFORMED, 32'd3);
+    for (int lane = 0; lane < 3; lane++) begin
+      check_absent("malformed header", malformed[lane]);
+      read_lane_dropped(lane, dropped_after);
+      expect_equal($sformatf("malformed count %0d dropped words", counts[lane]), dropped_after - dropped_before[lane], 20);
+    end
+    read_lane_dropped(3, dropped_after);
+    expect_equal("lost header dropped words", dropped_after - dropped_before[3], 12);
+    group_done("malformed headers and lost header");
+
+    // Lost last: a header ends the open contribution.
+    lost = new_tile(1);
+    push_contribution(0, lost, 1, 40, ORDER_RANDOM, 1'b0);
+    record_arrivals[lost] = 1;
+    record_flags[lost][FLAG_LOST_LAST] = 1'b1;
+    next = new_tile(1);
+    push_contribution(0, next, 1, 256, ORDER_RASTER, 1'b1);
+    wait_quiet(150);
+    check_exact("lost last", lost);
+    check_exact("header after lost last", next);
+    group_done("lost last");
+
+    // Contributor count mismatch, then a late header of the failed tile
+    mismatch = new_tile(2);
+    push_contribution(0, mismatch, 2, 100, ORDER_RASTER, 1'b1);
+    lane_idle(1, 30);
+    push_contribution(1, mismatch, 3, 100, ORDER_COLUMN, 1'b1);
+    record_flags[mismatch][FLAG_MISMATCH] = 1'b1;
+    wait_quiet(150);
+    check_exact("contributor mismatch", mismatch);
+    late = new_record(record_tile[mismatch], 2);
+    push_contribution(2, late, 2, 30, ORDER_RANDOM, 1'b1);
+    wait_quiet(150);
+    check_register("mismatch LATE", REG_LATE, 32'h1);
+    if (packets_of(record_tile[mismatch]) != 1) begin
+      fail("mismatch remembered", "the mismatched tile left again");
+    end
+    group_done("contributor mismatch");
+
+    // Sums that overflow: five times full weight at full intensity on one pixel.
+    overflow = new_tile(4);
+    for (int lane = 0; lane < 4; lane++) begin
+      make_order(ORDER_RANDOM);
+      push_header(lane, overflow, 4);
+      for (int index = 0; index < 40; index++) begin
+        push_pixel(lane, overflow, random_intensity(), random_weight(), order_address[index] == 8'h37 ? 8'h38 : order_address[index],
+                   1'b0, 1'b1);
+      end
+      push_pixel(lane, overflow, 4095, 255, 8'h37, lane != 0, 1'b1);
+      if (lane == 0) begin
+        push_pixel(lane, overflow, 4095, 255, 8'h37, 1'b1, 1'b1);
+      end
+    end
+    weight_only = new_tile(1);
+    push_header(1, weight_only, 1);
+    for (int index = 0; index < 5; index++) begin
+      push_pixel(1, weight_only, 3, 255, 8'h42, index == 4, 1'b1);
+    end
+    wait_quiet(150);
+    if (record_flags[overflow][FLAG_OVERFLOW] !== 1'b1 || record_flags[weight_only][FLAG_OVERFLOW] !== 1'b1) begin
+      fail("overflow set-up", "the bench's sums did not overflow");
+    end
+    check_exact("sum overflow", overflow);
+    check_exact("weight sum overflow", weight_only);
+    group_done("sum overflow");
+
+    // A fifth contribution right behind the last pixel that completes a tile of four is dropped.
+    write_register(REG_TIMEOUT, 32'd2000);
+    set_ready(1'b0);
+    extra = new_tile(4);
+    for (int lane = 1; lane < 4; lane++) begin
+      push_contribution(lane, extra, 4, 30, ORDER_RANDOM, 1'b1);
+    end
+    wait_lanes_sent();
+    repeat (50) @(posedge core_clk);
+    read_lane_dropped(0, dropped_before[0]);
+    push_contribution(0, extra, 4, 30, ORDER_COLUMN, 1'b1);
+    fifth = new_record(record_tile[extra], 4);
+    push_contribution(0, fifth, 4, 30, ORDER_RASTER, 1'b1);
+    wait_lanes_sent();
+    repeat (200) @(posedge core_clk);
+    set_ready(1'b1);
+    wait_quiet(150);
+    repeat (2500) @(posedge core_clk);
+    check_exact("fifth contributor", extra);
+    read_lane_dropped(0, dropped_after);
+    if (dropped_after - dropped_before[0] < 30 || dropped_after - dropped_before[0] > 31) begin
+      fail("fifth contributor dropped words", $sformatf("%0d words dropped, expected 30 or 31", dropped_after - dropped_before[0]));
+    end
+    write_register(REG_TIMEOUT, TIMEOUT_RESET);
+    group_done("fifth contributor");
+
+    // FIFO overflow just before the next header: search for the length at which the next header first gets in.
+    low = 40;
+    high = 160;
+    overflow_probe(low, present);
+    if (present) begin
+      fail("overflow next header", "the next header got in although the FIFO was full");
+    end
+    overflow_probe(high, present);
+    if (!present) begin
+      fail("overflow next header", "the next header was lost although the FIFO had drained");
+    end
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      overflow_probe(middle, present);
+      if (present) begin
+        high = middle;
+      end else begin
+        low = middle;
+      end
+    end
+    overflow_probe(high, present);
+    overflow_probe(high - 1, present);
+    $display("overflow: the next header first gets in after a contribution of %0d pixels", high);
+
+    read_register(REG_ERRORS, data);
+    if (data[ERROR_MALFORMED] !== 1'b1 || data[ERROR_LOST_WORDS] !== 1'b1 || data[ERROR_OVERFLOW] !== 1'b1
+        || data[ERROR_MISMATCH] !== 1'b1 || data[ERROR_LOST_LAST] !== 1'b1 || data[ERROR_LATE] !== 1'b1
+        || data[ERROR_LANE_DROP] !== 1'b1 || data[ERROR_CORE_DROP] !== 1'b1 || data[ERROR_TIMEOUT] !== 1'b0
+        || data[ERROR_RESET] !== 1'b0) begin
+      fail("ERRORS bits", $sformatf("ERRORS 0x%08h", data));
+    end
+    check_packet_counters("error counters");
+    group_done("FIFO overflow and next header");
+  endtask
+
+  // BATCHES
+  // Records of one step of a run, checked together once the stream is quiet.
+  int batch [256];
+  int batch_size = 0;
+
+  task automatic batch_add(input int record);
+    if (batch_size >= 256) begin
+      abort_run("batch", "too many tiles in one step");
+    end
+    batch[batch_size] = record;
+    batch_size++;
+  endtask
+
+  function automatic int random_order();
+    return $urandom_range(2, 0);
+  endfunction
+
+  // One full single-contributor tile on each lane of the mask, added to the batch.
+  task automatic push_round(input logic [3:0] lanes, input int pixels);
+    int record;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lanes[lane]) begin
+        record = new_tile(1);
+        push_contribution(lane, record, 1, pixels, random_order(), 1'b1);
+        batch_add(record);
+      end
+    end
+  endtask
+
+  task automatic check_batch_exact(input string check);
+    for (int index = 0; index < batch_size; index++) begin
+      check_exact(check, batch[index]);
+    end
+  endtask
+
+  task automatic check_batch_loose(input string check, input int arrivals, input logic [5:0] allowed);
+    for (int index = 0; index < batch_size; index++) begin
+      check_loose(check, batch[index], arrivals, allowed);
+    end
+  endtask
+
+  // BACK-PRESSURE
+  bit random_ready = 1'b0;
+
+  initial begin
+    forever begin
+      @(posedge core_clk);
+      #(0.2);
+      if (random_ready) begin
+        m_axis_tready = $urandom_range(1, 0) == 1;
+      end
+    end
+  end
+
+  task automatic stall(input int cycles);
+    set_ready(1'b0);
+    repeat (cycles) @(posedge core_clk);
+    #(0.2);
+    m_axis_tready = 1'b1;
+  endtask
+
+  task automatic run_backpressure();
+    int          offsets [4] = '{5, 70, 140, 210};
+    int          flagged;
+    int          index;
+    longint      dropped;
+    realtime     start;
+    logic [31:0] data;
+
+    // Stalls of 48 cycles at several phases, four lanes in step with tiles of 257 words
+    batch_size = 0;
+    start = $realtime;
+    for (int round = 0; round < 12; round++) begin
+      push_round(4'hF, 256);
+    end
+    for (int stall_index = 0; stall_index < 4; stall_index++) begin
+      while ($realtime < start + (3 * stall_index + 1) * 257.0 + offsets[stall_index]) begin
+        @(posedge core_clk);
+      end
+      stall(48);
+    end
+    wait_quiet(150);
+    check_batch_exact("48-cycle stalls");
+    read_dropped(dropped);
+    expect_equal("48-cycle stalls drop no word", dropped, 0);
+    group_done("48-cycle stalls");
+
+    // m_axis_tready at random while packets leave
+    batch_size = 0;
+    push_round(4'hF, 256);
+    push_round(4'hF, 256);
+    random_ready = 1'b1;
+    wait_lanes_sent();
+    wait_packets(packet_count + 8, 4000);
+    random_ready = 1'b0;
+    set_ready(1'b1);
+    wait_quiet(150);
+    check_batch_exact("random ready");
+    read_dropped(dropped);
+    expect_equal("random ready drops no word", dropped, 0);
+    group_done("random ready");
+
+    // A long stall overflows the FIFOs.
+    batch_size = 0;
+    start = $realtime;
+    for (int round = 0; round < 6; round++) begin
+      push_round(4'hF, 256);
+    end
+    while ($realtime < start + 300.0) begin
+      @(posedge core_clk);
+    end
+    stall(1200);
+    wait_quiet(150);
+    check_batch_loose("long stall", 1, 6'(1 << FLAG_LOST_WORDS));
+    flagged = 0;
+    for (int record = 0; record < batch_size; record++) begin
+      index = find_packet(record_tile[batch[record]], 0);
+      if (index >= 0 && packet_beats[index][0][25] == 1'b1) begin
+        flagged++;
+      end
+    end
+    $display("long stall: %0d of %0d tiles flagged lost words", flagged, batch_size);
+    if (flagged == 0) begin
+      fail("long stall flags", "no packet carries the lost-words flag");
+    end
+    read_dropped(dropped);
+    if (dropped == 0) begin
+      fail("long stall drops", "no dropped word was counted");
+    end
+    read_register(REG_ERRORS, data);
+    if (data[ERROR_LOST_WORDS] !== 1'b1 || data[ERROR_LANE_DROP] !== 1'b1) begin
+      fail("long stall ERRORS", $sformatf("ERRORS 0x%08h", data));
+    end
+    group_done("long stall");
+
+    // Back to normal after the stall
+    batch_size = 0;
+    push_round(4'hF, 256);
+    wait_quiet(150);
+    check_batch_exact("after the long stall");
+    check_packet_counters("back-pressure counters");
+    group_done("recovery after the long stall");
+  endtask
+
+  // HAZARDS
+  task automatic run_hazards();
+    logic [3:0]  pairs [6] = '{4'b0011, 4'b1100, 4'b0110, 4'b1001, 4'b0101, 4'b1010};
+    logic [7:0]  pool [8] = '{8'h00, 8'h08, 8'h11, 8'h19, 8'h22, 8'h2A, 8'h33, 8'h3B};
+    logic [3:0]  used;
+    int          record;
+    int          count;
+    longint      dropped;
+
+    // Headers of one tile on several lanes at once
+    batch_size = 0;
+    for (int tile = 0; tile < 24; tile++) begin
+      case (tile % 4)
+        1: used = pairs[(tile / 4) % 6];
+        2: used = 4'hF & ~(4'b0001 << ((tile / 4) % 4));
+        default: used = 4'hF;
+      endcase
+      count = $countones(used);
+      record = new_tile(count);
+      batch_add(record);
+      for (int lane = 0; lane < 4; lane++) begin
+        if (used[lane]) begin
+          lane_idle(lane, $urandom_range(1, 0));
+          push_contribution(lane, record, count, $urandom_range(20, 8), ORDER_RANDOM, 1'b1);
+        end
+      end
+      wait_lanes_sent();
+      repeat (60) @(posedge core_clk);
+    end
+    wait_quiet(150);
+    check_batch_exact("headers in one cycle");
+
+    // The same, counting busy slots while the packet is held
+    batch_size = 0;
+    for (int tile = 0; tile < 8; tile++) begin
+      logic [31:0] status;
+      used = pairs[tile % 6] | (tile >= 6 ? 4'hF : 4'h0);
+      count = $countones(used);
+      record = new_tile(count);
+      batch_add(record);
+      set_ready(1'b0);
+      for (int lane = 0; lane < 4; lane++) begin
+        if (used[lane]) begin
+          lane_idle(lane, $urandom_range(1, 0));
+          push_contribution(lane, record, count, 6, ORDER_RASTER, 1'b1);
+        end
+      end
+      wait_lanes_sent();
+      repeat (60) @(posedge core_clk);
+      read_register(REG_STATUS, status);
+      if ($countones(status[7:0]) != 1) begin
+        fail("one slot per tile", $sformatf("STATUS 0x%08h with one tile from %0d lanes", status, count));
+      end
+      set_ready(1'b1);
+      wait_quiet(150);
+    end
+    check_batch_exact("one slot per tile");
+    group_done("headers in one cycle");
+
+    // Column-order cameras at full rate, alone and four on one tile
+    batch_size = 0;
+    for (int round = 0; round < 4; round++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        record = new_tile(1);
+        push_contribution(lane, record, 1, 256, ORDER_COLUMN, 1'b1);
+        batch_add(record);
+      end
+    end
+    for (int tile = 0; tile < 2; tile++) begin
+      record = new_tile(4);
+      batch_add(record);
+      for (int lane = 0; lane < 4; lane++) begin
+        push_contribution(lane, record, 4, 256, ORDER_COLUMN, 1'b1);
+      end
+    end
+    wait_quiet(150);
+    check_batch_exact("column order");
+    group_done("column order");
+
+    // Words of one bank from all four lanes, repeated at every distance from 1 to 8. A bank takes one
+    // word a cycle, so each burst is followed by idle words long enough for the lanes' FIFOs to drain.
+    batch_size = 0;
+    record = new_tile(4);
+    batch_add(record);
+    for (int lane = 0; lane < 4; lane++) begin
+      push_header(lane, record, 4);
+      for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+        for (int distance = 1; distance <= 8; distance++) begin
+          for (int index = 0; index < 2 * distance; index++) begin
+            push_pixel(lane, record, $urandom_range(4095, 0), $urandom_range(3, 1), pool[(index % distance + lane) % 8],
+                       repeat_index == 1 && distance == 8 && index == 15, 1'b1);
+          end
+          lane_idle(lane, 6 * distance + 4);
+        end
+      end
+    end
+    record = new_tile(1);
+    batch_add(record);
+    push_header(2, record, 1);
+    for (int distance = 1; distance <= 8; distance++) begin
+      for (int index = 0; index < 3 * distance; index++) begin
+        push_pixel(2, record, $urandom_range(4095, 0), $urandom_range(9, 1), pool[(index % distance + distance) % 8],
+                   distance == 8 && index == 23, 1'b1);
+      end
+    end
+    wait_lanes_sent();
+    record = new_tile(4);
+    batch_add(record);
+    for (int lane = 0; lane < 4; lane++) begin
+      push_header(lane, record, 4);
+      for (int index = 0; index < 20; index++) begin
+        push_pixel(lane, record, $urandom_range(4095, 0), 12, 8'h5A, index == 19, 1'b1);
+        lane_idle(lane, 1);
+      end
+    end
+    wait_quiet(150);
+    check_batch_exact("same word at every distance");
+    read_dropped(dropped);
+    expect_equal("hazards drop no word", dropped, 0);
+    check_packet_counters("hazard counters");
+    group_done("same word at every distance");
+  endtask
+
+  // RESETS
+  task automatic run_resets();
+    int          paused [2];
+    int          reopened [2];
+    int          inside_tile [4];
+    int          first [4];
+    int          reset_tile [4];
+    int          sweep [64];
+    int          checks [64];
+    int          early [64];
+    int          sweep_count;
+    int          record;
+    int          start;
+    longint      dropped;
+    logic [31:0] data;
+
+    // Core reset alone, with lanes 0 and 1 paused inside a contribution. After the reset, lanes 2 and 3
+    // open the same tiles again, and the paused lanes then send the rest of their contributions, which
+    // must be discarded: the tiles time out with the new contributions alone.
+    write_register(REG_TIMEOUT, 32'd2000);
+    batch_size = 0;
+    for (int round = 0; round < 3; round++) begin
+      push_round(4'b1100, 256);
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      paused[lane] = new_tile(2);
+      push_contribution(lane, paused[lane], 2, 120, ORDER_RASTER, 1'b0);
+    end
+    wait_lane_position(0, lane_write[0] - 1);
+    wait_lane_position(1, lane_write[1] - 1);
+    repeat (60) @(posedge core_clk);
+    pulse_core_reset(CORE_RESET_CYCLES);
+    wait_ready("core reset alone");
+    check_register("core reset clears MALFORMED", REG_MALFORMED, 32'h0);
+    check_register("core reset clears LATE", REG_LATE, 32'h0);
+    check_register("core reset keeps TIMEOUT", REG_TIMEOUT, 32'd2000);
+    wait_lanes_sent();
+    start = batch_size;
+    for (int lane = 0; lane < 2; lane++) begin
+      reopened[lane] = new_record(record_tile[paused[lane]], 2);
+      push_contribution(lane + 2, reopened[lane], 2, 256, ORDER_RANDOM, 1'b1);
+      record_flags[reopened[lane]][FLAG_TIMEOUT] = 1'b1;
+    end
+    wait_lane_position(2, lane_write[2] - 200);
+    wait_lane_position(3, lane_write[3] - 200);
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int index = 0; index < 136; index++) begin
+        push_pixel(lane, paused[lane], random_intensity(), random_weight(), 120 + index, index == 135, 1'b0);
+      end
+    end
+    wait_quiet(150);
+    repeat (2500) @(posedge core_clk);
+    push_round(4'hF, 256);
+    wait_quiet(150);
+    for (int index = 0; index < start; index++) begin
+      check_clean_exact_or_flagged("core reset in traffic", batch[index]);
+    end
+    for (int index = start; index < batch_size; index++) begin
+      check_exact("after core reset", batch[index]);
+    end
+    check_exact("paused lane after core reset", reopened[0]);
+    check_exact("paused lane after core reset", reopened[1]);
+    check_packet_counters("core reset counters");
+    write_register(REG_TIMEOUT, TIMEOUT_RESET);
+    group_done("core reset alone");
+
+    // Register reset alone, with accesses on both sides of it
+    write_register(REG_TIMEOUT, 32'h3333);
+    write_register(REG_LATE_WINDOW, 32'h4444);
+    read_dropped(dropped);
+    batch_size = 0;
+    push_round(4'hF, 256);
+    push_round(4'hF, 256);
+    repeat (300) @(posedge core_clk);
+    for (int access = 0; access < 2; access++) begin
+      int r_start;
+      int b_start;
+      int waited;
+      cfg_step();
+      s_axil_araddr = REG_ID;
+      s_axil_arvalid = 1'b1;
+      s_axil_rready = 1'b1;
+      s_axil_awaddr = REG_TIMEOUT;
+      s_axil_wdata = 32'h5555;
+      s_axil_wstrb = 4'hF;
+      s_axil_awvalid = 1'b1;
+      s_axil_wvalid = 1'b1;
+      s_axil_bready = 1'b1;
+      @(posedge cfg_clk);
+      #(0.3);
+      cfg_rst_n = 1'b0;
+      s_axil_arvalid = 1'b0;
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      repeat (CFG_RESET_CYCLES) @(posedge cfg_clk);
+      #(0.3);
+      cfg_rst_n = 1'b1;
+
+      // An access in the first cycle after the release
+      r_start = r_count;
+      b_start = b_count;
+      if (access == 0) begin
+        s_axil_araddr = REG_TIMEOUT;
+        s_axil_arvalid = 1'b1;
+      end else begin
+        s_axil_awaddr = REG_LATE_WINDOW;
+        s_axil_wdata = 32'h6666;
+        s_axil_awvalid = 1'b1;
+        s_axil_wvalid = 1'b1;
+      end
+      waited = 0;
+      while ((access == 0 ? r_count == r_start : b_count == b_start) && waited < 32) begin
+        cfg_step();
+        waited++;
+        if (ar_count > 0 && ar_cycle == cfg_cycle - 1) begin
+          s_axil_arvalid = 1'b0;
+        end
+        if (aw_cycle == cfg_cycle - 1) begin
+          s_axil_awvalid = 1'b0;
+        end
+        if (w_cycle == cfg_cycle - 1) begin
+          s_axil_wvalid = 1'b0;
+        end
+      end
+      s_axil_arvalid = 1'b0;
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      if (waited >= 32) begin
+        fail("access after register reset", "an access offered in the first cycle after cfg_rst_n got no response");
+      end else if (access == 0) begin
+        expect_equal("read after register reset", r_value, TIMEOUT_RESET);
+        check_response("read after register reset", r_response, OKAY);
+      end else begin
+        check_response("write after register reset", b_response, OKAY);
+      end
+      repeat (4) cfg_step();
+      s_axil_rready = 1'b0;
+      s_axil_bready = 1'b0;
+    end
+    check_register("register reset TIMEOUT", REG_TIMEOUT, TIMEOUT_RESET);
+    check_register("write after register reset", REG_LATE_WINDOW, 32'h6666);
+    write_register(REG_LATE_WINDOW, LATE_WINDOW_RESET);
+    wait_quiet(150);
+    check_batch_exact("traffic through a register reset");
+    begin
+      longint now;
+      read_dropped(now);
+      expect_equal("register reset drops no word", now - dropped, 0);
+    end
+    group_done("register reset alone");
+
+    // Each lane reset alone, with a contribution inside it and a header right after it
+    write_register(REG_TIMEOUT, 32'd3000);
+    batch_size = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      int partner;
+      partner = (lane + 1) % 4;
+      reset_tile[lane] = new_tile(2);
+      push_contribution(partner, reset_tile[lane], 2, 256, ORDER_RANDOM, 1'b1);
+      push_contribution(lane, reset_tile[lane], 2, 60, ORDER_RASTER, 1'b0);
+      push_round(4'hF & ~(4'b0001 << lane) & ~(4'b0001 << partner), 256);
+      wait_lane_position(lane, lane_write[lane] - 1);
+      @(posedge rx_clk[lane]);
+      #(0.3);
+      rx_rst_n[lane] = 1'b0;
+      lane_idle(lane, 3);
+      inside_tile[lane] = new_tile(1);
+      push_contribution(lane, inside_tile[lane], 1, 6, ORDER_RASTER, 1'b1);
+      repeat (LANE_RESET_CYCLES) @(posedge rx_clk[lane]);
+      #(0.3);
+      rx_rst_n[lane] = 1'b1;
+      first[lane] = new_tile(1);
+      push_contribution(lane, first[lane], 1, 30, ORDER_RANDOM, 1'b1);
+      wait_ready("lane reset alone");
+      push_round(4'b0001 << lane, 256);
+      wait_quiet(150);
+    end
+    repeat (3500) @(posedge core_clk);
+    for (int lane = 0; lane < 4; lane++) begin
+      check_header("lane reset flag", reset_tile[lane], 2, 6'(1 << FLAG_RESET));
+      check_absent("contribution inside a lane reset", inside_tile[lane]);
+      check_loose("header in the first cycle after a lane reset", first[lane], 1, 6'b000000);
+    end
+    check_batch_exact("lane reset alone");
+    write_register(REG_TIMEOUT, TIMEOUT_RESET);
+    group_done("lane resets alone");
+
+    // All resets together in traffic
+    batch_size = 0;
+    push_round(4'hF, 256);
+    push_round(4'hF, 256);
+    write_register(REG_LATE_WINDOW, 32'h1234);
+    repeat (300) @(posedge core_clk);
+    fork
+      pulse_core_reset(CORE_RESET_CYCLES);
+      pulse_cfg_reset(CFG_RESET_CYCLES);
+      pulse_lane_reset(0, LANE_RESET_CYCLES);
+      pulse_lane_reset(1, LANE_RESET_CYCLES);
+      pulse_lane_reset(2, LANE_RESET_CYCLES);
+      pulse_lane_reset(3, LANE_RESET_CYCLES);
+    join
+    wait_ready("all resets");
+    check_register("all resets LATE_WINDOW", REG_LATE_WINDOW, LATE_WINDOW_RESET);
+    start = batch_size;
+    push_round(4'hF, 256);
+    wait_quiet(150);
+    for (int index = 0; index < start; index++) begin
+      check_clean_exact_or_flagged("all resets in traffic", batch[index]);
+    end
+    for (int index = start; index < batch_size; index++) begin
+      check_exact("after all resets", batch[index]);
+    end
+    check_packet_counters("all resets counters");
+    group_done("all resets together");
+
+    // Lane reset in each cycle of a word's way from the pins into the core
+    sweep_count = 0;
+    for (int step = 0; step < 16; step++) begin
+      sweep[sweep_count] = new_tile(1);
+      push_contribution(2, sweep[sweep_count], 1, 6, ORDER_RASTER, 1'b1);
+      wait_lane_position(2, lane_write[2] - 8);
+      repeat (step) @(posedge rx_clk[2]);
+      pulse_lane_reset(2, LANE_RESET_CYCLES);
+      wait_ready("lane reset sweep");
+      checks[sweep_count] = new_tile(1);
+      push_contribution(2, checks[sweep_count], 1, 40, ORDER_RANDOM, 1'b1);
+      sweep_count++;
+      wait_lanes_sent();
+    end
+    wait_quiet(150);
+    for (int index = 0; index < sweep_count; index++) begin
+      check_loose("lane reset sweep", sweep[index], 1, 6'(1 << FLAG_RESET));
+      check_exact("after lane reset sweep", checks[index]);
+    end
+    group_done("lane reset sweep");
+
+    // Core reset in each cycle of a tile's completion, drain and packet
+    sweep_count = 0;
+    for (int delay = 0; delay < 100; delay += delay < 24 ? 1 : 8) begin
+      sweep[sweep_count] = new_tile(1);
+      push_contribution(1, sweep[sweep_count], 1, 20, ORDER_RANDOM, 1'b1);
+      wait_lane_position(1, lane_write[1] - 1);
+      repeat (delay) @(posedge core_clk);
+      pulse_core_reset(CORE_RESET_CYCLES);
+      early[sweep_count] = new_tile(1);
+      push_contribution(0, early[sweep_count], 1, 10, ORDER_RASTER, 1'b1);
+      wait_ready("core reset sweep");
+      checks[sweep_count] = new_tile(1);
+      push_contribution(1, checks[sweep_count], 1, 30, ORDER_RASTER, 1'b1);
+      wait_quiet(150);
+      check_exact("after core reset sweep", checks[sweep_count]);
+      check_loose("core reset sweep", sweep[sweep_count], 1, 6'b000000);
+      check_loose("header in the first cycle after a core reset", early[sweep_count], 1, 6'b000000);
+      sweep_count++;
+    end
+    $display("core reset sweep: %0d packets cut by a reset", packets_cut);
+    group_done("core reset sweep");
+
+    // Register reset in each cycle of a read
+    for (int step = 0; step < 6; step++) begin
+      int ar_start;
+      ar_start = ar_count;
+      cfg_step();
+      s_axil_araddr = REG_TILES_SENT;
+      s_axil_arvalid = 1'b1;
+      s_axil_rready = 1'b1;
+      repeat (step) begin
+        cfg_step();
+        if (ar_count != ar_start) begin
+          s_axil_arvalid = 1'b0;
+        end
+      end
+      @(posedge cfg_clk);
+      #(0.3);
+      cfg_rst_n = 1'b0;
+      s_axil_arvalid = 1'b0;
+      repeat (CFG_RESET_CYCLES) @(posedge cfg_clk);
+      #(0.3);
+      cfg_rst_n = 1'b1;
+      repeat (10) cfg_step();
+      s_axil_rready = 1'b0;
+      check_register("read after a register reset sweep", REG_ID, ID_VALUE);
+    end
+    group_done("register reset sweep");
+  endtask
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("run %s, seed %0d", test_name, seed);
+    start_up();
+    case (test_name)
+      "workload": run_workload();
+      "idle": run_idle();
+      "resets": run_resets();
+      "backpressure": run_backpressure();
+      "timeout": run_timeout();
+      "errors": run_errors();
+      "registers": run_registers();
+      "hazards": run_hazards();
+      default: abort_run("plusargs", $sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
