@@ -1,6 +1,6 @@
 // Tile compositor: four camera lanes merged into normalized 16x16 tiles on an AXI4-Stream.
 module tile_compositor #(
-  parameter int PIPES = 4
+  parameter int PIPES = 5
 ) (
   // CLOCKS AND RESETS
   input  logic        core_clk,
