@@ -1,0 +1,73 @@
+export DESIGN_NAME = tile_compositor
+export DESIGN_NICKNAME = tile_compositor
+export PLATFORM = asap7
+
+# SOURCES
+# design.json holds the one list of RTL files.
+export VERILOG_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+export SDC_FILE = flow/tile_compositor.sdc
+export FLOW_SDC = flow/tile_compositor.sdc
+export FUNC_SDC = constraints/func.sdc
+export SHIFT_SDC = constraints/shift.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 889
+
+# MACROS
+# The kit ships these memories with a typical Liberty only.
+export MACRO_NAMES = fakeregfile_128x64 fakeregfile_32x46
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# CORNERS
+# Synthesis maps at the slow corner; the later stages time the slow and the fast one.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The first threshold voltage gives the flops and the clock buffers. With RVT flops the first
+# placement missed the core clock by 239 ps, with LVT flops by 181 ps.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export POST_SYNTH_TCL = flow/synthesis.tcl
+export ADDER_MAP_FILE :=
+
+# FLOORPLAN
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.6667
+export CORE_MARGIN = 2.16
+export FOOTPRINT_TCL = flow/pins.tcl
+export POST_FLOORPLAN_TCL = flow/floorplan.tcl
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = flow/power_grid.tcl
+
+# PLACEMENT
+export PRE_GLOBAL_PLACE_TCL = flow/placement.tcl
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = flow/chains.tcl
+export POST_RESIZE_TCL = flow/connect.tcl
+export POST_DETAIL_PLACE_TCL = flow/connect.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/clock.tcl
+export POST_CTS_TCL = flow/clock_repair.tcl
+export HOLD_SLACK_MARGIN = 15
+
+# ROUTING
+# Signals stay on M2 to M7; M8 and M9 carry only the supply mesh.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = flow/route.tcl
+export PRE_FINAL_REPORT_TCL = flow/setup.tcl
+
+# The memories have no GDS
+export GDS_ALLOW_EMPTY = fakeregfile.*

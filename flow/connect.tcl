@@ -1,0 +1,2 @@
+# Cells added by repair join the supply nets.
+global_connect

@@ -1,0 +1,7 @@
+run,stage,vt_order,cells,slvt_pct,core_um,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
+first_synthesis,synthesis,RVT LVT SLVT,45395,31.0,,,,,,,9160,first_placement.rst
+first_placement,global placement,RVT LVT SLVT,45395,31.0,162.43 x 108.27,-238.6,-98622,-15.3,0.099,,9949,first_placement.rst
+first_placement,detailed placement,RVT LVT SLVT,45395,31.0,162.43 x 108.27,-166.8,-103130,-15.3,,,10165,first_placement.rst
+no_slvt,global placement,RVT LVT,45405,0.0,162.43 x 108.27,-321.5,-144265,-12.5,0.099,,10039,first_placement.rst
+lvt_flops,global placement,LVT RVT SLVT,45361,32.2,162.43 x 108.27,-181.3,-36488,-12.4,0.100,,9900,first_placement.rst
+no_slvt_lvt_flops,global placement,LVT RVT,45375,0.0,162.43 x 108.27,-262.4,-222081,-12.7,0.099,,10017,first_placement.rst
