@@ -29,8 +29,6 @@ foreach query $::unmatched {
 }
 
 # UNCONSTRAINED ENDPOINTS
-# OpenSTA passes no clock through a clock gate whose test enable is held at 1, so in the shift
-# mode every gated register looks unclocked. That mode's endpoints are left to sign-off.
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 if {$::env(CHECK_ENDPOINTS)} {

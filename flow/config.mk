@@ -8,7 +8,6 @@ export VERILOG_FILES = $(shell python3 -c "import json; print(' '.join(json.load
 export SDC_FILE = flow/tile_compositor.sdc
 export FLOW_SDC = flow/tile_compositor.sdc
 export FUNC_SDC = constraints/func.sdc
-export SHIFT_SDC = constraints/shift.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 889
 
 # MACROS
@@ -24,8 +23,8 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# The first threshold voltage gives the flops and the clock buffers. With RVT flops the first
-# placement missed the core clock by 239 ps, with LVT flops by 181 ps.
+# The first threshold voltage gives the flops and the clock buffers. LVT flops gained about
+# 57 ps over RVT ones at placement.
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # SYNTHESIS

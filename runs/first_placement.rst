@@ -9,7 +9,7 @@ clock tree, routing or sign-off figure yet.
 Cells per unit
 --------------
 
-Synthesis gave 45,395 cells and the 12 macros, against the plan's 48,000.
+Synthesis gave 45,395 cells and the 12 macros with four pipes, against the plan's 48,000.
 The counts come from ``synth_units.txt``, which the synthesis step writes.
 
 .. list-table::
@@ -87,7 +87,8 @@ list also gives the flops, and LVT flops gained 57 to 59 ps over RVT ones.
      - -262.4 ps
      - -222.1 ns
 
-We keep LVT RVT SLVT. The SLVT share has to come down by recovery on paths with slack once
+We keep LVT RVT SLVT. With five pipes (47,861 cells, core 165.56 x 110.16 um) that order
+reached -168.4 ps and -65.4 ns at global placement, with 30.8% SLVT. The SLVT share has to come down by recovery on paths with slack once
 the tree is built, and the figure is still open.
 
 The worst path before repair runs from a lane reader's ``pixel_valid`` through the dispatcher's

@@ -5,3 +5,4 @@ first_placement,detailed placement,RVT LVT SLVT,45395,31.0,162.43 x 108.27,-166.
 no_slvt,global placement,RVT LVT,45405,0.0,162.43 x 108.27,-321.5,-144265,-12.5,0.099,,10039,first_placement.rst
 lvt_flops,global placement,LVT RVT SLVT,45361,32.2,162.43 x 108.27,-181.3,-36488,-12.4,0.100,,9900,first_placement.rst
 no_slvt_lvt_flops,global placement,LVT RVT,45375,0.0,162.43 x 108.27,-262.4,-222081,-12.7,0.099,,10017,first_placement.rst
+five_pipes,global placement,LVT RVT SLVT,47861,30.8,165.56 x 110.16,-168.4,-65381,-12.5,0.099,,10349,first_placement.rst
