@@ -163,13 +163,13 @@ The dispatcher owns both ports of every bank and never gives one to two requeste
    * - cycle
      - stage
    * - d
-     - dispatch: pick pixels with distinct banks (the slot is already resolved in the lane reader)
+     - dispatch: pick pixels with distinct banks and register the picks and grants (the slot and bank are already resolved in the lane reader)
    * - d+1
-     - first half of the multiply (two 8x6 partial products); the request crosses to the bank port register
+     - the picked words are read from the windows through the registered picks, and the request crosses to the bank port register; the grant reaches the lane reader
    * - d+2
-     - the macro samples the read address; the partial products are added
+     - the macro samples the read address; first part of the multiply (three 8x4 partial products)
    * - d+3
-     - read data returns; the bank merges the older writes of k = 2 to 4 into it, and it crosses to the pipe register
+     - read data returns; the bank merges the older writes of k = 2 to 4 into it, and it crosses to the pipe register; the partial products are added
    * - d+4
      - accumulate, with the older write of k = 1 bypassed from any pipe's result register
    * - d+5
@@ -184,9 +184,12 @@ The pipe adds k = 1 at d+4 from the result register of whichever pipe holds it, 
 Only older writes are forwarded, and the youngest of them wins.
 This is equivalent to a two-entry history searched at d+4, and needs only one 32-bit return path per pipe.
 
-The multiply is split over d+1 and d+2, after the pick, because the pick of four distinct banks and an 8x12 multiply do not fit one cycle at SS together, and the multiply alone takes about 1,010 ps in RVT.
+The pick alone fills cycle d at SS, so it only registers which window entry each pipe takes.
+The window keeps a picked entry through d+1, and the pipes read its word there through the registered picks.
+The word arrives late in d+1, so the multiply, which alone takes about 1,010 ps in RVT, is split over d+2 and d+3.
+The dispatcher reports the slots of the pixels picked in d to the scheduler in d+2.
 The drain's reads are not forwarded. A drain read comes at least 8 cycles after the slot's last dispatch, and 5 are enough for every write to have landed.
-The lane priority of the pick moves on by one lane after every cycle with a grant.
+The lane priority of the pick moves on by one lane after every cycle in which a window shows a pixel.
 
 Dispatch rules
 ~~~~~~~~~~~~~~
@@ -197,6 +200,13 @@ Dispatch rules
   The scheduler picks one lane (round robin, but the lowest lane first among lanes that show the same tile) and registers it, then compares the tile ID against the 8 slots and the 8 remembered IDs in the next cycle, so a header is answered two cycles after it is picked.
 * The window's entries stay in place and a six-bit age matrix keeps their order, because a compacting window did not fit the cycle at SS.
   One word a cycle refills the lowest free entry. The dispatcher gives priority by entry index, which is always correct, although an older pixel can then wait a few cycles.
+* Each bank left free by the drain goes to the first pixel that asks for it, taking the lanes in priority order and each lane's entries by index.
+  The first ``PIPES`` of these winners in the same order are picked, and pipe k takes the winner with k winners ahead of it.
+  The lane reader computes an entry's bank as the word enters the window, so the pick starts from registered banks.
+* The grant is registered in the dispatcher and reaches the lane reader in the cycle after the pick.
+  The window still shows the picked entry in that cycle, the dispatcher masks it, and the reader frees it at the end of the cycle.
+  A last pixel can therefore be picked no earlier than two cycles after the entries ahead of it.
+  A lane flush ends the open contribution one cycle after the flush starts, so that a last pixel picked in the flush cycle still counts as its arrival.
 * The drain's banks are taken before the pipes pick. At the lowest priority the drain would find both of its banks free in only about a fifth of the cycles at the full lane rate.
 
 Slot states
@@ -228,7 +238,7 @@ Throughput and margins
      - 4 lanes x 1.0 words/ns / 1.125 cycles/ns
    * - lane FIFO read rate
      - 1 word per core cycle against 0.889 arriving
-     - 12.5% margin, kept only because the window refills in the cycle after a dispatch
+     - 12.5% margin, kept only because a picked entry is refilled in the cycle after the pick
    * - pipes
      - 4 pixels per cycle against 3.56
      - distinct banks per cycle, window of four words per lane

@@ -8,7 +8,7 @@ module accumulate_pipe
   input  logic                                   reset,
   input  logic                                   scan_en,
 
-  // DISPATCH, STAGE D+1
+  // PICKED WORD, STAGE D+1
   input  logic                                   dispatch_valid,
   input  logic [BANKS-1:0]                       dispatch_bank,
   input  logic [6:0]                             dispatch_word,    // {slot, row}
@@ -44,16 +44,15 @@ module accumulate_pipe
   logic                                          gated_clk;
   logic                                          busy;
 
-  logic                                          product_valid_q;
-  logic [13:0]                                   product_low_q;    // weight x intensity[5:0]
-  logic [13:0]                                   product_high_q;   // weight x intensity[11:6]
-  logic [7:0]                                    product_weight_q;
-  logic [BANKS-1:0]                              product_bank_q;
-  logic [6:0]                                    product_word_q;
-  logic                                          product_half_q;
+  logic                                          picked_valid_q;
+  logic [7:0]                                    picked_weight_q;
+  logic [11:0]                                   picked_intensity_q;
+  logic [BANKS-1:0]                              picked_bank_q;
+  logic [6:0]                                    picked_word_q;
+  logic                                          picked_half_q;
 
   logic                                          read_valid_q;
-  logic [19:0]                                   read_product_q;
+  logic [2:0][11:0]                              product_q;        // weight x intensity[4k+3:4k]
   logic [7:0]                                    read_weight_q;
   logic [6:0]                                    read_word_q;
   logic                                          read_half_q;
@@ -74,7 +73,7 @@ module accumulate_pipe
   logic                                          result_valid_q;
 
   // ROOT CLOCK GATE
-  assign busy = reset | dispatch_valid | product_valid_q | read_valid_q | accumulate_valid_q | result_valid_q;
+  assign busy = reset | dispatch_valid | picked_valid_q | read_valid_q | accumulate_valid_q | result_valid_q;
 
   clock_gate u_clock_gate (
     .clk(clk),
@@ -83,46 +82,48 @@ module accumulate_pipe
     .gated_clk(gated_clk)
   );
 
-  // D+1 PARTIAL PRODUCTS
-  // The product is first needed at d+4, so the multiply is split over d+1 and d+2 to keep each
-  // half well inside the cycle at SS.
+  // D+1 PICKED WORD
+  // The picked word arrives late in d+1 from the windows, so it is only registered here.
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      product_valid_q <= 1'b0;
-      product_bank_q <= '0;
+      picked_valid_q <= 1'b0;
+      picked_bank_q <= '0;
     end else begin
-      product_valid_q <= dispatch_valid;
-      product_bank_q <= dispatch_bank;
+      picked_valid_q <= dispatch_valid;
+      picked_bank_q <= dispatch_bank;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    product_low_q <= dispatch_weight * dispatch_intensity[5:0];
-    product_high_q <= dispatch_weight * dispatch_intensity[11:6];
-    product_weight_q <= dispatch_weight;
-    product_word_q <= dispatch_word;
-    product_half_q <= dispatch_half;
+    picked_weight_q <= dispatch_weight;
+    picked_intensity_q <= dispatch_intensity;
+    picked_word_q <= dispatch_word;
+    picked_half_q <= dispatch_half;
   end
 
-  // D+2 PRODUCT AND BANK ADDRESS
+  // D+2 PARTIAL PRODUCTS AND BANK ADDRESS
+  // The product is first needed at d+4, so the multiply is split over d+2 and d+3 to keep each
+  // part well inside the cycle at SS.
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       read_valid_q <= 1'b0;
       read_bank <= '0;
     end else begin
-      read_valid_q <= product_valid_q;
-      read_bank <= product_bank_q;
+      read_valid_q <= picked_valid_q;
+      read_bank <= picked_bank_q;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    read_product_q <= {product_high_q, 6'b0} + 20'(product_low_q);
-    read_weight_q <= product_weight_q;
-    read_word_q <= product_word_q;
-    read_half_q <= product_half_q;
+    for (int part = 0; part < 3; part++) begin
+      product_q[part] <= picked_weight_q * picked_intensity_q[4*part+:4];
+    end
+    read_weight_q <= picked_weight_q;
+    read_word_q <= picked_word_q;
+    read_half_q <= picked_half_q;
   end
 
-  // D+3 HIT AGAINST THE WRITE ONE DISPATCH AHEAD
+  // D+3 PRODUCT AND HIT AGAINST THE WRITE ONE DISPATCH AHEAD
   // The bank has already merged the older writes that it holds or receives into read_data. Only the
   // write dispatched one cycle earlier is still in an accumulate stage, in this or another pipe.
   always_comb begin
@@ -148,7 +149,7 @@ module accumulate_pipe
 
   always_ff @(posedge gated_clk) begin
     operand_q <= read_data;
-    accumulate_product_q <= read_product_q;
+    accumulate_product_q <= 20'(product_q[0]) + {4'b0, product_q[1], 4'b0} + {product_q[2], 8'b0};
     accumulate_weight_q <= read_weight_q;
     accumulate_slot_q <= SLOTS'(1) << read_word_q[6:4];
     accumulate_word <= read_word_q;

@@ -17,11 +17,11 @@ module lane_reader
   // WINDOW
   output logic [3:0]        pixel_valid,
   output logic [3:0][2:0]   pixel_slot,
-  output logic [3:0][7:0]   pixel_address,
+  output logic [3:0][7:0]   pixel_address,       // {row, column[3], bank}
   output logic [3:0][7:0]   pixel_weight,
   output logic [3:0][11:0]  pixel_intensity,
   output logic [3:0]        pixel_last,
-  input  logic [3:0]        grant,
+  input  logic [3:0]        grant,               // entries picked in the previous cycle
 
   // SCHEDULER
   output logic              header_valid,
@@ -57,7 +57,9 @@ module lane_reader
 
   // STATE
   logic [WINDOW-1:0]               window_valid_q;
+  logic [WINDOW-1:0]               present;            // valid and not picked in the previous cycle
   logic [WINDOW-1:0][WIDTH-1:0]    window_word;
+  logic [WINDOW-1:0][2:0]          window_bank;
   logic [WINDOW-1:0][WINDOW-1:0]   older;              // [a][b]: entry a arrived before entry b
   logic [5:0]                      older_q;            // one bit per pair of entries
   logic                            header_half_q;      // the oldest word is a combined close already closed
@@ -95,22 +97,27 @@ module lane_reader
   end
 
   // WINDOW WORD KINDS
+  // An entry picked in the previous cycle has already left, although its word stays until the refill.
   logic [WINDOW-1:0] oldest;
   logic [WINDOW-1:0] is_pixel;
   logic [WINDOW-1:0] is_last;
   logic [WINDOW-1:0] blocker;
+  logic [WINDOW-1:0] last_word;
+
+  assign present = window_valid_q & ~grant;
 
   always_comb begin
     for (int e = 0; e < WINDOW; e++) begin
       logic ahead;
       ahead = 1'b0;
       for (int b = 0; b < WINDOW; b++) begin
-        ahead = ahead || (window_valid_q[b] && older[b][e]);
+        ahead = ahead || (present[b] && older[b][e]);
       end
-      oldest[e] = window_valid_q[e] && !ahead;
-      is_pixel[e] = window_valid_q[e] && window_word[e][29:28] == KIND_PIXEL;
-      is_last[e] = window_valid_q[e] && window_word[e][29:28] == KIND_LAST;
-      blocker[e] = window_valid_q[e] && window_word[e][29:28] != KIND_PIXEL;
+      oldest[e] = present[e] && !ahead;
+      last_word[e] = window_word[e][29:28] == KIND_LAST;
+      is_pixel[e] = present[e] && window_word[e][29:28] == KIND_PIXEL;
+      is_last[e] = present[e] && last_word[e];
+      blocker[e] = present[e] && window_word[e][29:28] != KIND_PIXEL;
     end
   end
 
@@ -143,6 +150,7 @@ module lane_reader
 
   // CONTRIBUTION
   logic       flushing;
+  logic       flushed;
   logic       last_granted;
   logic [2:0] slot_next;
   logic       joined_live;
@@ -150,18 +158,19 @@ module lane_reader
   logic       reset_arrival;
   logic       joined_next;
 
-  // A header answer can arrive two cycles after the window was flushed.
+  // A header answer can arrive two cycles after the window was flushed. The contribution ends a
+  // cycle after the flush starts, so that a last pixel picked in the flush cycle still counts.
   assign flushing = flush || flush_q || flush_late_q;
-  assign last_granted = |(grant & is_last);
+  assign flushed = flush_q || flush_late_q;
+  assign last_granted = |(grant & last_word);
   assign slot_next = (header_served && header_accepted) ? header_slot : slot_q;
   assign joined_live = (header_served ? header_accepted : joined_q) && slot_open[slot_next];
   assign close_arrival = head_close && joined_live;
-  assign reset_arrival = flushing && joined_live && !head_close && !last_granted;
-  assign joined_next = joined_live && !head_close && !last_granted && !flushing;
+  assign reset_arrival = flushed && joined_live && !head_close && !last_granted;
+  assign joined_next = joined_live && !head_close && !last_granted && !flushed;
 
   // REFILL
-  // One word a cycle moves from the prefetch stage into the lowest free entry. The grant arrives
-  // late in the cycle, so it only reaches the free-entry priority and the entry clock gates.
+  // One word a cycle moves from the prefetch stage into the lowest free entry.
   logic [WIDTH-1:0]  prefetch_oldest;
   logic [1:0]        incoming_kind;
   logic [WINDOW-1:0] free_next;
@@ -192,8 +201,8 @@ module lane_reader
   assign moved = prefetch_count_q != '0 && (|free_next);
 
   // ELIGIBILITY NEXT CYCLE
-  // A pixel waits behind any older header, last pixel or close word. A last pixel granted now is
-  // still counted as a blocker, which can only delay the header behind it.
+  // A pixel waits behind any older header, last pixel or close word. Entries picked in this cycle are
+  // not known yet, so a last pixel waits until they have gone.
   logic [WINDOW-1:0] blocker_stays;
   logic [WINDOW-1:0] blocked_next;
   logic [WINDOW-1:0] alone_next;
@@ -293,6 +302,7 @@ module lane_reader
   for (genvar e = 0; e < WINDOW; e++) begin : g_entry
     logic             entry_clk;
     logic [WIDTH-1:0] word_q;
+    logic [2:0]       bank_q;
 
     clock_gate u_entry_gate (
       .clk(gated_clk),
@@ -303,9 +313,11 @@ module lane_reader
 
     always_ff @(posedge entry_clk) begin
       word_q <= prefetch_oldest;
+      bank_q <= prefetch_oldest[2:0] ^ prefetch_oldest[6:4];
     end
 
     assign window_word[e] = word_q;
+    assign window_bank[e] = bank_q;
   end
 
   // Read data goes straight into the prefetch register picked a cycle ahead.
@@ -376,7 +388,7 @@ module lane_reader
       pixel_slot[e] = slot_q;
       pixel_intensity[e] = window_word[e][27:16];
       pixel_weight[e] = window_word[e][15:8];
-      pixel_address[e] = window_word[e][7:0];
+      pixel_address[e] = {window_word[e][7:3], window_bank[e]};
       pixel_last[e] = window_word[e][28];
     end
   end
@@ -389,5 +401,8 @@ module lane_reader
   assign arrival_slot = arrival_slot_q;
   assign arrival_reason = arrival_reason_q;
   assign drop_word = drop_q;
+
+  // A picked entry keeps its word until its grant is seen, unless a flush has cleared the window.
+  picked_entry_held : assert property (@(posedge clk) disable iff (reset) flush_q || (grant & ~window_valid_q) == '0);
 
 endmodule
