@@ -51,6 +51,13 @@ placed_check-%:
 place:
 	$(ORFS) place
 
+# Timing repair on the detailed placement, restarted from 3_place.odb. Placed timing is read
+# after it.
+placed: $(RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=flow/placed_repair.tcl RUN_LOG_NAME_STEM=3_placed_repair > $(WORK_HOME)/placed_repair.log 2>&1 \
+	  || { tail -40 $(WORK_HOME)/placed_repair.log; exit 1; }
+	cat $(REPORTS)/3_placed_before.txt $(REPORTS)/3_placed_after.txt
+
 cts:
 	$(ORFS) cts
 

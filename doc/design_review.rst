@@ -76,7 +76,7 @@ First review
    * - R12
      - The pick of four distinct banks and the 8x12 multiply in one cycle take about 1,140 ps at SS.
      - serious
-     - The multiply moves to d+1, and the tag-to-slot lookup moves into the lane reader.
+     - The pick only registers which window entry each pipe takes, the multiply moves to d+2 and d+3, and the tag-to-slot and bank lookups move into the lane reader.
      - placed timing at SS (run records)
    * - R13
      - A two-word window loaded behind a registered FIFO read sustains 3.46 pixels per cycle and drops 2.7% of words.

@@ -61,7 +61,7 @@ Units
      - ``core_clk``
      - drain banks first, pick of distinct banks, 4x8 crossbar both ways
      - 6,500
-   * - accumulate pipe (x4)
+   * - accumulate pipe (x5)
      - ``accumulate_pipe``
      - ``core_clk``
      - multiply, bank read, forwarding, accumulate, write-back
@@ -88,7 +88,8 @@ Units
      - 3,000
 
 The budget adds up to about 48,000 cells with ``PIPES`` = 4.
-``PIPES`` may be 4 to 6 and was set from the first synthesis, whose count per unit is in the run records.
+``PIPES`` may be 4 to 6 and is set from the first synthesis to come nearest 48,000 cells.
+That synthesis gave 45,395 cells with four pipes and 47,893 with five, so ``PIPES`` is 5. The count per unit is in the run records.
 
 Memories
 --------
@@ -240,7 +241,7 @@ Throughput and margins
      - 1 word per core cycle against 0.889 arriving
      - 12.5% margin, kept only because a picked entry is refilled in the cycle after the pick
    * - pipes
-     - 4 pixels per cycle against 3.56
+     - 5 pixels per cycle against 3.56
      - distinct banks per cycle, window of four words per lane
    * - bank ports
      - below 70% busy

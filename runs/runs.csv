@@ -6,3 +6,5 @@ no_slvt,global placement,RVT LVT,45405,0.0,162.43 x 108.27,-321.5,-144265,-12.5,
 lvt_flops,global placement,LVT RVT SLVT,45361,32.2,162.43 x 108.27,-181.3,-36488,-12.4,0.100,,9900,first_placement.rst
 no_slvt_lvt_flops,global placement,LVT RVT,45375,0.0,162.43 x 108.27,-262.4,-222081,-12.7,0.099,,10017,first_placement.rst
 five_pipes,global placement,LVT RVT SLVT,47861,30.8,165.56 x 110.16,-168.4,-65381,-12.5,0.099,,10349,first_placement.rst
+placed_repair,detailed placement,LVT RVT SLVT,47861,25.8,165.56 x 110.16,-171.2,-53944,-12.3,,,10449,placed_timing.rst
+placed_repair,placed repair,LVT RVT SLVT,47861,23.9,165.56 x 110.16,10.6,0,-12.3,,,10467,placed_timing.rst

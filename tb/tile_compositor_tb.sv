@@ -1459,6 +1459,11 @@ module tile_compositor_tb;
     if (dropped + missing != 0) begin
       fail("workload dropped words", $sformatf("%0d words dropped or missing", dropped + missing));
     end
+    if (saturated == 0) begin
+      fail("workload drain", "no packet was queued behind another, so the drain rate is not measured");
+    end else if (drain > 64.5) begin
+      fail("workload drain", $sformatf("queued packets start %0.2f cycles apart, 64 expected", drain));
+    end
     group_done("workload counters and drops");
   endtask
 
@@ -1626,20 +1631,33 @@ module tile_compositor_tb;
     $display("read during write: %0d of 10 pairs accepted in the same cycle", same_cycles);
     group_done("read and write of one address");
 
-    // Errors, drops and their counters
-    lost = 5;
-    for (int index = 0; index < lost; index++) begin
-      lane_push(1, pixel_word(100, 10, index, index == lost - 1));
+    // Errors, drops and their counters. Every lane loses the pixels of a lost header. A count of 1365
+    // sets every bit up to bit 10 of the Gray count that crosses to the core, and one more word leaves
+    // an even count, with bit 0 low, while ERRORS is cleared.
+    lost = 1365;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int index = 0; index < lost; index++) begin
+        lane_push(lane, pixel_word(100, 10, index, index == lost - 1));
+      end
+    end
+    wait_quiet(20);
+    for (int lane = 0; lane < 4; lane++) begin
+      check_register("lost header LANE_DROPPED", REG_LANE_DROPPED + 12'(4 * lane), 32'(lost));
+      lane_push(lane, pixel_word(100, 10, 0, 1'b1));
     end
     tile = new_tile(0);
     push_contribution(2, tile, 0, 7, ORDER_RASTER, 1'b1);
     wait_quiet(150);
-    check_register("lost header LANE_DROPPED", REG_LANE_DROPPED + 12'h4, 32'(lost));
-    check_register("lost header CORE_DROPPED", REG_CORE_DROPPED + 12'h4, 32'h0);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane != 2) begin
+        check_register("lost header LANE_DROPPED", REG_LANE_DROPPED + 12'(4 * lane), 32'(lost + 1));
+        check_register("lost header CORE_DROPPED", REG_CORE_DROPPED + 12'(4 * lane), 32'h0);
+      end
+    end
     begin
       longint total;
       read_lane_dropped(2, total);
-      expect_equal("malformed dropped words", total, 7);
+      expect_equal("malformed dropped words", total, lost + 1 + 7);
     end
     check_register("malformed MALFORMED", REG_MALFORMED, 32'h1);
     read_register(REG_ERRORS, data);
@@ -1684,7 +1702,7 @@ module tile_compositor_tb;
     for (int index = 6; index < 14; index++) begin
       check_register("CONTROL clears counters", read_only[index], 32'h0);
     end
-    check_register("CONTROL keeps LANE_DROPPED", REG_LANE_DROPPED + 12'h4, 32'h5);
+    check_register("CONTROL keeps LANE_DROPPED", REG_LANE_DROPPED + 12'h4, 32'd1366);
     group_done("counter clear");
 
     // STATUS while a packet is held
@@ -1706,6 +1724,86 @@ module tile_compositor_tb;
     check_exact("held packet", tile);
     check_packet_counters("packet counters after clear");
     group_done("STATUS");
+
+    expired_ids();
+    long_intervals();
+  endtask
+
+  // TIMEOUT and LATE_WINDOW with one high bit set each, for every bit from 12 to 23, and 300 in the low
+  // bits. Long after 300 cycles, a tile that misses a contribution must still be open and a failed ID
+  // must still be remembered.
+  task automatic long_intervals();
+    int          open_tile;
+    int          failed;
+    int          late;
+    logic [31:0] late_before;
+
+    for (int bit_index = 12; bit_index < 24; bit_index++) begin
+      write_register(REG_TIMEOUT, 32'(1 << bit_index) + 32'd300);
+      write_register(REG_LATE_WINDOW, 32'(1 << bit_index) + 32'd300);
+      open_tile = new_tile(2);
+      push_contribution(0, open_tile, 2, 4, ORDER_RASTER, 1'b1);
+      failed = new_tile(2);
+      push_contribution(1, failed, 2, 4, ORDER_RASTER, 1'b1);
+      lane_idle(2, 8);
+      push_contribution(2, failed, 3, 4, ORDER_COLUMN, 1'b1);
+      record_flags[failed][FLAG_MISMATCH] = 1'b1;
+      wait_quiet(30);
+      read_register(REG_LATE, late_before);
+      repeat (500) @(posedge core_clk);
+      late = new_record(record_tile[failed], 2);
+      push_contribution(3, late, 2, 4, ORDER_RANDOM, 1'b1);
+      wait_quiet(30);
+      check_register($sformatf("LATE_WINDOW bit %0d", bit_index), REG_LATE, late_before + 32'd1);
+      if (packets_of(record_tile[open_tile]) != 0) begin
+        fail($sformatf("TIMEOUT bit %0d", bit_index), "an open tile timed out after the low bits of TIMEOUT");
+      end
+      push_contribution(0, open_tile, 2, 4, ORDER_COLUMN, 1'b1);
+      wait_quiet(30);
+      check_exact("long intervals", open_tile);
+      check_exact("long intervals", failed);
+    end
+    write_register(REG_TIMEOUT, TIMEOUT_RESET);
+    write_register(REG_LATE_WINDOW, LATE_WINDOW_RESET);
+    check_packet_counters("long interval counters");
+    group_done("high bits of TIMEOUT and LATE_WINDOW");
+  endtask
+
+  // Sixteen tiles fail by mismatch with LATE_WINDOW at 200 cycles. After each failure from the eighth on,
+  // the ID that failed seven failures earlier sits in the entry that the next failure overwrites. It has
+  // expired, so a new contribution of it must open the tile again. Eight such IDs cover every entry.
+  task automatic expired_ids();
+    int          failed [16];
+    int          again [16];
+    logic [31:0] late_before;
+
+    write_register(REG_LATE_WINDOW, 32'd200);
+    read_register(REG_LATE, late_before);
+    for (int step = 0; step < 16; step++) begin
+      failed[step] = new_tile(2);
+      push_contribution(0, failed[step], 2, 4, ORDER_RASTER, 1'b1);
+      lane_idle(1, 8);
+      push_contribution(1, failed[step], 3, 4, ORDER_COLUMN, 1'b1);
+      record_flags[failed[step]][FLAG_MISMATCH] = 1'b1;
+      wait_quiet(30);
+      if (step >= 7) begin
+        again[step - 7] = new_record(record_tile[failed[step - 7]], 1);
+        push_contribution(2, again[step - 7], 1, 6, ORDER_RANDOM, 1'b1);
+        wait_quiet(30);
+      end
+    end
+    for (int step = 0; step < 16; step++) begin
+      if (step < 9) begin
+        check_exact_at("expired ID", failed[step], 0, 2);
+        check_exact_at("expired ID opens its tile again", again[step], 1, 2);
+      end else begin
+        check_exact("expired ID", failed[step]);
+      end
+    end
+    check_register("expired IDs LATE", REG_LATE, late_before);
+    write_register(REG_LATE_WINDOW, LATE_WINDOW_RESET);
+    check_packet_counters("expired ID counters");
+    group_done("expired IDs in every entry");
   endtask
 
   // TIME-OUT
@@ -1811,6 +1909,231 @@ module tile_compositor_tb;
     end
     check_packet_counters("time-out counters");
     group_done("TIMEOUT at allocation");
+
+    timeout_low_count();
+    timeout_slot_reuse();
+    timeout_same_cycle();
+    timeout_held_slot();
+  endtask
+
+  // A first header with too low a count lets its tile leave early and clean. A contribution that comes
+  // while the slot is complete or draining is dropped, and one that comes after the slot is clean opens
+  // the tile again, which then times out.
+  task automatic timeout_low_count();
+    int     early;
+    int     behind;
+    int     reopened;
+    longint dropped_before;
+    longint dropped_after;
+
+    write_register(REG_TIMEOUT, 32'd900);
+    set_ready(1'b0);
+    early = new_tile(1);
+    push_contribution(0, early, 1, 80, ORDER_RANDOM, 1'b1);
+    wait_lanes_sent();
+    repeat (40) @(posedge core_clk);
+    read_lane_dropped(1, dropped_before);
+    behind = new_record(record_tile[early], 2);
+    push_contribution(1, behind, 2, 40, ORDER_RASTER, 1'b1);
+    wait_lanes_sent();
+    repeat (40) @(posedge core_clk);
+    set_ready(1'b1);
+    wait_quiet(150);
+    check_exact("low count leaves early", early);
+    read_lane_dropped(1, dropped_after);
+    expect_equal("low count contribution behind the tile dropped", dropped_after - dropped_before, 40);
+
+    reopened = new_record(record_tile[early], 2);
+    push_contribution(1, reopened, 2, 60, ORDER_COLUMN, 1'b1);
+    record_flags[reopened][FLAG_TIMEOUT] = 1'b1;
+    wait_lanes_sent();
+    wait_packets(packet_count + 1, 2000);
+    wait_quiet(150);
+    check_exact_at("low count tile opened again", reopened, 1, 2);
+    check_packet_counters("low count counters");
+    group_done("first header with too low a count");
+  endtask
+
+  // A slot times out while its lane is still sending, and the next tile is allocated the same slot.
+  // The rest of the old contribution, last pixel included, must be dropped and counted, and must not
+  // reach or complete the new tile. Every pixel of the old tile has its own address and nonzero values,
+  // so the pixels that reached its packet can be counted from the packet.
+  task automatic timeout_slot_reuse();
+    int          stale;
+    int          reuse;
+    int          index;
+    int          reached;
+    longint      dropped_before;
+    longint      dropped_after;
+    logic [31:0] stale_status;
+    logic [31:0] reuse_status;
+
+    write_register(REG_TIMEOUT, 32'd600);
+    read_lane_dropped(0, dropped_before);
+    stale = new_tile(2);
+    make_order(ORDER_RANDOM);
+    push_header(0, stale, 2);
+    for (int pixel = 0; pixel < 200; pixel++) begin
+      lane_idle(0, 4);
+      push_pixel(0, stale, $urandom_range(4095, 1), $urandom_range(255, 1), order_address[pixel], pixel == 199, 1'b0);
+    end
+    wait_lane_position(0, lane_write[0] - 960);
+    repeat (60) @(posedge core_clk);
+    write_register(REG_TIMEOUT, 32'd100000);
+    read_register(REG_STATUS, stale_status);
+
+    wait_packets(packet_count + 1, 3000);
+    repeat (30) @(posedge core_clk);
+    reuse = new_tile(2);
+    push_contribution(1, reuse, 2, 100, ORDER_RANDOM, 1'b1);
+    wait_lane_position(1, lane_write[1] - 90);
+    repeat (20) @(posedge core_clk);
+    read_register(REG_STATUS, reuse_status);
+    if (lane_read[0] >= lane_write[0] - 100) begin
+      fail("slot reuse set-up", "the old contribution ended before the new tile was allocated");
+    end
+    if ($countones(stale_status[7:0]) != 1 || reuse_status[7:0] != stale_status[7:0]) begin
+      fail("slot reuse set-up", $sformatf("STATUS 0x%08h with the old tile, 0x%08h with the new one", stale_status,
+                                          reuse_status));
+    end
+    wait_lane_position(0, lane_write[0] - 1);
+    repeat (60) @(posedge core_clk);
+    push_contribution(2, reuse, 2, 60, ORDER_COLUMN, 1'b1);
+    wait_quiet(150);
+
+    check_exact("new tile in a reused slot", reuse);
+    check_header("old tile of a reused slot", stale, 0, 6'(1 << FLAG_TIMEOUT));
+    index = find_packet(record_tile[stale], 0);
+    reached = index >= 0 ? covered_pixels(index) : 0;
+    read_lane_dropped(0, dropped_after);
+    expect_equal("old contribution dropped words", dropped_after - dropped_before, 200 - reached);
+    if (reached == 0 || reached >= 150) begin
+      fail("slot reuse set-up", $sformatf("%0d of 200 pixels reached the timed-out tile", reached));
+    end
+    check_packet_counters("slot reuse counters");
+    group_done("contribution behind a reused slot");
+  endtask
+
+  // Two tiles on one lane, 72 words apart, time out with the second TIMEOUT shorter by about their
+  // distance in core cycles. The distance varies by a cycle with the lane's phase, so the second TIMEOUT
+  // follows the order in which the two packets leave: one cycle longer when the second tile left first,
+  // one shorter otherwise. The trials then alternate around the two tiles timing out in the same cycle,
+  // and both IDs must always be remembered. Four open tiles hold the lowest slots meanwhile.
+  task automatic timeout_same_cycle();
+    int          holders [4];
+    int          first;
+    int          second;
+    int          late;
+    int          position;
+    int          shorter;
+    int          second_first;
+    logic [31:0] data;
+
+    write_register(REG_TIMEOUT, 32'd100000);
+    for (int tile = 0; tile < 4; tile++) begin
+      holders[tile] = new_tile(2);
+      push_contribution(3, holders[tile], 2, 4, ORDER_RASTER, 1'b1);
+    end
+    wait_quiet(20);
+    read_register(REG_STATUS, data);
+    if ($countones(data[7:0]) != 4) begin
+      fail("time-outs in one cycle set-up", $sformatf("STATUS 0x%08h with four tiles open", data));
+    end
+
+    shorter = 78;
+    second_first = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      write_register(REG_TIMEOUT, 32'd200);
+      first = new_tile(2);
+      position = lane_write[0];
+      push_contribution(0, first, 2, 70, ORDER_RANDOM, 1'b1);
+      second = new_tile(2);
+      push_contribution(0, second, 2, 20, ORDER_RANDOM, 1'b1);
+      record_flags[first][FLAG_TIMEOUT] = 1'b1;
+      record_flags[second][FLAG_TIMEOUT] = 1'b1;
+      wait_lane_position(0, position);
+      repeat (25) @(posedge core_clk);
+      write_register(REG_TIMEOUT, 32'(200 - shorter));
+      wait_packets(packet_count + 2, 1000);
+      wait_quiet(20);
+      check_exact("time-outs in one cycle", first);
+      check_exact("time-outs in one cycle", second);
+      if (find_packet(record_tile[second], 0) < find_packet(record_tile[first], 0)) begin
+        second_first++;
+        shorter--;
+      end else begin
+        shorter++;
+      end
+
+      read_register(REG_LATE, data);
+      late = new_record(record_tile[first], 2);
+      push_contribution(1, late, 2, 4, ORDER_RASTER, 1'b1);
+      late = new_record(record_tile[second], 2);
+      push_contribution(2, late, 2, 4, ORDER_RASTER, 1'b1);
+      wait_quiet(40);
+      check_register("time-outs in one cycle LATE", REG_LATE, data + 32'd2);
+      if (packets_of(record_tile[first]) != 1 || packets_of(record_tile[second]) != 1) begin
+        fail("time-outs in one cycle", "a timed-out tile left again");
+      end
+    end
+    if (second_first == 0 || second_first == 8) begin
+      fail("time-outs in one cycle set-up", "the trials never crossed the point where both tiles time out together");
+    end
+
+    write_register(REG_TIMEOUT, 32'd100000);
+    for (int tile = 0; tile < 4; tile++) begin
+      push_contribution(3, holders[tile], 2, 4, ORDER_COLUMN, 1'b1);
+    end
+    wait_quiet(150);
+    for (int tile = 0; tile < 4; tile++) begin
+      check_exact("time-outs in one cycle holders", holders[tile]);
+    end
+    check_packet_counters("time-outs in one cycle counters");
+    group_done("time-outs in one cycle");
+  endtask
+
+  // With TIMEOUT at 0, a tile that lost its last pixel and its next header at a full FIFO holds its slot
+  // until a core reset.
+  task automatic timeout_held_slot();
+    int          fill [8];
+    int          held;
+    int          second;
+    logic [31:0] status;
+
+    write_register(REG_TIMEOUT, 32'd0);
+    write_register(REG_ERRORS, 32'h3FF);
+    hold_all_slots(fill);
+    held = new_tile(2);
+    push_contribution(0, held, 2, 60, ORDER_RASTER, 1'b1);
+    second = new_record(record_tile[held], 2);
+    push_contribution(0, second, 2, 10, ORDER_RANDOM, 1'b1);
+    wait_lanes_sent();
+    repeat (20) @(posedge core_clk);
+    set_ready(1'b1);
+    wait_quiet(200);
+    for (int slot = 0; slot < 8; slot++) begin
+      check_exact("held slot fill", fill[slot]);
+    end
+    repeat (1000) @(posedge core_clk);
+    check_absent("held slot", held);
+    read_register(REG_STATUS, status);
+    if ($countones(status[7:0]) != 1 || status[8] !== 1'b1 || status[16] !== 1'b0) begin
+      fail("held slot STATUS", $sformatf("STATUS 0x%08h with one tile held open", status));
+    end
+    read_register(REG_ERRORS, status);
+    if (status[ERROR_TIMEOUT] !== 1'b0 || status[ERROR_LANE_DROP] !== 1'b1) begin
+      fail("held slot ERRORS", $sformatf("ERRORS 0x%08h with one tile held open", status));
+    end
+    check_packet_counters("held slot counters");
+
+    pulse_core_reset(CORE_RESET_CYCLES);
+    wait_ready("held slot reset");
+    check_register("held slot freed by a core reset", REG_STATUS, STATUS_READY);
+    check_register("held slot keeps TIMEOUT", REG_TIMEOUT, 32'h0);
+    write_register(REG_TIMEOUT, TIMEOUT_RESET);
+    wait_quiet(150);
+    check_absent("held slot after a core reset", held);
+    group_done("slot held with no time-out");
   endtask
 
   // ERRORS
@@ -1837,18 +2160,9 @@ module tile_compositor_tb;
     return covered;
   endfunction
 
-  // Tries a FIFO overflow that ends a contribution just before the next header arrives. Every pixel of
-  // both contributions has a nonzero weight and intensity, so the words that reached a packet can be
-  // counted from its values, and every other word must be counted as dropped.
-  task automatic overflow_probe(input int length, output bit next_present);
-    int          fill [8];
-    int          over;
-    int          next;
-    int          index;
+  // Holds the stream off and fills every slot with a small complete tile from lanes 1 to 3.
+  task automatic hold_all_slots(output int fill [8]);
     int          polls;
-    int          missing;
-    longint      dropped_before;
-    longint      dropped_after;
     logic [31:0] status;
 
     set_ready(1'b0);
@@ -1862,9 +2176,24 @@ module tile_compositor_tb;
       read_register(REG_STATUS, status);
       polls++;
       if (polls > 200) begin
-        abort_run("overflow set-up", $sformatf("STATUS 0x%08h, the slots never all fill", status));
+        abort_run("slot fill", $sformatf("STATUS 0x%08h, the slots never all fill", status));
       end
     end
+  endtask
+
+  // Tries a FIFO overflow that ends a contribution just before the next header arrives. Every pixel of
+  // both contributions has a nonzero weight and intensity, so the words that reached a packet can be
+  // counted from its values, and every other word must be counted as dropped.
+  task automatic overflow_probe(input int length, output bit next_present);
+    int          fill [8];
+    int          over;
+    int          next;
+    int          index;
+    int          missing;
+    longint      dropped_before;
+    longint      dropped_after;
+
+    hold_all_slots(fill);
     read_dropped(dropped_before);
     over = new_tile(1);
     next = new_tile(1);
@@ -1904,6 +2233,107 @@ module tile_compositor_tb;
                                                dropped_after - dropped_before, missing));
     end
     $display("overflow probe %0d words: %0d dropped, next tile %s", length, missing, next_present ? "sent" : "dropped");
+  endtask
+
+  // A contribution that lost its header follows a contribution of a tile that is still open. Its pixels
+  // must be dropped and counted, and must neither join nor complete that tile.
+  task automatic lost_header_behind_open_tile();
+    int     open_tile;
+    longint dropped_before;
+    longint dropped_after;
+
+    read_lane_dropped(0, dropped_before);
+    open_tile = new_tile(2);
+    push_contribution(0, open_tile, 2, 60, ORDER_RANDOM, 1'b1);
+    for (int index = 0; index < 80; index++) begin
+      lane_push(0, pixel_word(2000, 200, index, index == 79));
+    end
+    lane_idle(1, 200);
+    push_contribution(1, open_tile, 2, 50, ORDER_COLUMN, 1'b1);
+    wait_quiet(150);
+    check_exact("lost header behind an open tile", open_tile);
+    read_lane_dropped(0, dropped_after);
+    expect_equal("lost header behind an open tile dropped words", dropped_after - dropped_before, 80);
+    group_done("lost header behind an open tile");
+  endtask
+
+  // Every lane overflows its FIFO behind a header that waits for a slot, and then sends only idle words
+  // while its close word is owed. Every pixel has its own address and nonzero values, so the pixels that
+  // reached a packet can be counted from it, and every other pixel must be counted as dropped.
+  task automatic overflow_then_idle();
+    int     fill [8];
+    int     over [4];
+    int     index;
+    int     reached;
+    longint dropped_before [4];
+    longint dropped_after;
+
+    for (int lane = 0; lane < 4; lane++) begin
+      read_lane_dropped(lane, dropped_before[lane]);
+    end
+    hold_all_slots(fill);
+    for (int lane = 0; lane < 4; lane++) begin
+      over[lane] = new_tile(1);
+      make_order(ORDER_RANDOM);
+      push_header(lane, over[lane], 1);
+      for (int pixel = 0; pixel < 60; pixel++) begin
+        push_pixel(lane, over[lane], $urandom_range(4095, 1), $urandom_range(255, 1), order_address[pixel], pixel == 59, 1'b1);
+      end
+      lane_idle(lane, 100);
+    end
+    wait_lanes_sent();
+    repeat (20) @(posedge core_clk);
+    set_ready(1'b1);
+    wait_quiet(200);
+    for (int slot = 0; slot < 8; slot++) begin
+      check_exact("overflow then idle fill", fill[slot]);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      check_header("overflow then idle", over[lane], 1, 6'(1 << FLAG_LOST_WORDS));
+      index = find_packet(record_tile[over[lane]], 0);
+      reached = index >= 0 ? covered_pixels(index) : 0;
+      read_lane_dropped(lane, dropped_after);
+      expect_equal($sformatf("overflow then idle lane %0d dropped words", lane), dropped_after - dropped_before[lane],
+                   60 - reached);
+    end
+  endtask
+
+  // Nine tiles fail by mismatch, then a contribution of each comes late. The last eight are remembered
+  // and dropped as late; the first has left the list and opens its tile again.
+  task automatic remembered_ids();
+    int          failed [9];
+    int          again;
+    logic [31:0] late_before;
+
+    for (int tile = 0; tile < 9; tile++) begin
+      failed[tile] = new_tile(2);
+      push_contribution(0, failed[tile], 2, 6, ORDER_RASTER, 1'b1);
+      lane_idle(1, 12);
+      push_contribution(1, failed[tile], 3, 6, ORDER_COLUMN, 1'b1);
+      record_flags[failed[tile]][FLAG_MISMATCH] = 1'b1;
+    end
+    wait_quiet(150);
+    for (int tile = 0; tile < 9; tile++) begin
+      check_exact("remembered IDs mismatch", failed[tile]);
+    end
+    read_register(REG_LATE, late_before);
+    again = new_record(record_tile[failed[0]], 1);
+    push_contribution(2, again, 1, 8, ORDER_RANDOM, 1'b1);
+    for (int tile = 1; tile < 9; tile++) begin
+      int late;
+      late = new_record(record_tile[failed[tile]], 2);
+      push_contribution(2, late, 2, 5, ORDER_RANDOM, 1'b1);
+    end
+    wait_quiet(150);
+    check_exact_at("ninth failed ID forgotten", again, 1, 2);
+    for (int tile = 1; tile < 9; tile++) begin
+      if (packets_of(record_tile[failed[tile]]) != 1) begin
+        fail("remembered IDs", $sformatf("failed tile %04h left %0d times", record_tile[failed[tile]],
+                                         packets_of(record_tile[failed[tile]])));
+      end
+    end
+    check_register("remembered IDs LATE", REG_LATE, late_before + 32'd8);
+    group_done("last eight failed IDs");
   endtask
 
   task automatic run_errors();
@@ -1977,6 +2407,9 @@ module tile_compositor_tb;
     end
     group_done("contributor mismatch");
 
+    lost_header_behind_open_tile();
+    remembered_ids();
+
     // Sums that overflow: five times full weight at full intensity on one pixel.
     overflow = new_tile(4);
     for (int lane = 0; lane < 4; lane++) begin
@@ -2002,6 +2435,29 @@ module tile_compositor_tb;
     end
     check_exact("sum overflow", overflow);
     check_exact("weight sum overflow", weight_only);
+
+    // A weight sum that overflows in each of the eight slots, filled while the stream is held
+    begin
+      int every_slot [8];
+      set_ready(1'b0);
+      for (int slot = 0; slot < 8; slot++) begin
+        every_slot[slot] = new_tile(1);
+        push_header(slot % 4, every_slot[slot], 1);
+        for (int index = 0; index < 5; index++) begin
+          push_pixel(slot % 4, every_slot[slot], 3 + slot, 255, 16 * slot + 2, index == 4, 1'b1);
+        end
+      end
+      wait_lanes_sent();
+      repeat (40) @(posedge core_clk);
+      set_ready(1'b1);
+      wait_quiet(150);
+      for (int slot = 0; slot < 8; slot++) begin
+        if (record_flags[every_slot[slot]][FLAG_OVERFLOW] !== 1'b1) begin
+          fail("overflow set-up", "the bench's weight sum did not overflow");
+        end
+        check_exact("weight sum overflow in every slot", every_slot[slot]);
+      end
+    end
     group_done("sum overflow");
 
     // A fifth contribution right behind the last pixel that completes a tile of four is dropped.
@@ -2053,6 +2509,7 @@ module tile_compositor_tb;
     overflow_probe(high, present);
     overflow_probe(high - 1, present);
     $display("overflow: the next header first gets in after a contribution of %0d pixels", high);
+    overflow_then_idle();
 
     read_register(REG_ERRORS, data);
     if (data[ERROR_MALFORMED] !== 1'b1 || data[ERROR_LOST_WORDS] !== 1'b1 || data[ERROR_OVERFLOW] !== 1'b1
@@ -2205,8 +2662,56 @@ module tile_compositor_tb;
     push_round(4'hF, 256);
     wait_quiet(150);
     check_batch_exact("after the long stall");
+    check_register("no slot held after the long stall", REG_STATUS, STATUS_READY);
     check_packet_counters("back-pressure counters");
     group_done("recovery after the long stall");
+
+    completion_order();
+  endtask
+
+  // Seven tiles are opened in one order while the stream holds the packet of an eighth. The first one
+  // opened completes first and waits for the drain, and the others complete in the reverse order, so
+  // several complete tiles wait together. They must leave in the order in which they completed.
+  task automatic completion_order();
+    int front;
+    int waiting [7];
+    int order [7] = '{0, 6, 5, 4, 3, 2, 1};
+    int previous;
+    int index;
+
+    set_ready(1'b0);
+    front = new_tile(1);
+    push_contribution(3, front, 1, 20, ORDER_RANDOM, 1'b1);
+    wait_lanes_sent();
+    repeat (40) @(posedge core_clk);
+    for (int tile = 0; tile < 7; tile++) begin
+      waiting[tile] = new_tile(2);
+      push_contribution(0, waiting[tile], 2, 12, ORDER_RANDOM, 1'b1);
+    end
+    wait_lanes_sent();
+    repeat (40) @(posedge core_clk);
+    for (int step = 0; step < 7; step++) begin
+      push_contribution(1, waiting[order[step]], 2, 12, ORDER_COLUMN, 1'b1);
+      lane_idle(1, 20);
+    end
+    wait_lanes_sent();
+    repeat (40) @(posedge core_clk);
+    set_ready(1'b1);
+    wait_quiet(150);
+
+    check_exact("completion order", front);
+    previous = front;
+    for (int step = 0; step < 7; step++) begin
+      check_exact("completion order", waiting[order[step]]);
+      index = find_packet(record_tile[waiting[order[step]]], 0);
+      if (index >= 0 && index <= find_packet(record_tile[previous], 0)) begin
+        fail("completion order", $sformatf("tile %04h left before tile %04h, which completed first",
+                                           record_tile[waiting[order[step]]], record_tile[previous]));
+      end
+      previous = waiting[order[step]];
+    end
+    check_packet_counters("completion order counters");
+    group_done("completion order");
   endtask
 
   // HAZARDS
@@ -2330,6 +2835,39 @@ module tile_compositor_tb;
     expect_equal("hazards drop no word", dropped, 0);
     check_packet_counters("hazard counters");
     group_done("same word at every distance");
+
+    shared_bank();
+  endtask
+
+  // Two lanes at the full rate send every pixel to bank 0, which takes one a cycle. The lanes must
+  // share the bank, so both fall behind and lose words. A lane that held the bank alone would lose none.
+  task automatic shared_bank();
+    int     tiles [2];
+    int     lanes [2] = '{0, 2};
+    longint dropped_before [2];
+    longint dropped_after;
+
+    for (int index = 0; index < 2; index++) begin
+      read_lane_dropped(lanes[index], dropped_before[index]);
+    end
+    for (int index = 0; index < 2; index++) begin
+      tiles[index] = new_tile(1);
+      push_header(lanes[index], tiles[index], 1);
+      for (int pixel = 0; pixel < 200; pixel++) begin
+        push_pixel(lanes[index], tiles[index], $urandom_range(4095, 1), $urandom_range(255, 1),
+                   ((pixel % 16) << 4) | (pixel % 8) | ((pixel / 16) % 2) << 3, pixel == 199, 1'b0);
+      end
+    end
+    wait_quiet(150);
+    for (int index = 0; index < 2; index++) begin
+      check_header("shared bank", tiles[index], 1, 6'(1 << FLAG_LOST_WORDS));
+      read_lane_dropped(lanes[index], dropped_after);
+      if (dropped_after == dropped_before[index]) begin
+        fail("shared bank", $sformatf("lane %0d lost no word while sharing one bank", lanes[index]));
+      end
+    end
+    check_packet_counters("shared bank counters");
+    group_done("shared bank");
   endtask
 
   // RESETS
