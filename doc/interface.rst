@@ -234,6 +234,9 @@ It is then normalized and sent, and its slot is cleared for reuse.
 * Two lanes that present headers of one tile in the same cycle share one slot. The lane with the lower number is served first.
 * Tiles are sent in the order in which they complete. Tiles that complete in the same cycle are sent in the order of their slot numbers.
 * The same pixel address may be sent by several contributions, and its sums then add. The order in which the lanes' pixels are added is free, since the sums commute.
+* Lanes whose pixels need the same bank share it in turn, since the lane priority rotates. No rate is promised for a stream that sends every pixel to one bank.
+* Only eight failed tile IDs are remembered. A ninth failure pushes out the oldest, whose late contributions then open the tile again.
+* A dropped contribution counts its pixels in ``CORE_DROPPED<k>``, not its header, which is counted in ``MALFORMED`` or ``LATE`` where it is one of those. Words that a lane or core reset discards from the lane FIFO are not counted.
 
 Normalization and the pyramid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
