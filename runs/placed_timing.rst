@@ -9,6 +9,11 @@ It writes ``3_place_repaired.odb`` and, at the slow corner with ideal clocks, th
 clock group, the SLVT share, the worst 20 endpoints and the worst path of each group
 (``3_placed_*.txt`` in the reports folder).
 
+We ran the stage twice: on the five-pipe RTL of the first placement record, and on the RTL
+with the shorter loop from the lane readers to the dispatcher, from synthesis. The second run
+is the current one. Both met setup at the slow corner after repair, with the SLVT share at
+24%.
+
 Threshold voltages
 ------------------
 
@@ -18,14 +23,14 @@ detailed placement 25.8%.
 
 Repair may not add SLVT, so SLVT stays in ``set_dont_use`` for the whole stage. Before repair
 the SLVT cells with the most slack are made LVT until the share is 24%, which leaves a point
-below the 25% limit. On the detailed placement that took 892 cells, each with at least 501 ps
-of slack, so the swap moved no slack figure. Repair made 82 threshold-voltage swaps of its own.
+below the 25% limit. On the first RTL's detailed placement that took 892 cells, each with at
+least 501 ps of slack, so the swap moved no slack figure. Repair made 82 threshold-voltage swaps of its own.
 The stage fails if the share ends above 25%.
 
-Results
--------
+Results on the first RTL
+------------------------
 
-Both rows are at the slow corner with ideal clocks and placement parasitics. The TNS is
+All figures are at the slow corner with ideal clocks and placement parasitics. The TNS is
 summed over the failing endpoints of each group.
 
 .. list-table::
@@ -81,8 +86,8 @@ moved no cell more than 3.8 um and cost 0.7 ps (+11.3 ps at the end of repair).
 The die is 169.88 x 114.70 um and the core 165.56 x 110.16 um. Standard cells grew from 48,774
 to 48,908, and the design area (macros included) from 10,449 to 10,467 um2, 57% of the core.
 
-Worst paths by unit
--------------------
+Worst paths by unit on the first RTL
+------------------------------------
 
 The table gives the worst register-to-register setup slack at each unit's endpoints, and the
 number of endpoints within 60 ps.
@@ -133,19 +138,112 @@ register paths, now from the drain's ``drain_request`` into the readers' ``pixel
 scan enable pins (``u_accumulator/g_bank[1].u_bank/u_write_gate/u_cell/SE`` at +10.6 ps),
 because ``scan_en`` arrives at 45% of the core period and is buffered out to every scan flop.
 
+Shorter reader loop
+-------------------
+
+With the loop shortened, synthesis gave 47,166 cells (the dispatcher 4,068 instead of 4,769, the
+readers 3,820 instead of 3,990). The floorplan step sized the core to 164.81 x 109.89 um
+(die 169.17 x 114.22 um). The detailed placement already held 24.0% SLVT, so only 12 cells
+were swapped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - WNS before
+     - TNS before
+     - failing before
+     - WNS after
+     - TNS after
+   * - core_clk
+     - -87.5 ps
+     - -8.6 ns
+     - 363
+     - +16.1 ps
+     - 0
+   * - cfg_clk
+     - +9.4 ps
+     - 0
+     - 0
+     - +28.9 ps
+     - 0
+   * - rx_clk0 to rx_clk3
+     - +82.5 ps
+     - 0
+     - 0
+     - +82.5 ps
+     - 0
+   * - all groups
+     - -87.5 ps
+     - -13.2 ns
+     - 569
+     - +16.1 ps
+     - 0
+
+From the stage's log::
+
+    [INFO RSZ-0094] Found 1433 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 140 instances: 110 up, 0 up match, 0 down, 30 VT
+    [INFO RSZ-0049] Cloned 9 instances.
+    max displacement            6.9 u
+    worst slack max 16.08
+    worst slack min -12.45
+    Design area 10277 um^2 57% utilization.
+
+Before repair the worst register path was already at -0.1 ps (into an accumulate pipe), so the
+misses were mostly the scan enable paths. The readers and the dispatcher have left the
+critical list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint unit
+     - before
+     - after
+     - within 60 ps after
+   * - stream output
+     - +18.4 ps
+     - +18.4 ps
+     - 65
+   * - accumulate pipes
+     - -0.1 ps
+     - +20.7 ps
+     - 147
+   * - bank wrappers
+     - +5.8 ps
+     - +23.3 ps
+     - 22
+   * - reducer
+     - +28.3 ps
+     - +27.6 ps
+     - 2
+   * - scheduler
+     - +29.4 ps
+     - +29.4 ps
+     - 23
+   * - dispatcher
+     - +52.8 ps
+     - +52.5 ps
+     - 1
+
+The worst endpoints overall are again scan enable pins, of the synchronizers in lane 0's FIFO
+(+16.1 ps). The worst register path runs from the reducer's ``index_q`` to the stream
+output's ``m_axis_tdata`` (+18.4 ps).
+
 Layout
 ------
 
-``placed.png`` shows the repaired placement with the cells coloured by unit. Each lane's
-receiver and FIFO sit beside its memory on the west edge, lane 0 at the north. The
-dispatcher fills the space between the lane groups and the first bank column, and parts of
-lanes 0 and 1 lie in it, far from their own lane groups.
+``placed.png`` shows the repaired placement of the shorter-loop run with the cells coloured by
+unit. Each lane's receiver and FIFO sit beside its memory on the west edge, lane 0 at the
+north. The dispatcher fills the space between the lane groups and the first bank column, and
+parts of every lane lie in it or south of lane 3, away from their own lane groups.
 
 Run times
 ---------
 
-On 4 threads, ``make place`` took 26 minutes from synthesis (global placement 6 minutes,
-resizing 4, detailed placement 5 with its metrics), and ``make placed`` 5 minutes.
+On 4 threads, ``make place`` took 26 minutes from synthesis on the first RTL (global
+placement 6 minutes, resizing 4, detailed placement 5 with its metrics) and 22 minutes on the
+second with ``SKIP_REPORT_METRICS=1``. ``make placed`` took 5 and 3.5 minutes.
 
 Not checked
 -----------

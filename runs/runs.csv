@@ -8,3 +8,5 @@ no_slvt_lvt_flops,global placement,LVT RVT,45375,0.0,162.43 x 108.27,-262.4,-222
 five_pipes,global placement,LVT RVT SLVT,47861,30.8,165.56 x 110.16,-168.4,-65381,-12.5,0.099,,10349,first_placement.rst
 placed_repair,detailed placement,LVT RVT SLVT,47861,25.8,165.56 x 110.16,-171.2,-53944,-12.3,,,10449,placed_timing.rst
 placed_repair,placed repair,LVT RVT SLVT,47861,23.9,165.56 x 110.16,10.6,0,-12.3,,,10467,placed_timing.rst
+reader_loop,detailed placement,LVT RVT SLVT,47166,24.0,164.81 x 109.89,-87.5,-13153,-12.5,,,,placed_timing.rst
+reader_loop,placed repair,LVT RVT SLVT,47166,24.0,164.81 x 109.89,16.1,0,-12.5,,,10277,placed_timing.rst

@@ -28,16 +28,16 @@ Figures come from the runs named in `runs/runs.csv` at the commit given there. F
 | lane words accepted per core cycle, reference workload | at least 3.55 | 3.556 | bench `workload` at a339c3c |
 | words dropped in that run | 0 | 0 | bench `workload` at a339c3c |
 | tile service at full output rate | under 72 cycles per tile | 64 | bench `workload` at a339c3c |
-| cells | about 48,000 (at most 96,000) | 47,861 with `PIPES` = 5 | `five_pipes` synthesis at 89a161a |
-| core outline | 1.5:1 at 52% | 165.56 x 110.16 um, 52.2% | `five_pipes` at 89a161a |
-| `core_clk` setup, placed, SS with 5% OCV | no worse than -45 ps | +10.6 ps after placement repair (-171.2 ps before) | `placed_repair` at 89a161a |
-| `cfg_clk` and `rx_clk<k>` setup, placed | no worse than 5% of the period | +48.6 ps and +82.7 ps | `placed_repair` at 89a161a |
-| SLVT share of instances | at most 25% | 23.9% | `placed_repair` at 89a161a |
-| mutants caught | 85% of all, 70% in control | 100%, 100% | `signoff --only mutants` at a339c3c |
-| RTL coverage | 90% of lines and branches | 100% of lines, 98.9% of branches | `signoff --only coverage` at 1ca8f95 |
+| cells | about 48,000 (at most 96,000) | 47,166 with `PIPES` = 5 | `reader_loop` synthesis at 1ca8f95 |
+| core outline | 1.5:1 at 52% | 164.81 x 109.89 um (die 169.17 x 114.22 um) | `reader_loop` at 1ca8f95 |
+| `core_clk` setup, placed, SS with 5% OCV | no worse than -45 ps | +16.1 ps after placement repair (-87.5 ps before) | `reader_loop` at 1ca8f95 |
+| `cfg_clk` and `rx_clk<k>` setup, placed | no worse than 5% of the period | +28.9 ps and +82.5 ps | `reader_loop` at 1ca8f95 |
+| SLVT share of instances | at most 25% | 24.0% (SLVT cells over all standard cells but taps) | `reader_loop` at 1ca8f95 |
+| mutants caught | 85% of all, 70% in control | 30 of 30, 19 of 20 | `signoff --only mutants` at a339c3c |
+| RTL coverage | 90% of lines and branches | 100% of lines, 98.9% of branches | `signoff --only coverage` at a339c3c |
 | lane capture spread and insertion | 20 ps, 350 ps | not measured: no clock tree yet | |
 | `core_clk` and `cfg_clk` insertion and skew | 350 ps, 80 ps | not measured: no clock tree yet | |
-| hold at SS and FF | not negative | not measured: ideal clocks only (-12.3 ps before any tree or repair) | |
+| hold at SS and FF | not negative | not measured: ideal clocks only (-12.5 ps before any tree or hold repair) | |
 | idle standard-cell power | at most 15% of full load | not measured | |
 | static IR drop | 2.5% per rail | not measured | |
 
