@@ -70,7 +70,7 @@ var
 
   golden : array [bank_t] of array [word_t] of halves_t;
 
--- HELPERS
+-- FUNCTIONS
 
 function hits(w : write_t; word : word_t; half : half_t) : boolean;
 begin

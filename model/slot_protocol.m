@@ -85,7 +85,7 @@ var
   faults : 0..MAX_FAULTS;
   stopped : boolean;                    -- cameras start no new contribution
 
--- HELPERS
+-- FUNCTIONS
 
 function busy(s : slot_t) : boolean;
 begin

@@ -9,15 +9,16 @@ The block is one flat level (`tile_compositor`) in ASAP7, with about 48,000 cell
 
 ## Status
 
-The RTL and its testbench are complete at full size (`PIPES` = 5) and the design has been placed on its floorplan.
-It is not signed off: clock trees, routing, GDS and the whole sign-off run have not been done yet, so the sign-off items stand in `signoff/pending`.
+The RTL and its testbench are complete at full size (`PIPES` = 5), and the design is placed on its floorplan with setup met at the slow corner after a placement repair (ideal clocks).
+It is not signed off. Clock trees, routing, GDS and the whole sign-off run have not been done yet, so those checks stand in `signoff/pending`, and the RTL is not frozen.
+The figures below come from commits a339c3c to 1ca8f95, as each row says.
 
 | closed | open |
 | --- | --- |
-| every bench run passes on the RTL, including the sustained workload at the full lane rate | placed setup timing on `core_clk` (see the table) |
-| mutants and coverage bars met on the RTL | clock trees, routing, GDS, every layout and deck check |
-| Murphi models of the slot protocol and the accumulate pipeline pass (`make model`) | power, idle ratio, IR drop and lane capture reports |
-| floorplan, pins, macros, power grid and scan flops placed by script | scan chain shift simulation, four-state reset simulation on the top |
+| every bench run passes on the RTL, including the sustained workload at the full lane rate | clock trees, hold, routing, GDS, every layout and deck check |
+| mutant and coverage bars met on the RTL | power, idle ratio, IR drop and the lane capture report |
+| Murphi models of the slot protocol and the accumulate pipeline pass (`make model`) | scan shift simulation through the chains |
+| floorplan, pins, macros, power grid and scan chains placed by script; placed setup met with 24% SLVT | the four-state reset simulation, which Icarus cannot build from the RTL yet (`signoff/pending`) |
 
 ## Targets
 
