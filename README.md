@@ -68,7 +68,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 
 | command | what it does |
 | --- | --- |
-| `bash .ci/run` | the test command: lock, design, bench and mutants through `signoff`, the flow through global placement, `signoff --early` on the placed database and the floorplan check |
-| `make synth`, `make floorplan`, `make place` | the flow stages, each from the database of the stage before |
+| `bash .ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff`, the flow through global placement, `signoff --early` on the placed database and the floorplan check, with a bad floorplan that it must reject. It took 27 minutes at 8 threads from a clean clone of a339c3c, over the 20 minutes aimed at, of which the flow is 19 |
+| `make synth`, `make floorplan`, `make place`, `make placed` | the flow stages, each from the database of the stage before; `placed` is the timing repair on the detailed placement |
 | `make model` | the Murphi models, outside CI |
 | `make signoff` | the whole flow and the whole sign-off run |
