@@ -14,7 +14,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 
 export TMPDIR := /tmp
 
-.PHONY: all synth cells floorplan place global_place placed_checks placed cts route finish check early function power_sources picture views signoff own_checks clean
+.PHONY: all synth cells floorplan place global_place placed_checks placed cts route finish check early function power_sources picture views signoff own_checks rc_correlation clean
 
 all: global_place
 
@@ -85,6 +85,20 @@ picture:
 # The supply feed points follow the grid, so they are written again whenever the floorplan changes.
 power_sources: $(RESULTS)/2_floorplan.odb
 	SOURCES_ODB=$< SOURCES_OUT=signoff/tile_compositor.sources.toml openroad -exit -no_init scripts/power_sources.tcl
+
+# WIRE MODEL CORRELATION
+# Per-layer wire resistance and capacitance fitted to the extraction of a routed database, and the
+# setup slack of the worst endpoints at SS on the global route's estimate, before and after the
+# fit, against the extracted wires.
+RC_ODB ?= $(RESULTS)/6_final.odb
+RC_OUT := build/rc_correlation
+
+rc_correlation:
+	mkdir -p $(RC_OUT)
+	RC_ODB=$(abspath $(RC_ODB)) RC_OUT=$(abspath $(RC_OUT)) RC_SETUP_TCL=flow/setup.tcl \
+	  timeout 2h $(ORFS) run RUN_SCRIPT=scripts/rc_correlation.tcl RUN_LOG_NAME_STEM=rc_correlation \
+	  > $(RC_OUT)/rc_correlation.log 2>&1 || { tail -40 $(RC_OUT)/rc_correlation.log; exit 1; }
+	sed -n '/^Per-layer fit/,$$p' $(RC_OUT)/rc_correlation.log
 
 # HAND-OFF VIEWS
 # An abstract LEF and a Liberty timing model of the signed-off database at SS and at FF. Each corner

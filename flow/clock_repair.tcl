@@ -259,6 +259,7 @@ estimate_parasitics -placement
 
 # REPAIR
 repair_timing_helper
+repair_design_helper
 detailed_placement
 check_placement -verbose
 global_connect

@@ -47,6 +47,12 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = flow/power_grid.tcl
 
+# DATA NET RULES
+# The flow's constraints hold data nets to these limits from placement on, and the repairs of
+# every stage end with repair_design so that timing repair leaves no pin above them.
+export DATA_MAX_TRANSITION = 120
+export DATA_MAX_FANOUT = 16
+
 # PLACEMENT
 export PRE_GLOBAL_PLACE_TCL = flow/placement.tcl
 export PLACE_DENSITY = 0.62
@@ -63,17 +69,22 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx24_A
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/clock.tcl
 export POST_CTS_TCL = flow/clock_repair.tcl
-export HOLD_SLACK_MARGIN = 8
+# Hold at FF missed by 0.5 ps at sign-off in run second_route after an 8 ps margin, since routing
+# and extraction took 8.5 ps of hold slack from the global route's figure. Each picosecond of
+# margin costs about 450 hold buffers on the scan paths (6,265 at 15 ps, 2,976 at 8 ps).
+export HOLD_SLACK_MARGIN = 10
 
-# The repairs after the tree and after global routing aim 15 ps above zero, since detailed routing
-# and extraction took 15.4 ps of setup slack from the global route's figure in run first_route.
-export SETUP_SLACK_MARGIN = 15
+# Detailed routing and extraction took 15.4 ps of setup slack from the global route's figure in
+# run first_route and 38 ps in run second_route, so the repairs after the tree and after global
+# routing aim 25 ps above zero and the ECO on the extracted wires closes the rest.
+export SETUP_SLACK_MARGIN = 25
 
 # ROUTING
 # Signals stay on M2 to M7; M8 and M9 carry only the supply mesh.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = flow/route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/routed_repair.tcl
 export PRE_FINAL_REPORT_TCL = flow/setup.tcl
 
 # The memories have no GDS

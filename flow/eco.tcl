@@ -135,6 +135,7 @@ if {!$failing && ![llength $moved_nets]} {
 # look at, so the design repair runs first.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing_helper
+repair_design -slew_margin 10 -cap_margin 10
 report_slack repaired
 
 # LEGALIZATION
@@ -214,41 +215,103 @@ append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
-# The router can stop on a pin that lost its access point next to a new cell, on a net that
-# was not changed (DRT-1231). That net's wires are destroyed too and routing runs once more.
-utl::teeStringBegin
-set status [catch {detailed_route {*}$route_args} message]
-set output [utl::teeStringEnd]
-if {$status} {
-  if {$message ne "DRT-1231"} {
-    error $message
-  }
-  set retry {}
-  foreach line [lsearch -all -inline [split $output \n] {*DRT-1231*}] {
-    foreach word [split $line] {
-      set word [string trim $word {().,}]
-      set slash [string last / $word]
-      set inst [$block findInst [string range $word 0 [expr {$slash - 1}]]]
-      set net [$block findNet $word]
-      if {$slash > 0 && $inst ne "NULL"} {
-        set iterm [$inst findITerm [string range $word [expr {$slash + 1}] end]]
-        set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+# Wires of the named nets, or of every net on the named cells, are destroyed
+proc destroy_wires {names} {
+  set block [ord::get_db_block]
+  set destroyed {}
+  foreach name $names {
+    set nets {}
+    foreach candidate [list $name [string map {\\ {}} $name]] {
+      set net [$block findNet $candidate]
+      set inst [$block findInst $candidate]
+      if {$net ne "NULL"} {
+        lappend nets $net
+      } elseif {$inst ne "NULL"} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+          }
+        }
       }
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        lappend retry [$net getName]
+    }
+    foreach net $nets {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      lappend destroyed [$net getName]
+    }
+  }
+  return [lsort -unique $destroyed]
+}
+
+# The router keeps routed nets unchanged in its first iterations, so a new cell whose pins lie
+# under an old wire leaves a violation that it does not mend. Each pass therefore runs a few
+# iterations, and the nets named in the violations left are then routed again from their
+# guides, three passes at most.
+set route_passes 3
+set pass_iterations 3
+for {set pass 1} {$pass <= $route_passes} {incr pass} {
+  utl::teeStringBegin
+  set status [catch {detailed_route {*}$route_args -droute_end_iter $pass_iterations} message]
+  set output [utl::teeStringEnd]
+
+  # The router can stop on a pin that lost its access point next to a new cell, on a net
+  # that was not changed (DRT-1231). That net's wires are destroyed too and the pass is run
+  # again.
+  if {$status} {
+    if {$message ne "DRT-1231"} {
+      error $message
+    }
+    set names {}
+    foreach line [lsearch -all -inline [split $output \n] {*DRT-1231*}] {
+      foreach word [split $line] {
+        set word [string trim $word {().,}]
+        set slash [string last / $word]
+        lappend names $word
+        if {$slash > 0} {
+          set inst [$block findInst [string range $word 0 [expr {$slash - 1}]]]
+          if {$inst ne "NULL"} {
+            set iterm [$inst findITerm [string range $word [expr {$slash + 1}] end]]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+              lappend names [[$iterm getNet] getName]
+            }
+          }
+        }
+      }
+    }
+    set retry [destroy_wires $names]
+    if {![llength $retry]} {
+      utl::error FLW 138 "no net found in the DRT-1231 messages"
+    }
+    utl::warn FLW 134 "routing again after destroying the wires of [join $retry {, }]"
+    detailed_route {*}$route_args -droute_end_iter $pass_iterations
+  }
+
+  set violations [drt::detailed_route_num_drvs]
+  utl::info FLW 139 "routing pass $pass: $violations violations"
+  if {!$violations || $pass == $route_passes} {
+    break
+  }
+  set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+  set names {}
+  foreach line [split [read $report] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [split [string trim $sources]] {
+        if {[regexp {^(net|inst):(.+)$} $source -> kind name]} {
+          lappend names $name
+        }
       }
     }
   }
-  if {![llength $retry]} {
-    utl::error FLW 138 "no net found in the DRT-1231 messages"
+  close $report
+  set ripped [destroy_wires [lsort -unique $names]]
+  if {![llength $ripped]} {
+    utl::error FLW 140 "no routed net found in $::env(REPORTS_DIR)/eco_route_drc.rpt"
   }
-  utl::warn FLW 134 "routing again after destroying the wires of [join $retry {, }]"
-  detailed_route {*}$route_args
+  utl::info FLW 141 "[llength $ripped] nets in the violations routed again from their guides"
 }
-set violations [drt::detailed_route_num_drvs]
 if {$violations} {
   utl::error FLW 135 "$violations routing violations left, see $::env(REPORTS_DIR)/eco_route_drc.rpt"
 }

@@ -75,8 +75,10 @@ estimate_parasitics -placement
 report_placed swapped ${report_stem}_swapped.txt
 
 # REPAIR
+# Timing repair can leave a pin above the data net rules, so the design repair runs again last.
 repair_design -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_design -verbose
 
 # LEGALIZATION
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

@@ -12,3 +12,12 @@ set_false_path -from [get_ports scan_mode]
 # wide buffer tree does not crowd the functional paths out of the setup repair.
 set_input_delay {*}$core_clock -max [expr {0.10 * $core_period}] [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_en scan_mode}]
+
+# DATA NET RULES
+# Below the Liberty limit of 320 ps, so that repair_design splits weak, heavily loaded nets into
+# trees before repair_timing sizes the paths. In run second_route two INVx1 cells drove 8 and 9
+# loads at up to 165 ps and a BUFx6f drove 64 loads on the worst path, and the routed wires then
+# cost those stages most of the 38 ps lost after global routing. The values are set by stage in
+# the flow's settings.
+set_max_transition $::env(DATA_MAX_TRANSITION) [current_design]
+set_max_fanout $::env(DATA_MAX_FANOUT) [current_design]

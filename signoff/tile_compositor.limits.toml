@@ -103,3 +103,9 @@ max = 0
 [[goal]]
 figure = "bench_lane_words_per_core_cycle"
 min = 3.55
+
+# OUTLINE: fixed at RTL freeze, a 1.5:1 core at 52% starting utilization
+# (core 165.40 x 110.16 um, die 169.775 x 114.629 um).
+[[goal]]
+figure = "die_area_um2"
+max = 19461.2
