@@ -118,6 +118,7 @@ view-%:
 ROUTED_ODB := $(RESULTS)/6_final.odb
 ROUTED_SPEF := $(RESULTS)/6_final.spef
 include flow/eco.mk
+include flow/handoff.mk
 
 # SIGN-OFF
 # The whole sign-off of the repaired design, then the project's own checks of the targets that
@@ -144,7 +145,7 @@ clock_trees: report-clock_report-slow report-clock_report-fast
 
 report-%:
 	mkdir -p build/reports
-	REPORT_ODB=$(FINAL_ODB) REPORT_SPEF=$(FINAL_SPEF) REPORT_CORNER=$(lastword $(subst -, ,$*)) REPORT_DIR=build/reports \
+	REPORT_ODB=$(FINAL_ODB) REPORT_SPEF=$(FINAL_SPEF) REPORT_CORNER=$(lastword $(subst -, ,$*)) REPORT_DIR=build/reports NUM_CORES=$(NUM_CORES) \
 	  openroad -exit -no_init -threads $(NUM_CORES) scripts/$(firstword $(subst -, ,$*)).tcl \
 	  > build/reports/$*.log 2>&1 || { tail -40 build/reports/$*.log; exit 1; }
 	grep -E '^(PASS|FAIL)|spread|insertion|skew|utilization|SLVT' build/reports/$*.log

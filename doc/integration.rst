@@ -12,7 +12,8 @@ Outline and pins
 
 * Die 169.775 x 114.629 um, core 165.40 x 110.16 um with a 2.16 um margin. The outline is fixed.
 * Lanes on the west edge, lane 0 at the north, each lane's pins within a quarter of the height and
-  centred on its clock pin, at a pitch of 1.08 um on M4.
+  centred on its clock pin, on M4 at a mean pitch of 1.08 um (1.056 and 1.104 um in turn, on the
+  track grid).
 * ``core_clk``, ``cfg_clk``, ``core_rst_n`` and ``cfg_rst_n`` on the north edge near the middle,
   on M5, 2.16 um apart.
 * AXI4-Stream on the east edge (M4, 0.96 um pitch), AXI4-Lite and the scan ports on the south edge
@@ -22,7 +23,7 @@ Outline and pins
 Lane pin order
 --------------
 
-Each lane's pins run from north to south in this order, 1.08 um apart, with the clock in the
+Each lane's pins run from north to south in this order, about 1.08 um apart, with the clock in the
 middle so that the data routes to the capture flops are alike:
 
 .. list-table::

@@ -1,0 +1,143 @@
+# HAND-OFF
+# The chip-level views of the signed-off database in one folder, with a manifest, for instance
+# make handoff HANDOFF_RUN=third_route
+# The netlists, the constraints of each mode and the lane pin table are written from the final
+# database here. The GDS, the sign-off parasitics and the reports are copied, so their targets
+# must have run first, and none of them may be older than the database.
+HANDOFF_DIR := $(WORK_HOME)/handoff
+HANDOFF_WORK := $(WORK_HOME)/handoff_work
+HANDOFF_STAGE := $(HANDOFF_WORK)/stage
+HANDOFF_RUN ?=
+HANDOFF_MODES := func shift
+FINAL_GDS := $(ECO_RESULTS)/6_final.gds
+SIGNOFF_OUT ?= build/signoff/tile_compositor
+SIGNOFF_CORNERS := SS TT FF
+CAPTURE_REPORTS ?= $(foreach corner,slow fast,build/reports/capture_report-$(corner).log build/reports/capture_$(corner).txt)
+POWER_RATIO_OUT ?= build/power_ratio
+POWER_RATIO_REPORTS := breakdown.txt idle_power.log workload_power.log
+HANDOFF_COPIED = $(FINAL_GDS) $(foreach corner,$(SIGNOFF_CORNERS),$(SIGNOFF_OUT)/parasitics/$(corner).spef) \
+  $(CAPTURE_REPORTS) $(addprefix $(POWER_RATIO_OUT)/,$(POWER_RATIO_REPORTS))
+
+# An OpenROAD session under the flow's settings, logged in the work folder.
+handoff_session = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) > $(HANDOFF_WORK)/$(2).log 2>&1 \
+  || { tail -20 $(HANDOFF_WORK)/$(2).log; exit 1; }
+
+# A constraints file for the chip level must stand alone, with no sourced file and no path of
+# this machine. constraints/func.sdc itself fails it.
+sdc_standalone = ! grep -nE '^[[:space:]]*source[[:space:]]|/opt|/work' $(1)
+
+.PHONY: handoff handoff_inputs handoff_netlist handoff_pins macro_check macro_check_bad model_check model_check_bad
+
+handoff:
+	@test -n "$(HANDOFF_RUN)" || { echo "name the run, as in make handoff HANDOFF_RUN=third_route"; exit 1; }
+	$(MAKE) --no-print-directory handoff_inputs
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory macro_check
+	rm -rf $(HANDOFF_STAGE)
+	mkdir -p $(HANDOFF_STAGE)
+	$(MAKE) --no-print-directory handoff_netlist handoff_pins $(addprefix handoff_sdc-,$(HANDOFF_MODES))
+	cp $(FINAL_GDS) $(HANDOFF_STAGE)/tile_compositor.gds
+	cp $(VIEWS_DIR)/tile_compositor.lef $(VIEWS_DIR)/tile_compositor_slow.lib $(VIEWS_DIR)/tile_compositor_fast.lib $(HANDOFF_STAGE)
+	$(foreach corner,$(SIGNOFF_CORNERS),cp $(SIGNOFF_OUT)/parasitics/$(corner).spef $(HANDOFF_STAGE)/tile_compositor_$(corner).spef;)
+	cp $(CAPTURE_REPORTS) $(HANDOFF_STAGE)
+	$(foreach report,$(POWER_RATIO_REPORTS),cp $(POWER_RATIO_OUT)/$(report) $(HANDOFF_STAGE)/power_ratio_$(report);)
+	scripts/handoff_manifest.py $(HANDOFF_STAGE) --run '$(HANDOFF_RUN)' --database $(FINAL_ODB)
+	rm -rf $(HANDOFF_DIR)
+	mv $(HANDOFF_STAGE) $(HANDOFF_DIR)
+	ls -l $(HANDOFF_DIR)
+
+# Every input must be there before the sessions start. A capture report must end in its verdict,
+# so that one cut short is not handed off.
+handoff_inputs:
+	@status=0; \
+	for file in $(FINAL_ODB) $(FINAL_SPEF) $(HANDOFF_COPIED); do \
+	  if [ ! -s $$file ]; then echo "FAIL $$file is missing"; status=1; \
+	  elif [ $$file -ot $(FINAL_ODB) ]; then echo "FAIL $$file is older than $(FINAL_ODB)"; status=1; fi; \
+	done; \
+	for report in $(CAPTURE_REPORTS); do \
+	  [ ! -s $$report ] || grep -qE '^(PASS|FAIL [0-9]+ findings)$$' $$report || { echo "FAIL $$report has no verdict"; status=1; }; \
+	done; \
+	[ $$status -eq 0 ] && echo "hand-off inputs present"; \
+	exit $$status
+
+handoff_netlist:
+	mkdir -p $(HANDOFF_WORK) $(HANDOFF_STAGE)
+	HANDOFF_ODB=$(abspath $(FINAL_ODB)) HANDOFF_NETLIST=$(abspath $(HANDOFF_STAGE))/tile_compositor.v \
+	  HANDOFF_PG_NETLIST=$(abspath $(HANDOFF_STAGE))/tile_compositor_pg.v \
+	  $(call handoff_session,scripts/handoff_netlist.tcl,handoff_netlist)
+
+handoff_sdc-%:
+	mkdir -p $(HANDOFF_WORK) $(HANDOFF_STAGE)
+	HANDOFF_ODB=$(abspath $(FINAL_ODB)) HANDOFF_SPEF=$(abspath $(FINAL_SPEF)) HANDOFF_MODE=$* \
+	  HANDOFF_SDC=$(abspath $(HANDOFF_STAGE))/tile_compositor_$*.sdc \
+	  $(call handoff_session,scripts/handoff_sdc.tcl,handoff_sdc_$*)
+	grep -E '^$* constraints written' $(HANDOFF_WORK)/handoff_sdc_$*.log
+	$(call sdc_standalone,$(HANDOFF_STAGE)/tile_compositor_$*.sdc)
+
+handoff_pins:
+	mkdir -p $(HANDOFF_WORK) $(HANDOFF_STAGE)
+	PINS_ODB=$(FINAL_ODB) PINS_OUT=$(HANDOFF_STAGE)/lane_pins.csv \
+	  openroad -exit -no_init -no_splash scripts/lane_pins.tcl > $(HANDOFF_WORK)/lane_pins.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/lane_pins.log; exit 1; }
+	tail -1 $(HANDOFF_WORK)/lane_pins.log
+
+# VIEW CHECKS
+# The LEF and both Liberty models read as a macro beside the platform's views, and agree pin
+# for pin. Any error, or a warning on the block's own views, fails the check.
+MACRO_LEF ?= $(VIEWS_DIR)/tile_compositor.lef
+MACRO_RUN ?= macro_check
+MACRO_LOG = $(HANDOFF_WORK)/$(MACRO_RUN).log
+
+macro_check:
+	mkdir -p $(HANDOFF_WORK)/$(MACRO_RUN)
+	MACRO_LEF=$(abspath $(MACRO_LEF)) MACRO_VIEWS=$(abspath $(VIEWS_DIR)) MACRO_WORK=$(abspath $(HANDOFF_WORK))/$(MACRO_RUN) \
+	  $(call handoff_session,scripts/macro_check.tcl,$(MACRO_RUN))
+	! grep -E '^\[ERROR|^Error|^\[WARNING.*($(abspath $(VIEWS_DIR))|$(abspath $(MACRO_LEF)))' $(MACRO_LOG)
+	grep -E '^(PASS|FAIL)' $(MACRO_LOG)
+
+# The check must fail on a LEF that lacks a pin of the Liberty: rx_ctl3 is cut out.
+BAD_LEF := $(HANDOFF_WORK)/bad_lef/tile_compositor.lef
+
+macro_check_bad:
+	mkdir -p $(dir $(BAD_LEF))
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  text, count = re.subn(r"\n\s*PIN rx_ctl3\n.*?\n\s*END rx_ctl3\n", "\n", text, flags=re.S); \
+	  sys.exit("no pin rx_ctl3 to remove") if count != 1 else open(sys.argv[2], "w").write(text)' \
+	  $(VIEWS_DIR)/tile_compositor.lef $(BAD_LEF)
+	if $(MAKE) --no-print-directory macro_check MACRO_LEF=$(BAD_LEF) MACRO_RUN=macro_check_bad \
+	  > $(dir $(BAD_LEF))make.log 2>&1; then \
+	  echo "the macro check passed a LEF without rx_ctl3"; exit 1; fi
+	grep -E '^FAIL rx_ctl3 ' $(HANDOFF_WORK)/macro_check_bad.log
+
+# The Liberty model of one corner against the flat database at that corner, in one session.
+MODEL_CORNER ?= slow
+MODEL_LIB ?= $(VIEWS_DIR)/tile_compositor_$(MODEL_CORNER).lib
+MODEL_REPORTS ?= $(HANDOFF_WORK)/model_check
+MODEL_LOG = $(MODEL_REPORTS)/model_check_$(MODEL_CORNER).log
+MODEL_REPORT = $(MODEL_REPORTS)/model_check_$(MODEL_CORNER).txt
+
+model_check:
+	mkdir -p $(MODEL_REPORTS)
+	rm -f $(MODEL_REPORT)
+	MODEL_LIB=$(MODEL_LIB) REPORT_ODB=$(FINAL_ODB) REPORT_SPEF=$(FINAL_SPEF) REPORT_CORNER=$(MODEL_CORNER) \
+	  REPORT_DIR=$(MODEL_REPORTS) NUM_CORES=$(NUM_CORES) \
+	  timeout 40m openroad -exit -no_init -threads $(NUM_CORES) scripts/model_check.tcl > $(MODEL_LOG) 2>&1; \
+	status=$$?; \
+	grep -E '^(PASS|FAIL)' $(MODEL_REPORT) || tail -20 $(MODEL_LOG); \
+	grep -qE '^(PASS|FAIL [0-9]+ findings)$$' $(MODEL_REPORT) || { echo "the model check gave no verdict (status $$status)"; exit 1; }; \
+	exit $$status
+
+# The check must fail on a model that lacks an arc: the first setup arc of lane 2 is cut out.
+BAD_MODEL := $(HANDOFF_WORK)/bad_model/tile_compositor_$(MODEL_CORNER).lib
+
+model_check_bad:
+	mkdir -p $(dir $(BAD_MODEL))
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  arc = re.compile(r"\n\s*timing\(\) \{\s*related_pin : \"rx_clk2\";\s*timing_type : setup_rising;[^}]*\}[^}]*\}\s*\}"); \
+	  text, count = arc.subn("", text, count=1); \
+	  sys.exit("no setup arc of rx_clk2 to remove") if count != 1 else open(sys.argv[2], "w").write(text)' \
+	  $(MODEL_LIB) $(BAD_MODEL)
+	if $(MAKE) --no-print-directory model_check MODEL_LIB=$(BAD_MODEL) MODEL_REPORTS=$(dir $(BAD_MODEL)) \
+	  > $(dir $(BAD_MODEL))make.log 2>&1; then \
+	  echo "the model check passed a model without a setup arc"; exit 1; fi
+	grep -E '^FAIL .*missing in the model' $(dir $(BAD_MODEL))model_check_$(MODEL_CORNER).txt
