@@ -1,21 +1,33 @@
 # ECO
 # A timing repair of the routed database with its extracted parasitics, written as the flow
-# variant eco. The flow's own final report and GDS steps then run in that variant. Its detailed
-# routing passes over the whole design again, so it needs about as much memory as the route
+# variant eco. The flow's own final report and GDS steps then run in that variant. Each of its
+# detailed routing passes walks the whole design, so it needs about as much memory as the route
 # stage. Sign-off's parasitics can stand in for the final ones, for example
-# make eco ECO_SLOW_SPEF=build/signoff/full/parasitics/SS.spef ECO_FAST_SPEF=build/signoff/full/parasitics/FF.spef
+# make eco ECO_SLOW_SPEF=build/signoff/tile_compositor/parasitics/SS.spef ECO_FAST_SPEF=build/signoff/tile_compositor/parasitics/FF.spef
+# The ECO times the extracted wires, which sign-off's extraction equals, so its margins only
+# cover the nets that it routes again.
+ECO_SETUP_MARGIN := 5
+ECO_HOLD_MARGIN := 5
+
+# Endpoints under these slacks in ps are repaired, and with none the database passes unchanged.
+# A trial can raise them, for instance make eco ECO_VARIANT=eco_trial ECO_HOLD_TRIGGER=5.
+ECO_SETUP_TRIGGER ?= 0
+ECO_HOLD_TRIGGER ?= 0
 ECO_START ?= $(ROUTED_ODB)
 ECO_SLOW_SPEF ?= $(ROUTED_SPEF)
 ECO_FAST_SPEF ?= $(ROUTED_SPEF)
-ECO_ORFS := $(ORFS) FLOW_VARIANT=eco
-ECO_RESULTS := $(WORK_HOME)/results/asap7/tile_compositor/eco
-ECO_LOG := $(WORK_HOME)/logs/asap7/tile_compositor/eco/6_0_eco.log
+ECO_VARIANT ?= eco
+ECO_ORFS := $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
+ECO_RESULTS := $(WORK_HOME)/results/asap7/tile_compositor/$(ECO_VARIANT)
+ECO_LOG := $(WORK_HOME)/logs/asap7/tile_compositor/$(ECO_VARIANT)/6_0_eco.log
 
 .PHONY: eco eco_finish
 
 eco:
 	ECO_START=$(ECO_START) ECO_SLOW_SPEF=$(ECO_SLOW_SPEF) ECO_FAST_SPEF=$(ECO_FAST_SPEF) \
-	  $(ECO_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null \
+	  ECO_SETUP_TRIGGER=$(ECO_SETUP_TRIGGER) ECO_HOLD_TRIGGER=$(ECO_HOLD_TRIGGER) \
+	  $(ECO_ORFS) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+	  run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null \
 	  || { tail -40 $(ECO_LOG); exit 1; }
 	grep -E 'FLW-013' $(ECO_LOG)
 	$(MAKE) --no-print-directory eco_finish

@@ -101,41 +101,45 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# Worst setup and hold slack over both corners in ps, and the number of failing endpoints
+# Worst setup and hold slack over both corners in ps, and the number of endpoints under the
+# thresholds, which are zero unless a trial raises them to exercise the ECO on a passing database.
+set thresholds [dict create max $::env(ECO_SETUP_TRIGGER) min $::env(ECO_HOLD_TRIGGER)]
+
 proc report_slack {stage} {
   set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
   set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
   foreach side {max min} {
     set endpoints {}
-    foreach path_end [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max -1e-15] {
+    foreach path_end [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max [dict get $::thresholds $side]] {
       lappend endpoints [get_full_name [get_property $path_end endpoint]]
     }
-    set failing($side) [llength [lsort -unique $endpoints]]
+    set under($side) [llength [lsort -unique $endpoints]]
   }
-  utl::info FLW 131 [format "%s: worst setup %.1f ps (%d endpoints failing), worst hold %.1f ps (%d failing)" \
-    $stage $setup $failing(max) $hold $failing(min)]
-  return [expr {$failing(max) + $failing(min)}]
+  utl::info FLW 131 [format "%s: worst setup %.1f ps (%d endpoints under %s ps), worst hold %.1f ps (%d under %s ps)" \
+    $stage $setup $under(max) [dict get $::thresholds max] $hold $under(min) [dict get $::thresholds min]]
+  return [expr {$under(max) + $under(min)}]
 }
 
-set failing [report_slack "before repair"]
+set under_threshold [report_slack "before repair"]
 report_checks -path_delay max -format end -group_path_count 5
 report_checks -path_delay min -format end -group_path_count 5
 
 set result_odb $::env(RESULTS_DIR)/6_1_fill.odb
 set result_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-if {!$failing && ![llength $moved_nets]} {
-  utl::info FLW 132 "no endpoint fails, so the database is passed on unchanged"
+if {!$under_threshold && ![llength $moved_nets]} {
+  utl::info FLW 132 "no endpoint is under the thresholds, so the database is passed on unchanged"
   file copy -force $::env(ECO_START) $result_odb
   write_sdc -no_timestamp $result_sdc
   exit
 }
 
 # REPAIR
-# Routed wires can leave a few pins over the Liberty slew limit, which the setup repair does not
-# look at, so the design repair runs first.
-repair_design -slew_margin 10 -cap_margin 10
+# The design repair holds the routed nets to the flow's data net rules, which lie well under the
+# Liberty limits, before and after the timing repair.
+repair_design
 repair_timing_helper
-repair_design -slew_margin 10 -cap_margin 10
+repair_design
 report_slack repaired
 
 # LEGALIZATION
@@ -246,12 +250,12 @@ proc destroy_wires {names} {
   return [lsort -unique $destroyed]
 }
 
-# The router keeps routed nets unchanged in its first iterations, so a new cell whose pins lie
-# under an old wire leaves a violation that it does not mend. Each pass therefore runs a few
-# iterations, and the nets named in the violations left are then routed again from their
-# guides, three passes at most.
-set route_passes 3
-set pass_iterations 3
+# The router keeps routed nets unchanged in its first iterations, and every iteration walks the
+# whole die, so a new cell whose pins lie under an old wire leaves a violation that further
+# iterations do not mend. Each pass therefore runs one iteration, and the nets named in the
+# violations left, old ones too, are then routed again from their guides, four passes at most.
+set route_passes 4
+set pass_iterations 1
 for {set pass 1} {$pass <= $route_passes} {incr pass} {
   utl::teeStringBegin
   set status [catch {detailed_route {*}$route_args -droute_end_iter $pass_iterations} message]

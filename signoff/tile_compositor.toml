@@ -4,11 +4,13 @@ design = "design.json"
 # cfg_clk is core_clk divided by two at the PLL, edge-aligned, and timed against it.
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# The ECO variant holds only the repaired layout, so the synthesized netlist comes from the flow.
 [vars]
 results = "build/tile_compositor/results/asap7/tile_compositor/eco"
+synthesized = "build/tile_compositor/results/asap7/tile_compositor/base"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$synthesized/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
