@@ -87,12 +87,12 @@ First review
      - Ungated readers, dispatcher, bank ports and register block leave no margin under the 15% idle limit.
      - moderate
      - Those registers are gated too. Only capture, framing, pointer synchronizers and the AXI4-Lite handshake run free.
-     - ``make power_ratio``, the ``idle`` and ``workload`` runs on the final netlist with extracted parasitics (run ``first_route``: 13.31%)
+     - ``make power_ratio``, the ``idle`` and ``workload`` runs on the final netlist with extracted parasitics (run ``third_route``: 13.33%)
    * - R15
      - Point feeds at 2.2 W/mm\ :sup:`2` read about 3.7% of drop, and 4.7% over the banks.
      - moderate
      - Bumps as points along the M9 strap under each pad, pad rows and columns centred on the core, 1.6 um M8 and M9 straps everywhere, M7 pairs every 2.7 um, and an IR check at the floorplan.
-     - ``make floorplan_ir`` (1.17% and 1.27% at the floorplan, ``runs/power_grid.rst``) and sign-off's IR check on the routed database
+     - ``make floorplan_ir`` (1.17% and 1.27% at the floorplan, ``runs/power_grid.rst``) and sign-off's IR check on the routed database (run ``third_route``: 2.41%)
 
 Second review
 -------------

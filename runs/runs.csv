@@ -29,3 +29,8 @@ second_route,clock tree,LVT RVT SLVT,,,165.40 x 110.16,-4.9,,,,,,second_route.rs
 second_route,global route,LVT RVT SLVT,52909,,165.40 x 110.16,15.2,0,,0,,,second_route.rst
 second_route,detailed route,LVT RVT SLVT,,,165.40 x 110.16,,,,,0,,second_route.rst
 second_route,sign-off,LVT RVT SLVT,53029,21.97,165.40 x 110.16,-22.9,-195.5,-0.5,,,11089,second_route.rst
+third_route,placed repair,LVT RVT SLVT,50766,22.6,165.40 x 110.16,20.0,0,,,,,third_route.rst
+third_route,clock tree,LVT RVT SLVT,,,165.40 x 110.16,25.1,0,10.0,,,,third_route.rst
+third_route,global route,LVT RVT SLVT,58258,,165.40 x 110.16,17.5,0,9.2,0,,,third_route.rst
+third_route,detailed route,LVT RVT SLVT,,,165.40 x 110.16,,,,,0,,third_route.rst
+third_route,sign-off,LVT RVT SLVT,58378,21.58,165.40 x 110.16,29.3,0,2.45,,,11527,third_route.rst

@@ -5,55 +5,53 @@ Pixels arrive from one warp die on four source-synchronous DDR lanes at 1.0 GHz,
 Registers are on a 32-bit AXI4-Lite port at 562.5 MHz.
 The block is one flat level (`tile_compositor`) in ASAP7, with about 48,000 cells, eight `fakeregfile_128x64` banks and four `fakeregfile_32x46` lane FIFOs.
 
-![routed database](runs/second_route.png)
+![routed database](runs/third_route.png)
 
 ## Status
 
 The RTL is frozen at commit ea2199d. From then on an RTL change needs a reason from a report, a review or a failing test, given in its commit.
 The outline is fixed with it: die 169.775 x 114.629 um (19,461 um2), core 165.40 x 110.16 um.
 
-The design is not signed off.
-Its latest routed database is run `second_route`: `make signoff NUM_CORES=12` in a clean clone of commit 3b9d862, from the RTL to the GDS, the whole sign-off run and the project's own checks in one piece, in 3 h 59 min (`runs/second_route.rst`).
-That run ended in SIGNOFF FAIL on two open items, which stand in `signoff/pending` with their figures: setup at SS (-22.9 ps on 19 endpoints) with hold at FF (-0.5 ps on one endpoint), and 5 pins over the Liberty slew limit.
-Its other two failures were pending rows for static IR drop and clock slew, which now pass and are removed.
-The ECO stage (`make eco`, added at commit 71c3c60) repairs the routed database of that run: its repair reached +18.0 ps of setup and +8.0 ps of hold on estimated parasitics (181 cells added), but its detailed routing went from 1,379 to 844 violations in three iterations of 12 to 31 minutes and was stopped, so the ECO result is not signed off.
-Figures come from the runs and commits that the targets table names.
+The routed database of run `third_route` is signed off: `signoff run signoff/tile_compositor.toml` gave SIGNOFF PASS on it at commit 014a60a, with nothing in `signoff/pending`, and every project check passed on it (`runs/third_route.rst`).
+That run is the flow of commit fe25567 at 12 threads, made stage by stage in one checkout; its ECO stage found no failing endpoint and passed the database on unchanged.
+One `make signoff` from a clean clone, which the block's sign-off asks for, had not yet run to its end when these figures were written.
+Figures come from run `third_route` unless the targets table names another run.
 
 | closed | open |
 | --- | --- |
-| global and detailed routing with no violation and no antenna violation; fill and GDS | setup at SS in `func`: -22.9 ps on 19 of 20,680 endpoints, and hold at FF: -0.5 ps on one scan input, before the ECO |
-| every other sign-off check that measures the design: bench, gatesim, coverage, mutants, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, clocks, sdc, constrained, exceptions, goals | signal slew: 5 pins over 320 ps at SS, worst 346 ps, before the ECO |
-| static IR drop 2.36% at sign-off (1.17% and 1.27% at the floorplan), clock slew 39.1 ps at TT | the ECO stage's routing has not yet run to the end on a real repair; each of its router iterations takes about 20 minutes over the whole die |
-| `core_clk` and `cfg_clk` insertion and skew, lane capture, idle power ratio, SLVT share, scan shift and four-state reset, on the final database | two locked limits misstate the requirements (`locked_size`, `locked_macro_power` in `signoff/pending`) |
-| hand-off views: abstract LEF and Liberty models at SS and FF (`make views`, tried on run `first_route`) | CI takes about 30 minutes, over the 20 aimed at |
-| Murphi models of the slot protocol and the accumulate pipeline pass (`make model`) | |
+| every sign-off check: setup +29.3 ps at SS and hold +2.45 ps at FF in both modes, no pin over the Liberty slew limit, static IR drop 2.41%, clock slew 43.9 ps at TT, DRC, LVS, routing, bench, gatesim, coverage, mutants, equivalence, crossings and the rest | one `make signoff` in a clean clone, ECO stage included |
+| lane capture, `core_clk` and `cfg_clk` insertion and skew, idle power ratio, SLVT share, scan shift, four-state reset and floorplan IR, on the signed-off database | `core_clk` insertion is 338.7 ps at SS, 11.3 ps under its limit; a tree structure that brings it to about 320 ps is not yet designed |
+| the ECO stage's path with nothing to repair | the ECO stage's path with a real repair (trial `eco_trial` in the run record) |
+| CI in 16.2 minutes at 2 threads from a clean clone of fe25567 | static IR drop at sign-off is 0.09 points under its limit |
+| hand-off views: abstract LEF and Liberty models at SS and FF, both netlists, SDC per mode, lane pin table (`make handoff`), tried only on a tree-stage copy | the Liberty models have no minimum clock-to-output arcs, so a top sees hold at the storage neighbour about 50 ps better than flat timing does |
+| Murphi models of the slot protocol and the accumulate pipeline pass (`make model`) | release 1.0 |
 
 ## Targets
 
-Figures come from the runs named in `runs/runs.csv`. Figures that rest on the typical-only SRAM views are estimates, and figures at the clock tree stage use placement parasitics, not extracted ones.
+Figures come from run `third_route` (flow of fe25567, sign-off at 014a60a) and the checks named. Figures that rest on the typical-only SRAM views are estimates.
 
-| target | limit | measured | run |
+| target | limit | measured | check |
 | --- | --- | --- | --- |
-| lane words accepted per core cycle, reference workload | at least 3.55 | 3.556 | bench `workload` in `second_route` at 3b9d862 |
+| lane words accepted per core cycle, reference workload | at least 3.55 | 3.556 | bench `workload` |
 | words dropped in that run | 0 | 0 | same |
 | tile service at full output rate | under 72 cycles per tile | 64 | same |
-| cells | about 48,000 (at most 96,000) | 48,012 synthesized, 44,632 of them logic | `second_route` at 3b9d862 |
+| cells | about 48,000 (at most 96,000 planned) | 48,024 synthesized; 44,632 cells without buffers and ties at sign-off | synthesis; sign-off `size` |
 | outline | 1.5:1 at 52% | core 165.40 x 110.16 um at 52.1% | `one_gate_level` floorplan at 1588710 |
-| setup, extracted parasitics, SS with 5% OCV, both modes | not negative | -22.9 ps in `func` (19 endpoints, -195.5 ps in all); `shift` passes | `second_route`, whole `signoff run` at 3b9d862 |
-| hold, extracted parasitics, SS and FF, both modes | not negative | -0.5 ps at FF on one endpoint | same |
-| signal slew | Liberty limit (320 ps at SS) | 346 ps on the worst of 5 pins (miss) | same |
-| global routing overflow, detailed routing violations | 0 | 0 and 0 | same |
-| static IR drop | 2.5% per rail | 2.36% (estimate) at sign-off; 1.17% VDD and 1.27% VSS at the floorplan | same; `make floorplan_ir` at 3b9d862 |
-| clock slew | at most 60 ps | 39.1 ps at TT | `second_route`, whole `signoff run` at 3b9d862 |
-| SLVT share of standard cells | at most 25% | 21.97% | `make clock_trees` in `second_route` at 3b9d862 |
-| utilization of cells and macros | | 60.9% | same |
-| lane capture spread (SS, FF) | at most 20 ps | 2.0 ps, 3.1 ps; window margins at least 94.9 ps | `make lane_capture` in `second_route` at 3b9d862 |
-| lane clock insertion | at most 350 ps | 223.0 ps at SS | same |
-| `core_clk` and `cfg_clk` insertion at SS | at most 350 ps | 343.7 ps and 321.9 ps | `make clock_trees` in `second_route` at 3b9d862 |
-| `core_clk` and `cfg_clk` skew (SS, FF) | at most 80 ps | 56.8 ps, 56.1 ps | same |
-| idle standard-cell power | at most 15% of full load | 13.65% (estimate) | `make power_ratio` in `second_route` at 3b9d862 |
-| mutants caught | 85% of all, 70% in control | 100%, 95% in control | `second_route`, whole `signoff run` at 3b9d862 |
-| RTL coverage | 90% of lines and branches | 100% of lines, 98.9% of branches | same |
+| setup, extracted parasitics, SS with 5% OCV, both modes | not negative | +29.3 ps | sign-off `slack` |
+| hold, extracted parasitics, SS, TT and FF, both modes | not negative | +2.45 ps at FF | same |
+| signal slew | Liberty limit (320 ps) | 151 ps worst, on a clock buffer input at SS | sign-off `electrical` |
+| global routing overflow, detailed routing violations | 0 | 0 and 0 | flow; sign-off `routing` |
+| static IR drop | 2.5% per rail | 2.41% VDD, 2.37% VSS (estimate); 1.17% and 1.27% at the floorplan | sign-off `ir`; `make floorplan_ir` |
+| clock slew | at most 60 ps | 43.9 ps at TT | sign-off `clocks` |
+| SLVT share of standard cells | at most 25% | 21.58% | `make clock_trees` |
+| utilization of cells and macros | | 63.3% | same |
+| lane capture spread (SS, FF) | at most 20 ps | 1.6 ps, 1.6 ps; window margins at least 93.5 ps | `make lane_capture` |
+| lane clock insertion | at most 350 ps | 228.9 ps at SS | same |
+| `core_clk` and `cfg_clk` insertion at SS | at most 350 ps | 338.7 ps and 298.0 ps | `make clock_trees` |
+| `core_clk` and `cfg_clk` skew (SS, FF) | at most 80 ps | 68.4 ps, 65.2 ps | same |
+| idle standard-cell power | at most 15% of full load | 13.33% (estimate) | `make power_ratio` |
+| mutants caught | 85% of all, 70% in control | 100%, 95% in control | sign-off `mutants` |
+| RTL coverage | 90% of lines and branches | 100% of lines, 98.9% of branches | sign-off `coverage` |
 
 ## Repository
 
@@ -62,7 +60,7 @@ Figures come from the runs named in `runs/runs.csv`. Figures that rest on the ty
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds behavioural models of the two SRAM macros with their LEF pins |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the Python reference model of the packets, and the Murphi models with `model.mk` |
-| `scripts/` | the workload generator, the floorplan check, the supply feed points, and the project's own checks: IR drop at the floorplan, lane capture and clock tree reports, idle power ratio, scan shift and four-state reset simulations |
+| `scripts/` | the workload generator, the floorplan check, the supply feed points, the wire model correlation, the hand-off writers, and the project's own checks: IR drop at the floorplan, lane capture and clock tree reports, idle power ratio, scan shift and four-state reset simulations, the Liberty model and macro read checks |
 | `tests/cases/` | generated bench inputs (each file names its generator) |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | the OpenROAD-flow-scripts configuration and the hook scripts, by stage |
@@ -79,12 +77,15 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 
 | command | what it does |
 | --- | --- |
-| `bash .ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff`, the flow through global placement, `signoff --early` on the placed database, the floorplan check, with a bad floorplan that it must reject, and the floorplan IR check. It took 29.5 minutes at 8 threads with an empty HOME from a clean clone of 1d51f04, and 34 minutes from one of d24dafd, over the 20 minutes aimed at: 4.5 for the function checks, 21 to 30 for the flow |
+| `bash .ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff`, beside the flow through global placement, then `signoff --early` on the placed database, the floorplan check, with a bad floorplan that it must reject, and the floorplan IR check. It took 16.2 minutes at 2 threads with an empty HOME from a clean clone of fe25567, with a detailed route at 12 threads beside it: 13.1 minutes for the flow and the function checks side by side, 3.1 for the rest |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each from the database of the stage before; placement ends with a timing repair, whose reports `make placed` prints |
-| `make eco` | the timing repair of the routed database with its extracted parasitics, written as the flow variant `eco`, which is the database that is signed off |
+| `make eco` | the timing repair of the routed database with its extracted parasitics, written as the flow variant `eco`, which is the database that is signed off; endpoints under zero slack start it, and `ECO_VARIANT` and `ECO_SETUP_TRIGGER` or `ECO_HOLD_TRIGGER` run a trial in a variant of its own |
+| `make rc_correlation` | the per-layer wire resistance and capacitance fitted to the extraction of the routed database, and the worst 100 endpoints on the global route's estimate against the extracted wires |
 | `make views` | the abstract LEF and the Liberty timing models at SS and FF of the signed-off database, each corner in a session of its own |
+| `make handoff HANDOFF_RUN=NAME` | the hand-off folder `build/tile_compositor/handoff`: GDS, LEF, both Liberty models, the netlist with and without supply pins, the sign-off SPEF of each corner, one SDC per mode written by the timing tool, the lane pin table, the capture and power reports and a manifest |
+| `make model_check`, `make macro_check` | the Liberty model against the flat database (lane windows and stream output delays within 3 ps), and the LEF and Liberty read into OpenROAD as a macro; `model_check_bad` and `macro_check_bad` must fail |
 | `make floorplan_ir` | the static IR drop of the floorplan's grid from the committed feed points, with each memory at its budget (2.0 and 0.6 mW) and 35 mW of standard cells spread over the tap cells |
 | `make lane_capture`, `make clock_trees`, `make power_ratio`, `make scan_shift`, `make reset_x_check` | the project's own checks, on the signed-off results |
 | `make power_sources` | writes the supply feed points of the IR check from the floorplan's grid |
 | `make model` | the Murphi models, outside CI |
-| `make signoff` | the whole flow, the ECO stage, the whole sign-off run and the project's own checks. Without the ECO stage it ran in one piece from a clean clone of 3b9d862 at 12 threads in 3 h 59 min (run `second_route`): the flow about 3 h 5 min with detailed routing 1 h 55 min, the sign-off run 17 minutes and the own checks 35 minutes. The ECO stage, added at 71c3c60, has not yet run in it to the end |
+| `make signoff` | the whole flow, the ECO stage, the whole sign-off run and the project's own checks. Without the ECO stage it ran in one piece from a clean clone of 3b9d862 at 12 threads in 3 h 59 min (run `second_route`), on the machine before. Run `third_route`, made stage by stage, took 1 h 30 min for the flow with detailed routing 54 minutes, 12 minutes for the sign-off run and 34 for the own checks |
