@@ -4,27 +4,54 @@ Integration notes
 The tile compositor is a flat ASAP7 block with twelve memory macros inside it. The aggregation
 chip places four of them, each fed by the four lanes of one warp die and each sending tiles to
 the storage neighbour on its own AXI4-Stream. This note lists what the chip level must provide
-and what it can expect at the block's boundary. The ports themselves are specified in the
-Interface note, and the block's function, clocks and resets in the specification.
+and what it can expect at the block's boundary, for the signed-off database of run
+``third_route``. The ports themselves are specified in the Interface note, and the block's
+function, clocks and resets in the specification.
 
 Outline and pins
 ----------------
 
-* Die 169.775 x 114.629 um, core 165.40 x 110.16 um with a 2.16 um margin. The outline is fixed.
-* Lanes on the west edge, lane 0 at the north, each lane's pins within a quarter of the height and
-  centred on its clock pin, on M4 at a mean pitch of 1.08 um (1.056 and 1.104 um in turn, on the
-  track grid).
-* ``core_clk``, ``cfg_clk``, ``core_rst_n`` and ``cfg_rst_n`` on the north edge near the middle,
-  on M5, 2.16 um apart.
-* AXI4-Stream on the east edge (M4, 0.96 um pitch), AXI4-Lite and the scan ports on the south edge
-  (M5, 0.96 um pitch).
-* Signals use M1 to M7. M8 and M9 carry only VDD and VSS.
+The die is 169.775 x 114.629 um, the core 165.40 x 110.16 um with a 2.16 um margin, and the
+outline is fixed. Signals use M1 to M7. M8 and M9 carry only VDD and VSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - pitch
+     - order
+   * - west
+     - the four lane groups, lane 0 at the north, each within a quarter of the core height and
+       centred on its clock pin
+     - M4
+     - 1.056 and 1.104 um in turn, on the track grid
+     - see Lane pin order
+   * - north
+     - ``cfg_rst_n``, ``cfg_clk``, ``core_clk`` and ``core_rst_n``, centred on the edge
+     - M5
+     - 2.16 um
+     - west to east as listed
+   * - east
+     - AXI4-Stream, centred on the edge
+     - M4
+     - 0.96 um
+     - north to south ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``, then
+       ``m_axis_tdata[63]`` down to ``m_axis_tdata[0]``
+   * - south
+     - scan ports from 6 um east of the south-west corner, AXI4-Lite centred 10 um east of the middle
+     - M5
+     - 0.96 um
+     - west to east ``scan_en``, ``scan_mode``, then ``scan_in[n]`` and ``scan_out[n]`` for
+       chains 0 to 11, and the AXI4-Lite ports in order of name and bit (``s_axil_araddr[0]``
+       to ``s_axil_wvalid``)
 
 Lane pin order
 --------------
 
-Each lane's pins run from north to south in this order, about 1.08 um apart, with the clock in the
-middle so that the data routes to the capture flops are alike:
+Each lane's pins run from north to south in this order, with the clock in the middle so that the
+data routes to the capture flops are alike:
 
 .. list-table::
    :header-rows: 1
@@ -42,31 +69,107 @@ middle so that the data routes to the capture flops are alike:
    * - 17
      - ``rx_ctl<k>``
 
-The package and the warp die must deliver each bit valid from 170 ps before to 170 ps after every
-edge of ``rx_clk<k>`` at these pins. The block's own clock-minus-data spread and its window
-margins are in the lane capture report (``make lane_capture``).
+The coordinates of the lane pins are in ``lane_pins.csv`` in the hand-off folder, written from the
+final database by ``scripts/lane_pins.tcl`` during ``make handoff``. The table gives each pin's
+lane, bit, layer, centre (``x_um``, ``y_um``) and edge, by lane and from north to south. The script fails if a lane pin has more or less than one placed shape, lies on no edge or
+on two, or if a lane has other than 17 pins.
 
 Clocks
 ------
 
 * ``core_clk`` (889 ps) and ``cfg_clk`` (1,778 ps) must come from one PLL, edge-aligned at 2:1,
-  because paths between them are timed. Their trees inside the block are balanced to each other,
-  so the chip should deliver both edges at the pins with the same latency.
-* The four ``rx_clk<k>`` are asynchronous to the core and to each other. They need no relation
-  at the chip level.
+  because the paths between them are timed and have no synchronizer. Their trees inside the block
+  are balanced to each other, so the chip should deliver both at the pins with the same latency.
+* The four ``rx_clk<k>`` (1,000 ps, both edges used) come from the warp die. They are
+  asynchronous to the core and to each other and need no relation at the chip level.
 * Each lane's capture flops are clocked from the pin through one buffer (about 60 ps at SS), the
-  rest of the lane domain through a tree. The lane data budgets count from the clock at the pin.
-* Port budgets of the core and register ports count from the mean clock arrival at the block's
-  registers (see ``constraints/func.sdc``). Insertion figures of the current layout are in the
-  clock tree run record and in the README.
+  rest of the lane domain through a tree. The lane budgets count from the clock at the pin.
+* The budgets of all other ports count from the mean clock arrival at the block's registers (see
+  Port budgets). The insertion figures of run ``third_route`` are in its run record, section Own
+  checks.
 
 Resets
 ------
 
-Every reset is asserted asynchronously and released synchronously inside the block, one
-synchronizer per domain. The chip may assert and release each reset at any time, provided it is
-held for the minimum length given in the Interface note. No port accepts a transfer while the
-logic behind it is in reset.
+Every reset is asserted asynchronously and released through a synchronizer in its own domain.
+The chip may assert and release each reset at any time, alone or together with the others in any
+order, provided it is held for the minimum length below. All clocks must run while any reset is
+asserted. The lengths and effects are those of the Interface note, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - minimum length
+     - clears
+     - the ports meanwhile
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 16 cycles
+     - slots, pipes, drain, stream output, core counters and errors, the read side of every lane
+       FIFO, and ``LANE_DROPPED<k>`` through the reset handshake
+     - ``m_axis_tvalid`` is low. Lane words are dropped until the handshake ends, and each
+       receiver then discards words up to the next header.
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - 8 cycles
+     - ``TIMEOUT``, ``LATE_WINDOW`` and the AXI4-Lite port
+     - ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low, and no response is
+       pending after the reset.
+   * - ``rx_rst_n<k>``
+     - ``rx_clk<k>``
+     - 16 cycles
+     - lane k's capture, framing and the write side of its FIFO, and ``LANE_DROPPED<k>``
+     - Words on lane k are dropped. The core ends lane k's open contribution as reset and
+       discards the words still in its FIFO.
+
+After ``core_rst_n`` is released the core clears its 8 slots in 128 cycles and then sets the core
+ready bit of ``STATUS``. A lane sets its ready bit about 8 ``core_clk`` cycles after a core reset
+and 5 ``rx_clk`` cycles after a lane reset, and takes words again at the latest from then on.
+
+Port budgets
+------------
+
+A max budget is the time the path outside the block may take, from the launching edge to the pin
+for an input and from the pin to the capturing edge for an output. ``constraints/func.sdc`` gives
+the lane budgets against the lane clock at its pin. All other budgets are given against the mean
+arrival of their clock at the block's registers, not against the clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - counted from
+     - budget
+   * - ``rx_data<k>``, ``rx_ctl<k>``
+     - ``rx_clk<k>``, both edges
+     - the clock at its pin
+     - every bit valid from 170 ps before to 170 ps after each edge (input delay 330 ps max and
+       170 ps min from the edge before)
+   * - ``m_axis_tready`` in, ``m_axis_tdata``, ``m_axis_tvalid`` and ``m_axis_tlast`` out
+     - ``core_clk``
+     - the mean register arrival
+     - 400 ps max, 0 min
+   * - AXI4-Lite inputs and outputs
+     - ``cfg_clk``
+     - the mean register arrival
+     - 980 ps max, 0 min
+   * - ``core_rst_n``, ``cfg_rst_n``, ``rx_rst_n<k>``
+     - each reset's own clock
+     - the mean register arrival
+     - 45% of the period max, 0 min
+
+In run ``third_route`` the least lane window margin inside the block is 93.5 ps at SS and
+123.7 ps at FF, and the clock-minus-data spread of the worst lane and edge is 1.6 ps at both
+corners. The capture reports of both corners are in the hand-off folder.
+
+The storage neighbour must keep its stalls within the limit of the Interface note, section
+Back-pressure: "With all four lanes at the full rate and tiles of 257 words or more, the block
+rides out ``m_axis_tready`` held low for up to 48 consecutive ``core_clk`` cycles without dropping
+a word, for any phase of the lanes." Longer stalls drop words, which are counted and flagged on
+their tiles' packets.
 
 Scan
 ----
@@ -74,35 +177,139 @@ Scan
 Twelve chains, one per lane domain, one for ``cfg_clk`` and seven for ``core_clk``. The tester
 drives all six clocks at 100 MHz with ``scan_en`` and ``scan_mode`` high. Scan flops have only an
 inverted output, so each bit leaves a chain inverted once per flop. A lane chain of n flops
-shows its first bit after n - 1 shift cycles, since its falling-edge flops come first; the other
+shows its first bit after n - 1 shift cycles, since its falling-edge flops come first. The other
 chains take n cycles. ``scan_out`` stays low whenever ``scan_mode`` is low.
 
 Power
 -----
 
-* One supply, VDD at 0.63 to 0.77 V, and VSS. The top straps are M9 (vertical) over M8
-  (horizontal), 1.6 um wide, in pairs on a 25 um grid of 7 columns and 5 rows centred on the
-  core. The chip's bumps are expected in a checkerboard over the strap crossings, each supply
-  every 50 um along a row or column. The feed points used for the block's IR check are in
-  ``signoff/tile_compositor.sources.toml``.
-* The specification allows 2.5% of static drop per rail, to be shared between the block and the
-  chip's own grid and bumps. The block's share is what its sign-off IR check measures from those
-  feed points.
-* The memories are counted at 2.0 mW (128x64) and 0.6 mW (32x46) each. Their models are typical
-  only, so every power and timing figure that includes them is an estimate.
+The block has one supply, VDD at 0.63 to 0.77 V, and VSS. The top straps are M9 (vertical) over
+M8 (horizontal), 1.6 um wide, in pairs on a 25 um grid of 7 columns and 5 rows centred on the
+core. The chip's bumps are expected in a checkerboard over the strap crossings, each supply every
+50 um along a row or column.
+
+The feed points that the block's IR checks assume are in ``signoff/tile_compositor.sources.toml``,
+written from the floorplan's grid by ``make power_sources``. They are 82 points on the VDD straps
+and 76 on the VSS straps, all on M9. Each pad feeds its net's M9 strap at five points 4 um apart,
+fewer where the strap ends under the pad.
+
+IR drop
+~~~~~~~
+
+The specification limits the static drop to 2.5% of the supply per rail. The block's drop adds to
+that of the chip's own grid and bumps, so the 2.5% is shared between the two levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - power counted
+     - VDD
+     - VSS
+   * - sign-off IR check, routed database of run ``third_route``
+     - each memory's own Liberty power plus its budget of 2.0 mW (128x64) or 0.6 mW (32x46),
+       68.6 mW of memories in all
+     - 2.41%
+     - 2.37%
+   * - floorplan IR check (``make floorplan_ir``)
+     - the specification's memory figures (18.4 mW) and 35 mW of standard cells spread over the
+       tap cells
+     - 1.17%
+     - 1.27%
+
+Both figures are estimates. The sign-off check overstates the drop, because it counts 68.6 mW of
+memories where the specification counts 18.4 mW. Taken at the sign-off check's figure the block
+uses nearly all of the 2.5%, with 0.09 points left on VDD. The chip must therefore either feed the
+block as the feed points assume and budget its own grid's drop against the floorplan check's
+figure, or agree the block's share of the 2.5%. No chip-level budget is set in this note.
+
+Power figures
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run ``third_route``
+     - source
+   * - sign-off power at TT, workload run (estimate)
+     - 104.1 mW
+     - sign-off run, memories counted as in the sign-off IR check
+   * - idle standard-cell power, share of full load (estimate)
+     - 13.33%, against a limit of 15%
+     - ``make power_ratio``
+
+Typical-only memory views
+-------------------------
+
+The two memory macros have a typical view only, so every figure that rests on them is an
+estimate:
+
+* every timing arc through a memory, in the flat timing and in the Liberty models. The
+  constraints derate the memories' cell delays by 10% either way, twice the cells' derate.
+* the memories' power, and with it the sign-off power figure.
+* the IR figures.
 
 Hand-off views
 --------------
 
-``make signoff`` builds the GDS (``6_final.gds``), the final netlist (``6_final.v``), the
-extracted parasitics (``6_final.spef``) and the database, and the constraints are
-``constraints/func.sdc`` and ``constraints/shift.sdc``. The memories have no GDS and stay black
-boxes in the block's GDS.
+``make handoff HANDOFF_RUN=NAME`` (for the signed-off database, ``HANDOFF_RUN=third_route``) writes
+the hand-off folder ``build/tile_compositor/handoff/`` from the final database. It fails if an input
+is missing or older than the database. It then writes the LEF and both Liberty models
+(``make views``, each corner in a session of its own, in ``build/tile_compositor/views``), runs
+``make macro_check`` and writes or copies the files below. ``MANIFEST.txt`` names the run, the
+commit and the database with its checksum, and lists the size and SHA-256 of every file.
 
-``make views`` writes an abstract LEF (``tile_compositor.lef``) and a Liberty timing model at SS
-(``tile_compositor_slow.lib``) and at FF (``tile_compositor_fast.lib``) from the final database
-and its extracted parasitics, in ``build/tile_compositor/views``. Each corner is written in a
-session of its own. The models are written from the functional constraints with propagated
-clocks, zero source latency and no input drivers, so the chip's own driving cells and clock
-latency are added at the top. The memories' typical-only views make every arc through them an
-estimate.
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tile_compositor.gds``
+     - the layout with fill. The memories have no GDS and stay black boxes.
+   * - ``tile_compositor.lef``
+     - the abstract, with the signal pins on their layers, VDD and VSS as pins on their seven M9
+       straps each, and obstructions over the die on M1 to M9
+   * - ``tile_compositor_slow.lib``, ``tile_compositor_fast.lib``
+     - the Liberty timing models at SS and FF, with libraries named per corner
+       (``tile_compositor_slow``, ``tile_compositor_fast``) and VDD and VSS as supply pins
+   * - ``tile_compositor.v``
+     - the netlist without supply pins, tap and fill cells left out
+   * - ``tile_compositor_pg.v``
+     - the netlist with supply pins, every cell of the layout
+   * - ``tile_compositor_SS.spef``, ``tile_compositor_TT.spef``, ``tile_compositor_FF.spef``
+     - the sign-off parasitics of each corner. One set of RC rules serves every corner on ASAP7,
+       so the three files are equal.
+   * - ``tile_compositor_func.sdc``, ``tile_compositor_shift.sdc``
+     - one SDC per mode, written by the timing tool on the built tree
+   * - ``lane_pins.csv``
+     - the lane pin table (see Lane pin order)
+   * - ``capture_slow.txt``, ``capture_fast.txt``, ``capture_report-slow.log``,
+       ``capture_report-fast.log``
+     - the lane capture reports at SS and FF
+   * - ``power_ratio_breakdown.txt``, ``power_ratio_idle_power.log``,
+       ``power_ratio_workload_power.log``
+     - the power ratio reports
+
+The Liberty models are written from the functional constraints with propagated clocks, zero
+source latency, no input drivers and unloaded outputs, so the chip adds its own driving cells,
+loads and clock latency at the top. In the two SDC files each budget that counts from the mean
+arrival is given against the clock pin of the register nearest that mean (``-reference_pin``).
+They keep the block's boundary settings, a BUFx4 driver on every input and 10 fF on every output,
+and contain no sourced file and no path of the build machine.
+
+Two checks cover the models:
+
+* ``make model_check`` times the Liberty model of one corner against the flat database at that
+  corner. The lane windows and the stream output delays must agree within 3 ps.
+  ``make model_check_bad`` cuts a setup arc of lane 2 out of the model and must fail.
+* ``make macro_check`` reads the LEF and both Liberty models into OpenROAD as a macro and compares
+  them pin for pin. ``make macro_check_bad`` removes ``rx_ctl3`` from the LEF and must fail.
+
+The models have known limits:
+
+* They have no minimum clock-to-output arcs, so a top's hold check at the storage neighbour sees
+  the late delay, about 50 ps better than flat timing.
+* They drop the derates, by up to 3 ps on the lane windows and 22 ps on the outputs at SS.
+* Their output delays come out up to about 3 ps short, because the model keeps the port wire's
+  capacitance but not its resistance.

@@ -382,7 +382,7 @@ M7 strap pairs (0.544 um) stand every 2.7 um. M8 and M9 straps are 1.6 um wide, 
 Supply is fed at modelled bumps, each as points along the M9 strap under its pad, with VDD and VSS pads in a checkerboard over the strap crossings.
 The macros draw 2.0 mW per bank and 0.6 mW per FIFO (18.4 mW together), about 2.8 W/mm\ :sup:`2` over the bank field.
 The limit is 2.5% of the supply per rail.
-At the floorplan, ``make floorplan_ir`` solves the grid with these memory figures and the standard cells' power spread over the tap cells. In the camera's aggregation chip this block's drop adds to the chip's own, so the chip-level budget must leave the block its 2.5%.
+At the floorplan, ``make floorplan_ir`` solves the grid with these memory figures and the standard cells' power spread over the tap cells. In the camera's aggregation chip this block's drop adds to the chip's own, so the 2.5% is shared between the block and the chip, and the block's share is agreed with the chip level (Integration notes, section Power).
 
 Clock trees
 ~~~~~~~~~~~
