@@ -183,8 +183,32 @@ On this database the ECO found no endpoint failing and passed it on unchanged:
    [INFO FLW-0131] before repair: worst setup 29.3 ps (0 endpoints failing), worst hold 2.4 ps (0 failing)
    [INFO FLW-0132] no endpoint fails, so the database is passed on unchanged
 
-This is the stage's path with nothing to repair. Its path with a real repair is recorded below as
-the trial ``eco_trial``.
+This is the stage's path with nothing to repair.
+
+For its path with a real repair we ran the trial ``make eco ECO_VARIANT=eco_trial
+ECO_HOLD_TRIGGER=5 NUM_CORES=6`` on the same database, so that the four endpoints under 5 ps of
+hold started a repair:
+
+::
+
+   [INFO FLW-0131] before repair: worst setup 29.3 ps (0 endpoints under 5 ps), worst hold 2.4 ps (4 under 5 ps)
+   [INFO RSZ-0034] Found 23 slew violations.
+   [INFO FLW-0131] repaired: worst setup 29.3 ps (0 endpoints under 5 ps), worst hold 5.3 ps (0 under 5 ps)
+   [INFO FLW-0133] 26 cells added, 10 resized, 0 removed, 81 nets to reroute
+   [INFO DRT-0199]   Number of violations = 1516.
+   [INFO DRT-0199]   Number of violations = 821.
+   [INFO FLW-0139] routing pass 1: 821 violations
+   [INFO FLW-0141] 621 nets in the violations routed again from their guides
+
+Each router iteration took about 17 minutes at 6 threads over the whole die. Of the 821
+violations, 777 were metal spacing on M1 and M2, and their sources were clock nets (755 times)
+and the supply rails (638 times), on nets that the ECO had not changed, with no leaf buffer moved.
+So the ECO's routing session judges the tree's existing wiring against the rails differently from
+the flow's route stage, which left it with no violation. We stopped the trial in its second pass,
+1 h 0 min into the stage, to keep memory for the clean-clone run, so the stage's path with a real
+repair is still not proven. The next step is to compare the ECO's routing settings with those of
+the flow's route stage on these clock nets (the non-default rule of the tree, the pin access and
+the process node settings that ``detail_route.tcl`` passes).
 
 Before and after
 ----------------
@@ -275,3 +299,4 @@ What was not run
 * The run was made stage by stage in one checkout, not by one ``make signoff`` in a clean clone.
 * The static IR drop rose to 2.41% with the larger cell count, 0.09 points under its limit.
 * The clock tree's ``core_clk`` insertion was not brought to 320 ps.
+* The ECO's path with a real repair did not finish (trial ``eco_trial`` above).

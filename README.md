@@ -21,7 +21,7 @@ Figures come from run `third_route` unless the targets table names another run.
 | --- | --- |
 | every sign-off check: setup +29.3 ps at SS and hold +2.45 ps at FF in both modes, no pin over the Liberty slew limit, static IR drop 2.41%, clock slew 43.9 ps at TT, DRC, LVS, routing, bench, gatesim, coverage, mutants, equivalence, crossings and the rest | one `make signoff` in a clean clone, ECO stage included |
 | lane capture, `core_clk` and `cfg_clk` insertion and skew, idle power ratio, SLVT share, scan shift, four-state reset and floorplan IR, on the signed-off database | `core_clk` insertion is 338.7 ps at SS, 11.3 ps under its limit; a tree structure that brings it to about 320 ps is not yet designed |
-| the ECO stage's path with nothing to repair | the ECO stage's path with a real repair (trial `eco_trial` in the run record) |
+| the ECO stage's path with nothing to repair | the ECO stage's path with a real repair: the trial `eco_trial` was stopped in its second routing pass with 821 violations, mostly clock wiring against the rails on nets that it had not changed (run record `third_route`) |
 | CI in 16.2 minutes at 2 threads from a clean clone of fe25567 | static IR drop at sign-off is 0.09 points under its limit |
 | hand-off views of the signed-off database (`make handoff HANDOFF_RUN=third_route`): GDS, LEF, Liberty at SS and FF, both netlists, SPEF and SDC, lane pin table, capture and power reports; the model check (worst -2.57 ps at SS on `m_axis_tvalid`, 3 ps allowed) and the macro read check pass, and their bad-input cases fail | the Liberty models have no minimum clock-to-output arcs, so a top sees hold at the storage neighbour about 50 ps better than flat timing does |
 | Murphi models of the slot protocol and the accumulate pipeline pass (`make model`) | release 1.0 |
