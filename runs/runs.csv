@@ -34,3 +34,4 @@ third_route,clock tree,LVT RVT SLVT,,,165.40 x 110.16,25.1,0,10.0,,,,third_route
 third_route,global route,LVT RVT SLVT,58258,,165.40 x 110.16,17.5,0,9.2,0,,,third_route.rst
 third_route,detailed route,LVT RVT SLVT,,,165.40 x 110.16,,,,,0,,third_route.rst
 third_route,sign-off,LVT RVT SLVT,58378,21.58,165.40 x 110.16,29.3,0,2.45,,,11527,third_route.rst
+eco_trial,ECO (stopped),LVT RVT SLVT,,,165.40 x 110.16,29.3,0,5.3,,821,,third_route.rst
