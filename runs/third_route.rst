@@ -206,9 +206,10 @@ and the supply rails (638 times), on nets that the ECO had not changed, with no 
 So the ECO's routing session judges the tree's existing wiring against the rails differently from
 the flow's route stage, which left it with no violation. We stopped the trial in its second pass,
 1 h 0 min into the stage, to keep memory for the clean-clone run, so the stage's path with a real
-repair is still not proven. The next step is to compare the ECO's routing settings with those of
-the flow's route stage on these clock nets (the non-default rule of the tree, the pin access and
-the process node settings that ``detail_route.tcl`` passes).
+repair is still not proven. The clock nets named in the markers that we read (``delaynet_0_rx_clk3``,
+``lanes[0].u_reader/g_prefetch[1].capture_clk``) carry the tree's non-default rules, which 276 of
+the 1,234 clock nets have (128 rules in the database). The next step is to compare the ECO's
+routing settings with those of the flow's route stage on these nets, the non-default rules first.
 
 Before and after
 ----------------
