@@ -35,3 +35,4 @@ third_route,global route,LVT RVT SLVT,58258,,165.40 x 110.16,17.5,0,9.2,0,,,thir
 third_route,detailed route,LVT RVT SLVT,,,165.40 x 110.16,,,,,0,,third_route.rst
 third_route,sign-off,LVT RVT SLVT,58378,21.58,165.40 x 110.16,29.3,0,2.45,,,11527,third_route.rst
 eco_trial,ECO (stopped),LVT RVT SLVT,,,165.40 x 110.16,29.3,0,5.3,,821,,third_route.rst
+third_route_clean,sign-off,LVT RVT SLVT,58378,21.58,165.40 x 110.16,29.3,0,2.45,0,0,11527,third_route.rst

@@ -8,6 +8,13 @@ every timing repair and the 10 ps hold margin. It is also the first on a new mac
 times do not compare one to one with those of run ``second_route``. The sign-off run gave
 SIGNOFF PASS.
 
+``make signoff NUM_CORES=12`` then ran in one piece from a clean clone of commit 014a60a, whose
+flow files are those of the staged run, in 2 h 9 min and 24.5 GB at most. It gave SIGNOFF PASS
+and every project check passed, with the same figures as the staged run: setup +29.3 ps, hold
++2.45 ps, 349,732 um of wire after detailed routing, ``core_clk`` insertion 338.7 ps, idle power
+13.33%. Its databases match the staged run's stage by stage up to the tree stage; from global
+routing on the files differ in their bytes but not in any figure that we compared.
+
 .. image:: third_route.png
    :width: 480
 
@@ -297,7 +304,9 @@ IR check passed.
 What was not run
 ----------------
 
-* The run was made stage by stage in one checkout, not by one ``make signoff`` in a clean clone.
+* The staged run was repeated by one ``make signoff`` in a clean clone (above), whose sign-off
+  run had no lock to compare, since the clone lies outside the project's folder; the staged run's
+  sign-off passed the lock check.
 * The static IR drop rose to 2.41% with the larger cell count, 0.09 points under its limit.
 * The clock tree's ``core_clk`` insertion was not brought to 320 ps.
 * The ECO's path with a real repair did not finish (trial ``eco_trial`` above).

@@ -12,19 +12,24 @@ The block is one flat level (`tile_compositor`) in ASAP7, with about 48,000 cell
 The RTL is frozen at commit ea2199d. From then on an RTL change needs a reason from a report, a review or a failing test, given in its commit.
 The outline is fixed with it: die 169.775 x 114.629 um (19,461 um2), core 165.40 x 110.16 um.
 
-The routed database of run `third_route` is signed off: `signoff run signoff/tile_compositor.toml` gave SIGNOFF PASS on it at commit 014a60a, with nothing in `signoff/pending`, and every project check passed on it (`runs/third_route.rst`).
-That run is the flow of commit fe25567 at 12 threads, made stage by stage in one checkout; its ECO stage found no failing endpoint and passed the database on unchanged.
-One `make signoff` from a clean clone, which the block's sign-off asks for, had not yet run to its end when these figures were written.
+The design is signed off.
+`make signoff NUM_CORES=12` ran in one piece from a clean clone of commit 014a60a in 2 h 9 min, from the RTL to the GDS with the ECO stage, and gave SIGNOFF PASS with nothing in `signoff/pending`; every project check passed on its database (`runs/third_route.rst`).
+The same flow made stage by stage in one checkout (run `third_route`) gave the same figures, and `signoff run --release` passed on it.
+Its ECO stage found no failing endpoint and passed the database on unchanged.
 Figures come from run `third_route` unless the targets table names another run.
 
 | closed | open |
 | --- | --- |
-| every sign-off check: setup +29.3 ps at SS and hold +2.45 ps at FF in both modes, no pin over the Liberty slew limit, static IR drop 2.41%, clock slew 43.9 ps at TT, DRC, LVS, routing, bench, gatesim, coverage, mutants, equivalence, crossings and the rest | one `make signoff` in a clean clone, ECO stage included |
+| every sign-off check, in one `make signoff` from a clean clone of 014a60a: setup +29.3 ps at SS and hold +2.45 ps at FF in both modes, no pin over the Liberty slew limit, static IR drop 2.41%, clock slew 43.9 ps at TT, DRC, LVS, routing, bench, gatesim, coverage, mutants, equivalence, crossings and the rest; `signoff run --release` | the ECO's detailed route walks the whole die in each iteration, about 17 minutes at 6 threads |
 | lane capture, `core_clk` and `cfg_clk` insertion and skew, idle power ratio, SLVT share, scan shift, four-state reset and floorplan IR, on the signed-off database | `core_clk` insertion is 338.7 ps at SS, 11.3 ps under its limit; a tree structure that brings it to about 320 ps is not yet designed |
 | the ECO stage's path with nothing to repair | the ECO stage's path with a real repair: the trial `eco_trial` was stopped in its second routing pass with 821 violations, mostly clock wiring against the rails on nets that it had not changed (run record `third_route`) |
 | CI in 16.2 minutes at 2 threads from a clean clone of fe25567 | static IR drop at sign-off is 0.09 points under its limit |
 | hand-off views of the signed-off database (`make handoff HANDOFF_RUN=third_route`): GDS, LEF, Liberty at SS and FF, both netlists, SPEF and SDC, lane pin table, capture and power reports; the model check (worst -2.57 ps at SS on `m_axis_tvalid`, 3 ps allowed) and the macro read check pass, and their bad-input cases fail | the Liberty models have no minimum clock-to-output arcs, so a top sees hold at the storage neighbour about 50 ps better than flat timing does |
-| Murphi models of the slot protocol and the accumulate pipeline pass (`make model`) | release 1.0 |
+| Murphi models of the slot protocol and the accumulate pipeline pass (`make model`) | |
+
+## Release
+
+Release 1.0 is commit 014a60a, tagged `v1.0`. `make signoff` rebuilt it from a clean clone with SIGNOFF PASS, and `signoff run --release` passed on the same flow's database. Its hand-off folder (`make handoff HANDOFF_RUN=third_route`) holds the views of the table in the integration notes, section Hand-off views. The items in the open column above stay open in it.
 
 ## Targets
 
@@ -88,4 +93,4 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | `make lane_capture`, `make clock_trees`, `make power_ratio`, `make scan_shift`, `make reset_x_check` | the project's own checks, on the signed-off results |
 | `make power_sources` | writes the supply feed points of the IR check from the floorplan's grid |
 | `make model` | the Murphi models, outside CI |
-| `make signoff` | the whole flow, the ECO stage, the whole sign-off run and the project's own checks. Without the ECO stage it ran in one piece from a clean clone of 3b9d862 at 12 threads in 3 h 59 min (run `second_route`), on the machine before. Run `third_route`, made stage by stage, took 1 h 30 min for the flow with detailed routing 54 minutes, 12 minutes for the sign-off run and 34 for the own checks |
+| `make signoff` | the whole flow, the ECO stage, the whole sign-off run and the project's own checks. It ran in one piece from a clean clone of 014a60a at 12 threads in 2 h 9 min, with detailed routing about 50 minutes and 24.5 GB of memory at most |
