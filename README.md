@@ -23,7 +23,7 @@ Figures come from run `third_route` unless the targets table names another run.
 | every sign-off check, in one `make signoff` from a clean clone of 014a60a: setup +29.3 ps at SS and hold +2.45 ps at FF in both modes, no pin over the Liberty slew limit, static IR drop 2.41%, clock slew 43.9 ps at TT, DRC, LVS, routing, bench, gatesim, coverage, mutants, equivalence, crossings and the rest; `signoff run --release` | the ECO's detailed route walks the whole die in each iteration, about 17 minutes at 6 threads |
 | lane capture, `core_clk` and `cfg_clk` insertion and skew, idle power ratio, SLVT share, scan shift, four-state reset and floorplan IR, on the signed-off database | `core_clk` insertion is 338.7 ps at SS, 11.3 ps under its limit; a tree structure that brings it to about 320 ps is not yet designed |
 | the ECO stage's path with nothing to repair | the ECO stage's path with a real repair: the trial `eco_trial` was stopped in its second routing pass with 821 violations, mostly clock wiring against the rails on nets that it had not changed (run record `third_route`) |
-| CI in 16.2 minutes at 2 threads from a clean clone of fe25567 | static IR drop at sign-off is 0.09 points under its limit |
+| CI in 11.9 minutes at 8 threads from a clean clone of 6f618dd (16.2 at 2 threads from one of fe25567, beside a detailed route) | static IR drop at sign-off is 0.09 points under its limit |
 | hand-off views of the signed-off database (`make handoff HANDOFF_RUN=third_route`): GDS, LEF, Liberty at SS and FF, both netlists, SPEF and SDC, lane pin table, capture and power reports; the model check (worst -2.57 ps at SS on `m_axis_tvalid`, 3 ps allowed) and the macro read check pass, and their bad-input cases fail | the Liberty models have no minimum clock-to-output arcs, so a top sees hold at the storage neighbour about 50 ps better than flat timing does |
 | Murphi models of the slot protocol and the accumulate pipeline pass (`make model`) | |
 
@@ -82,7 +82,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 
 | command | what it does |
 | --- | --- |
-| `bash .ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff`, beside the flow through global placement, then `signoff --early` on the placed database, the floorplan check, with a bad floorplan that it must reject, and the floorplan IR check. It took 16.2 minutes at 2 threads with an empty HOME from a clean clone of fe25567, with a detailed route at 12 threads beside it: 13.1 minutes for the flow and the function checks side by side, 3.1 for the rest |
+| `bash .ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff`, beside the flow through global placement, then `signoff --early` on the placed database, the floorplan check, with a bad floorplan that it must reject, and the floorplan IR check. It took 11.9 minutes at 8 threads with an empty HOME from a clean clone of 6f618dd (9.7 for the flow and the function checks side by side, 2.2 for the rest), and 16.2 minutes at 2 threads from one of fe25567 with a detailed route beside it |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each from the database of the stage before; placement ends with a timing repair, whose reports `make placed` prints |
 | `make eco` | the timing repair of the routed database with its extracted parasitics, written as the flow variant `eco`, which is the database that is signed off; endpoints under zero slack start it, and `ECO_VARIANT` and `ECO_SETUP_TRIGGER` or `ECO_HOLD_TRIGGER` run a trial in a variant of its own |
 | `make rc_correlation` | the per-layer wire resistance and capacitance fitted to the extraction of the routed database, and the worst 100 endpoints on the global route's estimate against the extracted wires |
