@@ -1,9 +1,8 @@
 # ECO
 # A timing repair of the routed database with its extracted parasitics, written as the flow
 # variant eco. The flow's own final report and GDS steps then run in that variant. The changed
-# nets are routed in a scratch session of their own (flow/eco_route.tcl), which holds every other
-# wire as a special wire and took up to 27 GB at 12 threads. Sign-off's parasitics can stand in for the final
-# ones, for example
+# nets are routed in place among the other wires, and the router took up to 24 GB at 12 threads.
+# Sign-off's parasitics can stand in for the final ones, for example
 # make eco ECO_SLOW_SPEF=build/signoff/tile_compositor/parasitics/SS.spef ECO_FAST_SPEF=build/signoff/tile_compositor/parasitics/FF.spef
 # The ECO times the extracted wires, which sign-off's extraction equals, so its margins only
 # cover the nets that it routes again.

@@ -248,313 +248,36 @@ utl::info FLW 133 "$added cells added, $resized resized, $removed removed, $rero
 # congestion is allowed here.
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
-# Wires of the named nets are destroyed
-proc destroy_wires {names} {
-  set block [ord::get_db_block]
-  set destroyed {}
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    odb::dbWire_destroy [$net getWire]
-    lappend destroyed $name
-  }
-  return $destroyed
-}
-
-# Routing of the named nets in a DEF's NETS section, each entry as one string
-proc def_net_entries {def_file names} {
-  set entries [dict create]
-  foreach name $names {
-    dict set entries $name ""
-  }
-  set file [open $def_file]
-  set in_nets 0
-  set net_name ""
-  while {[gets $file line] >= 0} {
-    if {!$in_nets} {
-      set in_nets [regexp {^NETS } $line]
-      continue
-    }
-    if {[regexp {^END NETS} $line]} {
-      break
-    }
-    if {[regexp {^\s*- (\S+)(.*)$} $line -> name rest]} {
-      set net_name [expr {[dict exists $entries $name] ? $name : ""}]
-      set line $rest
-    }
-    if {$net_name ne ""} {
-      dict append entries $net_name " $line"
-    }
-  }
-  close $file
-  return $entries
-}
-
-# A DEF net entry's routing, written into the net's wire as the DEF reader would
-proc encode_routing {net entry} {
-  set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
-  set tokens [regexp -all -inline {\S+} [string map {( " ( " ) " ) " ; " ; "} $entry]]
-  set start [lsearch -regexp $tokens {^(ROUTED|FIXED|COVER)$}]
-  if {$start < 1 || [lindex $tokens [expr {$start - 1}]] ne "+"} {
-    utl::error FLW 142 "[$net getName] has no routing in the scratch session's DEF"
-  }
-  set wire [odb::dbWire_create $net]
-  set encoder [odb::new_dbWireEncoder]
-  $encoder begin $wire
+# Read back from the database, the tree's wires break their own non-default spacing, with about
+# 830 M1 and M2 spacing violations at the rails that a second iteration did not reduce, though the
+# route stage left them clean. So the rules come off every net that keeps its wires while the
+# changed nets are routed, and go back on after.
+set rules [dict create]
+foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
-  set type [lindex $tokens $start]
-  set i [expr {$start + 1}]
-  set new_path 1
-  set xs {}
-  set ys {}
-  while {$i < [llength $tokens]} {
-    set token [lindex $tokens $i]
-    if {$new_path} {
-      set layer [$tech findLayer $token]
-      if {$layer eq "NULL"} {
-        utl::error FLW 143 "[$net getName]: unknown layer $token"
-      }
-      set layer_rule [expr {$rule eq "NULL" ? "NULL" : [$rule getLayerRule $layer]}]
-      incr i
-      if {[lindex $tokens $i] eq "TAPER"} {
-        set layer_rule NULL
-        incr i
-      } elseif {[lindex $tokens $i] in {TAPERRULE STYLE MASK VIRTUAL}} {
-        utl::error FLW 144 "[$net getName]: [lindex $tokens $i] is not handled"
-      }
-      if {$layer_rule ne "NULL"} {
-        $encoder newPath $layer $type $layer_rule
-      } else {
-        $encoder newPath $layer $type
-      }
-      set new_path 0
-      continue
-    }
-    switch -- $token {
-      ( {
-        set end [lsearch -start $i -exact $tokens )]
-        set values [lrange $tokens [expr {$i + 1}] [expr {$end - 1}]]
-        if {[lindex $values 0] ne "*"} {
-          set x [lindex $values 0]
-        }
-        if {[lindex $values 1] ne "*"} {
-          set y [lindex $values 1]
-        }
-        if {[llength $values] == 3} {
-          $encoder addPoint $x $y [lindex $values 2]
-        } else {
-          $encoder addPoint $x $y
-        }
-        lappend xs $x
-        lappend ys $y
-        set i [expr {$end + 1}]
-      }
-      RECT {
-        $encoder addRect {*}[lrange $tokens [expr {$i + 2}] [expr {$i + 5}]]
-        incr i 7
-      }
-      NEW {
-        set new_path 1
-        incr i
-      }
-      ; - + {
-        break
-      }
-      default {
-        set via [$tech findVia $token]
-        if {$via ne "NULL"} {
-          $encoder addTechVia $via
-        } else {
-          set via [$block findVia $token]
-          if {$via eq "NULL"} {
-            utl::error FLW 145 "[$net getName]: via $token is not in the database"
-          }
-          $encoder addVia $via
-        }
-        incr i
-      }
-    }
-  }
-  $encoder end
-  odb::delete_dbWireEncoder $encoder
-  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-}
-
-# Boxes grown by margin and merged where they overlap
-proc merge_boxes {boxes margin} {
-  set merged {}
-  foreach box $boxes {
-    lassign $box x1 y1 x2 y2
-    lappend merged [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
-  }
-  set changed 1
-  while {$changed} {
-    set changed 0
-    set result {}
-    foreach box $merged {
-      lassign $box x1 y1 x2 y2
-      set joined 0
-      for {set i 0} {$i < [llength $result]} {incr i} {
-        lassign [lindex $result $i] u1 v1 u2 v2
-        if {$x1 <= $u2 && $u1 <= $x2 && $y1 <= $v2 && $v1 <= $y2} {
-          lset result $i [list [expr {min($x1, $u1)}] [expr {min($y1, $v1)}] [expr {max($x2, $u2)}] [expr {max($y2, $v2)}]]
-          set joined 1
-          set changed 1
-          break
-        }
-      }
-      if {!$joined} {
-        lappend result $box
-      }
-    }
-    set merged $result
-  }
-  return $merged
-}
-
-# Markers of a router or checker report, each as its net and cell names
-proc report_markers {report} {
-  if {![file exists $report]} {
-    utl::error FLW 148 "$report is missing"
-  }
-  set file [open $report]
-  set text [read $file]
-  close $file
-  set markers {}
-  foreach line [split $text \n] {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      continue
-    }
-    set nets {}
-    set insts {}
-    foreach source [split [string trim $sources]] {
-      if {[regexp {^net:(.+)$} $source -> name]} {
-        lappend nets $name
-      } elseif {[regexp {^inst:(.+)$} $source -> name]} {
-        lappend insts $name
-      }
-    }
-    lappend markers [list $nets $insts]
-  }
-  return $markers
-}
-
-# Signal nets of the markers, and those of the markers' cells
-proc marker_nets {markers} {
-  set block [ord::get_db_block]
-  set names {}
-  foreach marker $markers {
-    lassign $marker nets insts
-    lappend names {*}$nets
-    foreach name $insts {
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          lappend names [$net getName]
-        }
-      }
-    }
-  }
-  return [lsort -unique $names]
-}
-
-# The changed nets are routed in a scratch session of their own against every other wire held
-# fixed (flow/eco_route.tcl), and their wires are copied back. Where the scratch router leaves a
-# violation, every net of its marker, held ones too, is routed again in the next pass. The scratch
-# router does not check corner spacing against held wires, so the router's checker then runs on
-# this database, where every wire is a regular one, and the nets of each of its markers at a
-# routed net are routed again too.
-set route_passes 6
-set changed_nets [dict create]
-set ::env(ECO_ROUTE_ITERATIONS) 10
-set to_route {}
-foreach name [lsort -unique $nets] {
-  if {[$block findNet $name] ne "NULL"} {
-    lappend to_route $name
+  if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+    dict set rules [$net getName] $rule
+    $net setNonDefaultRule NULL
   }
 }
-set scratch $::env(OBJECTS_DIR)/eco_route
-for {set pass 1} {$pass <= $route_passes} {incr pass} {
-  set start [clock seconds]
-  write_def $scratch.in.def
-  set file [open $scratch.nets w]
-  puts $file [join $to_route \n]
-  close $file
-  set ::env(ECO_ROUTE_DEF) $scratch.in.def
-  set ::env(ECO_ROUTE_NETS) $scratch.nets
-  set ::env(ECO_ROUTE_OUT) $scratch.out
-  file delete $scratch.out.def $scratch.out.drc.rpt
-  set log $::env(LOG_DIR)/6_0_eco_route_$pass.log
-  if {[catch {exec openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) flow/eco_route.tcl > $log 2>@1}]} {
-    utl::error FLW 146 "the scratch routing session failed, see $log"
-  }
-  set file [open $log]
-  set scratch_violations [lindex [regexp -inline {FLW-0154\] (\d+) routing violations} [read $file]] 1]
-  close $file
-  if {$scratch_violations eq ""} {
-    utl::error FLW 147 "no violation count in $log"
-  }
 
-  set entries [def_net_entries $scratch.out.def $to_route]
-  set boxes {}
-  foreach name $to_route {
-    lappend boxes [encode_routing [$block findNet $name] [dict get $entries $name]]
-    dict set changed_nets $name 1
-  }
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$route_args
 
-  # The checker on the whole die took more than the machine's 47 GB, so it runs in boxes around
-  # the nets of the pass, 1 um wider than their wires' points. Routing guides are not needed
-  # after detailed routing, and they cost the checker memory.
-  foreach net [$block getNets] {
-    foreach guide [$net getGuides] {
-      odb::dbGuide_destroy $guide
-    }
-  }
-  set check_markers {}
-  set boxes [merge_boxes $boxes [$block micronsToDbu 1.0]]
-  foreach box $boxes {
-    set report $::env(OBJECTS_DIR)/eco_check.rpt
-    file delete $report
-    drt::check_drc -box $box -output_file $report
-    foreach marker [report_markers $report] {
-      foreach name [lindex $marker 0] {
-        if {[dict exists $changed_nets $name]} {
-          lappend check_markers $marker
-          break
-        }
-      }
-    }
-  }
-  set file [open $::env(REPORTS_DIR)/eco_check_$pass.rpt w]
-  foreach marker $check_markers {
-    puts $file "srcs: [join [lmap name [lindex $marker 0] {string cat net: $name}]]"
-  }
-  close $file
-
-  utl::info FLW 139 [format "routing pass %d: %d nets routed, %d violations left, %d checker markers at routed nets in %d boxes, %d s" \
-    $pass [llength $to_route] $scratch_violations [llength $check_markers] [llength $boxes] [expr {[clock seconds] - $start}]]
-  if {!$scratch_violations && ![llength $check_markers]} {
-    break
-  }
-  file copy -force $scratch.out.drc.rpt $::env(REPORTS_DIR)/eco_route_$pass.rpt
-  if {$pass == $route_passes} {
-    utl::error FLW 135 "routing violations left after $route_passes passes, see $::env(REPORTS_DIR)/eco_route_$pass.rpt and eco_check_$pass.rpt"
-  }
-  set markers $check_markers
-  if {$scratch_violations} {
-    lappend markers {*}[report_markers $scratch.out.drc.rpt]
-  }
-  set to_route [destroy_wires [marker_nets $markers]]
-  if {![llength $to_route]} {
-    utl::error FLW 140 "no routed net found in the markers of pass $pass"
-  }
+dict for {name rule} $rules {
+  [$block findNet $name] setNonDefaultRule $rule
+}
+set violations [drt::detailed_route_num_drvs]
+if {$violations} {
+  utl::error FLW 135 "$violations routing violations left, see $::env(REPORTS_DIR)/eco_route_drc.rpt"
 }
 if {![design_is_routed -verbose]} {
   utl::error FLW 136 "unrouted nets left"

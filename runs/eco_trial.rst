@@ -6,18 +6,20 @@ real work to do. The database is run ``rebuild_1_0_1``: ``make signoff NUM_CORES
 frozen flow on a new machine, in 2 h 8 min, which gave SIGNOFF PASS and every own check with the
 figures of run ``third_route`` (setup +29.3 ps, hold +2.45 ps, idle power 13.33%).
 ``signoff run --release`` passed on it. On that database 5 endpoints lie under 45 ps of setup slack
-and 70 under 8 ps of hold slack, so both trials ran
+and 70 under 8 ps of hold slack, so every trial ran
 
-``make eco ECO_VARIANT=eco_trial2 ECO_SETUP_TRIGGER=45 ECO_HOLD_TRIGGER=8 NUM_CORES=12``
+``make eco ECO_VARIANT=eco_trial3 ECO_SETUP_TRIGGER=45 ECO_HOLD_TRIGGER=8 NUM_CORES=12``
 
-with the margins raised to the triggers. Neither trial reached a clean routing, so the ECO's path
-with a real repair is still unproven. The path with nothing to repair was run again
-(``make eco ECO_VARIANT=eco_unchanged``) and passed the routed database on with the same SHA-256.
+with the margins raised to the triggers. The first two trials routed the changed nets in a scratch
+session and did not reach a clean routing. The third, ``eco_trial3``, routes them in place among the
+database's own wires and passed its own sign-off. The path with nothing to repair was run again
+after that change (``make eco ECO_VARIANT=eco_unchanged``) and passed the routed database on with
+the same SHA-256 (``26c3e89f...``).
 
-.. image:: eco_trial.png
+.. image:: eco_trial3.png
    :width: 480
 
-The picture shows the routed database of trial ``eco_trial``.
+The picture shows the routed database of trial ``eco_trial3``.
 
 Hand-off of release 1.0.1
 -------------------------
@@ -90,8 +92,8 @@ changed. We compared what its routing session gave the router with what the rout
      - M2 to M7, clocks M4 to M7 (``flow/route.tcl``)
      - the same file
    * - non-default rules
-     - the tree's rules in the database
-     - the same
+     - the tree's rules in the database, on wires that the router draws
+     - the same rules, on wires read back from the database
    * - via and pin access options
      - none set
      - none set
@@ -103,19 +105,20 @@ changed. We compared what its routing session gave the router with what the rout
      - ``flow/route.tcl`` before and ``flow/routed_repair.tcl`` after global routing
      - ``flow/route.tcl``, own repair
 
-The difference that counts is the iteration schedule. The route stage needed 8 iterations to
-clear its 23,515 violations, and after its second iteration it still had 4,473. The router keeps
-routed nets in its first iterations, so a pass of two iterations could not converge, and ripping
-up every net of its markers, clock nets with their non-default rules among them, only moved the
-violations. Each iteration also walked the whole die, about 17 minutes at 6 threads.
+We first took the iteration schedule for the difference that counts. The route stage needed 8
+iterations to clear its 23,515 violations, and after its second iteration it still had 4,473, so
+a pass of two iterations could not converge, and ripping up every net of its markers only moved
+the violations. Each iteration also walked the whole die, about 17 minutes at 6 threads. The
+runs of section Routing in place later showed that the non-default rules on wires read back
+from the database are the cause of the violations at the tree's nets.
 
-The ECO now routes only the changed nets (``flow/eco_route.tcl``). It writes a DEF, and a scratch
-session reads it, turns every other routed net into a special net with its shapes as special
-wires, and routes with the route stage's settings for 10 iterations a pass. The new wires are
-copied back into the database. Where a violation is left, every net of its marker, held ones too,
-is routed again in the next pass, six passes at most. The router's checker then runs on the
-database in boxes around the routed nets, since on the whole die it took more than the machine's
-47 GB (killed by the kernel at 47.8 GB).
+The next version of the ECO routed only the changed nets. It wrote a DEF, and a scratch
+session read it, turned every other routed net into a special net with its shapes as special
+wires, and routed with the route stage's settings for 10 iterations a pass. The new wires were
+copied back into the database. Where a violation was left, every net of its marker, held ones
+too, was routed again in the next pass, six passes at most. In the second trial the router's
+checker also ran on the database in boxes around the routed nets, since on the whole die it took
+more than the machine's 47 GB (killed by the kernel at 47.8 GB).
 
 Trial eco_trial
 ---------------
@@ -228,23 +231,120 @@ around the routed nets. The repair added 86 cells and resized 12, with 203 nets 
 
 The stage stopped with ``[ERROR FLW-0135] routing violations left after 6 passes`` after 55 min,
 at 27.3 GB. The same 72 markers came back in every pass, although both nets of each were routed
-again each time. One of them, an end-of-line keep-out on M2 between ``_0526_`` and
-``divisor[74]`` of normalizer 3, the scratch router reported in passes 1 and 2 and no longer from
-pass 3 on, with the same wires. The copy of the wires back into the database is exact: destroying
-and rebuilding five routed nets of the signed-off database from its DEF gave the same segments and
-vias. In a 6 um box around that marker, and in three boxes around corner spacing markers of
-``eco_trial``, the checker finds nothing on the signed-off database. So the scratch
-session misses these rules on its own wires too, and we have not found why.
+again each time.
+
+Two faults lay behind this. The checker, called again in the same session, keeps the design that
+it read at its first call, so from pass 2 on it reported the wiring of pass 1. In a new session
+from the DEF of pass 6, the boxes around that pass's 110 nets held 58 markers at them, none of
+them among the 72 by their nets, and all of them corner spacing.
+And the scratch router does not report corner spacing against special wires: it reported no
+corner spacing marker in any pass of either trial. Routing the neighbours of each marker again
+only moves the fault to their own neighbours. The checker also gave single-net end-of-line and
+minimum-width markers in a 6 um box on the ``eco_trial`` database with the router's 0.57 um gcell
+grid (10, 5 and 4 in three boxes), and none with a 5.7 um grid, where the 4 corner spacing markers
+that sign-off also reports remained.
+
+Routing in place
+----------------
+
+We then ran the router in place on the ``eco_trial`` database, with every net regular. With the
+database as written, its first iteration ended with 834 violations and the second with the same
+834, in 12 min 35 s and 11 min 5 s at 12 threads:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 834.
+   Viol/Layer          M1     M2     M3     M4     M5
+   Metal Spacing      259    509     18     38     10
+
+They are of the kind of the earliest trial's 777, M1 and M2 spacing at the tree's nets. In a
+smaller run on a window of the die, those we read lay between a tree net and a rail (for example
+``VSS`` and ``clknet_0_u_accumulator/g_bank[1].u_bank/write_clk`` on M2). The route stage's router
+had drawn those wires itself under the tree's non-default rules (double spacing) and left them
+clean, but read back from the database they break the rules. With the non-default rules taken off
+every net, the first iteration ended with no violation in 3 min 46 s, and the checker (5.7 um
+grid) found none of the corner spacing markers that it had found in four boxes before.
+
+So the ECO now routes in place. It takes the non-default rules off the nets that keep their
+wires, runs the router with the route stage's settings, and puts the rules back. The changed nets
+are routed under their own rules. The scratch session, its copy of the wires and the checker in
+boxes are gone.
+
+Trial eco_trial3
+----------------
+
+The repair added 86 cells and resized 12 (4 kept their old size), with 203 nets to route. The
+stage took 17 min 17 s at 12 threads, of which 3 min 23 s pin access and 8 min 21 s routing, at
+23.5 GB at most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations
+     - time
+     - wire length
+   * - 0
+     - 916
+     - 4 min 2 s
+     - 348,183 um
+   * - 1
+     - 51
+     - 3 min 42 s
+     - 348,125 um
+   * - 2
+     - 43
+     - 16 s
+     - 348,119 um
+   * - 3
+     - 0
+     - 19 s
+     - 348,119 um
+
+Besides the 201 nets that the edit changed, the router routed 323 neighbouring nets again (from
+the two DEFs). ``make eco_signoff ECO_VARIANT=eco_trial3`` gave SIGNOFF PASS in about 11 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 236 s
+   PASS  routing      6 of 6 items passed, 514 s
+   PASS  drc          3 of 3 items passed, 525 s
+   SIGNOFF PASS tile_compositor_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signed-off database
+     - eco_trial3
+   * - setup at SS
+     - +29.3 ps
+     - +40.1 ps
+   * - hold at FF
+     - +2.45 ps
+     - +6.53 ps
+   * - signal wire length
+     - 347,883 um
+     - 348,120 um
+   * - cell area
+     - 8,763.95 um2
+     - 8,771.14 um2
+   * - cells added, resized, removed
+     -
+     - 86, 12, 0
+
+Setup came out under the trial's 45 ps trigger, at 36.9 ps in the stage's own extraction and
+40.1 ps at sign-off, since the repair's margin covered only its estimate of the new wires. The
+trigger is raised only to give the trial work, and the limit is zero.
 
 What failed or was not run
 --------------------------
 
-* No trial ended clean, so ``make eco_signoff`` has not passed a database with a real repair.
-* The scratch router does not report corner spacing and some end-of-line markers that the
-  checker finds. The next step is a scratch session that holds the neighbours as regular but
-  fixed wires, or routes the changed region's nets without holding any of them.
-* The checker on the whole die does not fit in memory, so the ECO checks boxes only. Sign-off's
-  own routing check stays the judge.
-* A pass took 7 to 12 minutes at 12 threads, since the first iteration of the scratch router
-  still walks the whole die.
-* ``runs/signoff.csv`` has no row for the ECO's configuration, since no ECO sign-off passed.
+* The first two iterations walk the whole die, about 4 minutes each at 12 threads, so the router
+  does not work on the changed region alone.
+* The router routes neighbours again (323 nets in this trial), and a neighbour of the tree's
+  nets is then routed without their non-default spacing. Sign-off's frozen table does not cover
+  routing, and its timing passed.
+* Our own checks (lane capture, power ratio, scan shift, four-state reset) were not run on the
+  trial's database. They stand on the signed-off database, which the ECO leaves unchanged when no
+  endpoint is under zero.

@@ -20,3 +20,24 @@ tile_compositor,setup_slack_ns,0.02931
 tile_compositor,synth_cells,48012
 tile_compositor,timed_endpoints,41618
 tile_compositor,wire_length_um,347883
+tile_compositor_eco,bench_cycles,11340
+tile_compositor_eco,bench_drain_cycles_per_tile,64
+tile_compositor_eco,bench_dropped_words,0
+tile_compositor_eco,bench_idle_from_ns,148.3
+tile_compositor_eco,bench_idle_to_ns,6147.9
+tile_compositor_eco,bench_lane_words_per_core_cycle,3.556
+tile_compositor_eco,bench_workload_from_ns,149.3
+tile_compositor_eco,bench_workload_to_ns,10230.4
+tile_compositor_eco,cell_area_um2,8771.14
+tile_compositor_eco,core_area_um2,18220.7
+tile_compositor_eco,die_area_um2,19461.1
+tile_compositor_eco,excepted_endpoints,508
+tile_compositor_eco,exceptions,13
+tile_compositor_eco,hold_slack_ns,0.006527
+tile_compositor_eco,max_delays_ns,10.889
+tile_compositor_eco,period_ns,0.889
+tile_compositor_eco,power_mw,104.099
+tile_compositor_eco,setup_slack_ns,0.040081
+tile_compositor_eco,synth_cells,48012
+tile_compositor_eco,timed_endpoints,41618
+tile_compositor_eco,wire_length_um,348120
