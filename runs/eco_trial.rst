@@ -73,6 +73,19 @@ block's pins with no delay. The largest difference, 2.0 ps, is on that row. With
 read for hold as well (``make top_check_bad``), hold at the storage neighbour came out 65.4 ps
 better than flat timing at SS and 40.7 ps at FF, which the early models remove.
 
+Hand-off of release 1.0.2
+-------------------------
+
+``make handoff HANDOFF_RUN=rebuild_1_0_1 NUM_CORES=12`` rebuilt the folder at commit 83f753c in
+about 20 minutes. The database is the same, and the macro check passed again:
+
+.. code-block:: text
+
+   tile_compositor hand-off, run rebuild_1_0_1
+   commit 83f753cd04d4bd64b3b6c4b95370503f4aaebbda (clean)
+   database build/tile_compositor/results/asap7/tile_compositor/eco/6_final.odb sha256 26c3e89fad0e3d8ea4c636049392124e2ff3b558cc10220379ffdc179e3a595a
+   PASS the LEF and the 4 Liberty models of tile_compositor agree on 271 signal pins
+
 Routing session
 ---------------
 
@@ -273,8 +286,9 @@ boxes are gone.
 Trial eco_trial3
 ----------------
 
-The repair added 86 cells and resized 12 (4 kept their old size), with 203 nets to route. The
-stage took 17 min 17 s at 12 threads, of which 3 min 23 s pin access and 8 min 21 s routing, at
+The trial ran the ECO of commit 83f753c, in which two comments were reworded after the run. The
+repair added 86 cells and resized 12 (4 kept their old size), with 203 nets to route. The stage
+took 17 min 17 s at 12 threads, of which 3 min 23 s pin access and 8 min 21 s routing, at
 23.5 GB at most.
 
 .. list-table::

@@ -16,14 +16,15 @@ The design is signed off.
 `make signoff NUM_CORES=12` ran in one piece from a clean clone of commit 014a60a in 2 h 9 min, from the RTL to the GDS with the ECO stage, and gave SIGNOFF PASS with nothing in `signoff/pending`; every project check passed on its database (`runs/third_route.rst`).
 On a new machine it ran again in 2 h 8 min in one checkout of commit 7050af3, whose flow files through `finish` are those of 014a60a (run `rebuild_1_0_1`, `runs/eco_trial.rst`). Its own checks ran with the report fix of 10c76e7, and its ECO stage with the ECO changes then in progress, which took the path with nothing to repair. It gave SIGNOFF PASS with the same figures, every project check passed, and `signoff run --release` passed on its database.
 The ECO stage found no failing endpoint and passed the routed database on unchanged, with the same SHA-256.
-Figures come from run `third_route` unless the targets table names another run. The status below holds for commit 37153eb.
+The ECO stage with a real repair passed its own sign-off in trial `eco_trial3`, with the ECO of commit 83f753c (`runs/eco_trial.rst`).
+Figures come from run `third_route` unless the targets table names another run. The status below holds for commit 83f753c.
 
 | closed | open |
 | --- | --- |
-| every sign-off check, in one `make signoff` from a clean clone of 014a60a and again in run `rebuild_1_0_1`: setup +29.3 ps at SS and hold +2.45 ps at FF in both modes, no pin over the Liberty slew limit, static IR drop 2.41%, clock slew 43.9 ps at TT, DRC, LVS, routing, bench, gatesim, coverage, mutants, equivalence, crossings and the rest; `signoff run --release` | the ECO stage's path with a real repair: trial `eco_trial2` (86 cells added, 12 resized) stopped after six routing passes with 72 corner spacing and end-of-line markers that the scratch router does not report, and trial `eco_trial` failed its sign-off on corner spacing (`runs/eco_trial.rst`) |
+| every sign-off check, in one `make signoff` from a clean clone of 014a60a and again in run `rebuild_1_0_1`: setup +29.3 ps at SS and hold +2.45 ps at FF in both modes, no pin over the Liberty slew limit, static IR drop 2.41%, clock slew 43.9 ps at TT, DRC, LVS, routing, bench, gatesim, coverage, mutants, equivalence, crossings and the rest; `signoff run --release` | the ECO's router walks the whole die in its first two iterations (about 4 minutes each at 12 threads) and routes some neighbours of the changed nets again (323 in trial `eco_trial3`). These and the changed nets may pass the tree's nets at the default spacing rather than the tree's double spacing |
 | lane capture, `core_clk` and `cfg_clk` insertion and skew, idle power ratio, SLVT share, scan shift, four-state reset and floorplan IR, on the signed-off database | `core_clk` insertion is 338.7 ps at SS, 11.3 ps under its limit; a tree structure that brings it to about 320 ps is not yet designed |
-| the ECO stage's path with nothing to repair, run again in run `rebuild_1_0_1` | static IR drop at sign-off is 0.09 points under its limit |
-| the ECO routes only the changed nets, in a scratch session against every other wire held fixed, in 1.3 to 9 minutes a pass at 6 threads (trial `eco_trial`), against 17 minutes an iteration over the whole die before | the ECO's scratch session takes up to 27 GB, and the router's checker on the whole die more than the machine's 47 GB, so the ECO checks boxes around its nets only |
+| the ECO stage's path with nothing to repair, run again in run `rebuild_1_0_1` and after the change to routing in place (variant `eco_unchanged`, the same SHA-256) | static IR drop at sign-off is 0.09 points under its limit |
+| the ECO stage with a real repair: trial `eco_trial3` (86 cells added, 12 resized, 203 nets) routed in place to no violation in four router iterations, 17 minutes for the whole stage at 12 threads, and `make eco_signoff` gave SIGNOFF PASS (setup +40.1 ps, hold +6.53 ps) | the project's own checks were not run on a trial's database |
 | CI in 11.9 minutes at 8 threads from a clean clone of 6f618dd (16.2 at 2 threads from one of fe25567, beside a detailed route) | mutant 108 (a bank's write port clock gate enable) survives: it changes only the macro's idle writes, which the bench cannot see from the ports, and sign-off's set-aside analysis stopped at 8 time frames |
 | hand-off views of the signed-off database (`make handoff HANDOFF_RUN=rebuild_1_0_1`): GDS, LEF, an early and a late Liberty model at SS and at FF with the block's OCV, both netlists, SPEF and SDC, lane pin table, capture and power reports | `make model_check` measures flat timing as `make views` does, so `make top_check` is the independent comparison; neither covers the reset and `scan_in` arcs |
 | `make model_check` at SS and FF, early and late (worst 0.13 ps, 3 ps allowed), `make top_check` of a small top with the models against flat timing (worst 2.0 ps), `make macro_check`; their bad-input cases fail | `make views` takes about 17 minutes at 2 threads |
@@ -41,7 +42,9 @@ Release 1.0.1 is commit 37153eb. Its signed-off database is the same as that of 
 - the ECO stage: the changed nets are routed in a scratch session of their own, resized cells keep their sites, and the ECO has its own sign-off configuration (`make eco_signoff`). Its path with a real repair is not yet clean;
 - the own reports print a line at a time, so the lane capture report is written cleanly.
 
-Its hand-off folder (`make handoff HANDOFF_RUN=rebuild_1_0_1`) holds the views of the table in the integration notes, section Hand-off views. Its manifest names commit 37153eb with a clean tree. The items in the open column above stay open in it.
+Its hand-off folder (`make handoff HANDOFF_RUN=rebuild_1_0_1`) holds the views of the table in the integration notes, section Hand-off views. Its manifest names commit 37153eb with a clean tree.
+
+Release 1.0.2 is commit 83f753c. Its signed-off database and hand-off views are those of 1.0.1. It changes the ECO stage only: the changed nets are routed in place among the database's own wires, with the tree's non-default rules taken off the nets that keep their wires, and its path with a real repair passed its own sign-off in trial `eco_trial3`. The hand-off folder was rebuilt at that commit (`make handoff HANDOFF_RUN=rebuild_1_0_1`), and its manifest names commit 83f753c with a clean tree. The items in the open column above stay open in it.
 
 ## Targets
 
@@ -96,7 +99,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | --- | --- |
 | `bash .ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff`, beside the flow through global placement, then `signoff --early` on the placed database, the floorplan check, with a bad floorplan that it must reject, and the floorplan IR check. It took 11.9 minutes at 8 threads with an empty HOME from a clean clone of 6f618dd (9.7 for the flow and the function checks side by side, 2.2 for the rest), and 16.2 minutes at 2 threads from one of fe25567 with a detailed route beside it |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each from the database of the stage before; placement ends with a timing repair, whose reports `make placed` prints |
-| `make eco` | the timing repair of the routed database with its extracted parasitics, written as the flow variant `eco`, which is the database that is signed off; endpoints under zero slack start it, and `ECO_VARIANT` and `ECO_SETUP_TRIGGER` or `ECO_HOLD_TRIGGER` run a trial in a variant of its own. The changed nets are routed in a scratch session (`flow/eco_route.tcl`) |
+| `make eco` | the timing repair of the routed database with its extracted parasitics, written as the flow variant `eco`, which is the database that is signed off; endpoints under zero slack start it, and `ECO_VARIANT` and `ECO_SETUP_TRIGGER` or `ECO_HOLD_TRIGGER` run a trial in a variant of its own. The changed nets are routed in place among the other wires, with the tree's non-default rules taken off the nets that keep their wires meanwhile |
 | `make eco_signoff ECO_VARIANT=NAME` | the sign-off of an ECO's database under `signoff/tile_compositor_eco.toml`: the block's limits with a frozen table of what the ECO may change, in `build/signoff/tile_compositor_NAME` |
 | `make rc_correlation` | the per-layer wire resistance and capacitance fitted to the extraction of the routed database, and the worst 100 endpoints on the global route's estimate against the extracted wires |
 | `make views` | the abstract LEF and an early and a late Liberty timing model at SS and FF of the signed-off database, with its derates, each corner in a session of its own |
