@@ -351,6 +351,11 @@ Setup came out under the trial's 45 ps trigger, at 36.9 ps in the stage's own ex
 40.1 ps at sign-off, since the repair's margin covered only its estimate of the new wires. The
 trigger is raised only to give the trial work, and the limit is zero.
 
+The stage's stop on routing violations was seen to fail once. The same trial with the router cut
+to its first two iterations (``DETAILED_ROUTE_END_ITERATION=1``, variant ``eco_bad_iterations``, 3
+threads) gave the same 916 and 51 violations and ended with
+``[ERROR FLW-0135] 51 routing violations left``, and ``make eco`` failed.
+
 What failed or was not run
 --------------------------
 
