@@ -86,6 +86,23 @@ about 20 minutes. The database is the same, and the macro check passed again:
    database build/tile_compositor/results/asap7/tile_compositor/eco/6_final.odb sha256 26c3e89fad0e3d8ea4c636049392124e2ff3b558cc10220379ffdc179e3a595a
    PASS the LEF and the 4 Liberty models of tile_compositor agree on 271 signal pins
 
+Run rebuild_1_0_2
+-----------------
+
+``make signoff NUM_CORES=12`` ran in one piece from a clean clone of commit 83f753c, with the lock
+beside it, in 2 h 22 min. The router's violations fell as in run ``rebuild_1_0_1`` (23,515,
+4,473, 3,651 and so on). Sign-off compared the recorded figures and found them equal, the ECO
+stage found no endpoint under zero, and every project check passed (core_clk insertion 338.7 ps,
+SLVT 21.58%, idle power 13.33%, 12 scan chains flushed, four-state reset clean):
+
+.. code-block:: text
+
+   [INFO FLW-0132] no endpoint is under the thresholds, so the database is passed on unchanged
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS tile_compositor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff run signoff/tile_compositor.toml --release`` also gave SIGNOFF PASS on that database.
+
 Routing session
 ---------------
 

@@ -17,6 +17,7 @@ The design is signed off.
 On a new machine it ran again in 2 h 8 min in one checkout of commit 7050af3, whose flow files through `finish` are those of 014a60a (run `rebuild_1_0_1`, `runs/eco_trial.rst`). Its own checks ran with the report fix of 10c76e7, and its ECO stage with the ECO changes then in progress, which took the path with nothing to repair. It gave SIGNOFF PASS with the same figures, every project check passed, and `signoff run --release` passed on its database.
 The ECO stage found no failing endpoint and passed the routed database on unchanged, with the same SHA-256.
 The ECO stage with a real repair passed its own sign-off in trial `eco_trial3`, with the ECO of commit 83f753c (`runs/eco_trial.rst`).
+`make signoff NUM_CORES=12` then ran in one piece from a clean clone of 83f753c, with the lock beside it, in 2 h 22 min (run `rebuild_1_0_2`): SIGNOFF PASS with the recorded figures compared and equal, every project check passed, and the ECO stage passed the routed database on unchanged. `signoff run --release` then passed on that database.
 Figures come from run `third_route` unless the targets table names another run. The status below holds for commit 83f753c.
 
 | closed | open |
