@@ -109,7 +109,7 @@ VIEWS_DIR := $(WORK_HOME)/views
 views: view-slow view-fast
 
 view-%:
-	VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$* CORNERS=$* \
+	VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(ORFS) FLOW_VARIANT=$(SIGNED_VARIANT) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$* CORNERS=$* \
 	  > $(WORK_HOME)/views_$*.log 2>&1 || { tail -20 $(WORK_HOME)/views_$*.log; exit 1; }
 	ls -l $(VIEWS_DIR)
 
@@ -120,22 +120,39 @@ ROUTED_ODB := $(RESULTS)/6_final.odb
 ROUTED_SPEF := $(RESULTS)/6_final.spef
 include flow/eco.mk
 include flow/handoff.mk
+include flow/eco1.mk
 
 # SIGN-OFF
-# The whole sign-off of the repaired design, then the project's own checks of the targets that
-# the command does not measure. Every check runs, and the target fails if any of them failed.
-FINAL_ODB := $(ECO_RESULTS)/6_final.odb
-FINAL_NETLIST := $(ECO_RESULTS)/6_final.v
-FINAL_SPEF := $(ECO_RESULTS)/6_final.spef
-OWN_CHECKS := floorplan_ir lane_capture clock_trees power_ratio scan_shift reset_x_check
-.PHONY: $(OWN_CHECKS)
+# The signed-off database is that of ECO 1, built on the timing ECO's database, which is that of
+# release 1.0.2. Its whole sign-off runs under its own configuration, then the project's own
+# checks of the targets that the command does not measure. Every check runs, and the target fails
+# if any of them failed. The release 1.0.2 database and its checks are those of the variant eco:
+# make signoff_base, or make own_checks SIGNED_VARIANT=eco.
+SIGNED_VARIANT ?= eco1
+SIGNED_RESULTS := $(WORK_HOME)/results/asap7/tile_compositor/$(SIGNED_VARIANT)
+SIGNED_CONFIG := $(if $(filter eco1,$(SIGNED_VARIANT)),signoff/tile_compositor_eco1.toml,$(CONFIG))
+SIGNED_DESIGN := $(if $(filter eco1,$(SIGNED_VARIANT)),build/eco1/source/design.json,design.json)
+SIGNOFF_OUT ?= build/signoff/$(if $(filter eco1,$(SIGNED_VARIANT)),tile_compositor_eco1,tile_compositor)
+FINAL_ODB := $(SIGNED_RESULTS)/6_final.odb
+FINAL_NETLIST := $(SIGNED_RESULTS)/6_final.v
+FINAL_SPEF := $(SIGNED_RESULTS)/6_final.spef
+OWN_CHECKS := floorplan_ir floorplan_scan lane_capture clock_trees power_ratio scan_shift reset_x_check
+.PHONY: $(OWN_CHECKS) signoff_base
 
 signoff: finish power_sources
 	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory eco1
 	git diff --quiet signoff/tile_compositor.sources.toml || echo "NOTE: the supply feed points differ from the committed ones"
 	status=0; \
-	signoff run $(CONFIG) || status=1; \
+	signoff run $(SIGNED_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+signoff_base: finish power_sources
+	$(MAKE) --no-print-directory eco
+	status=0; \
+	signoff run $(CONFIG) || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check SIGNED_VARIANT=eco || status=1; done; \
 	exit $$status
 
 # The per-lane capture report and the core_clk and cfg_clk tree report, at SS and at FF, each
@@ -168,10 +185,17 @@ floorplan_ir:
 	grep -E '^(PASS|FAIL)' build/reports/floorplan_ir.log
 	! grep -q '^FAIL' build/reports/floorplan_ir.log
 
+# The floorplan and scan targets, held on the signed-off database as CI holds them on the placed one.
+floorplan_scan:
+	mkdir -p build/reports
+	$(MAKE) --no-print-directory check CHECK_ODB=$(FINAL_ODB) > build/reports/floorplan_scan.log 2>&1 \
+	  || { tail -20 build/reports/floorplan_scan.log; exit 1; }
+	grep -E '^(FAIL|check_floorplan: PASS)' build/reports/floorplan_scan.log
+
 # Idle against full-load standard-cell power, each from its own bench run on the final netlist
 # with its extracted parasitics.
 power_ratio:
-	scripts/power_ratio $(FINAL_NETLIST) --spef $(FINAL_SPEF) --out build/power_ratio
+	scripts/power_ratio $(FINAL_NETLIST) --spef $(FINAL_SPEF) --design $(SIGNED_DESIGN) --out build/power_ratio
 
 # Gate-level simulations of the final netlist: a scan shift through every chain, and the four-state
 # check that no control output is unknown after reset.

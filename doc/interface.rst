@@ -283,8 +283,17 @@ Beat 0 is the header.
      - contributor mismatch
    * - 29
      - lost last (a contribution ended by a header while open)
-   * - 63:30
+   * - 33:30
+     - contributing lanes in release 1.1, 0 in release 1.0
+   * - 63:34
      - 0
+
+In release 1.1, bit 30+k of the header is set when a header from lane k allocated the tile's slot or joined it.
+The bits are cleared when the slot is allocated, so a tile that opens again reports only the lanes of its new slot.
+A header that is dropped (malformed, late, or of a tile whose slot is complete or draining) sets no bit.
+A header that waits for a free slot sets its bit when it is served.
+A contribution that ends early (lost words, lost last or reset) keeps the bit that its header set.
+The storage neighbour can read the field to find a camera that has stopped sending.
 
 Beats 1 to 63 carry 336 values of 12 bits, packed densely from bit 0 of beat 1: value n occupies bits 12n to 12n+11 of the 4032-bit payload, and payload bit p is bit p mod 64 of beat 1 + floor(p / 64).
 The values come in groups of four full-resolution rows, g = 0 to 3:
@@ -327,8 +336,8 @@ The port takes one read and one write at a time. When a read and a write of one 
    * - 0x000
      - ``ID``
      - R
-     - 0x54430100
-     - block identifier and version
+     - 0x54430101
+     - block identifier and version: 0x54430101 in release 1.1, 0x54430100 in release 1.0
    * - 0x004
      - ``CONTROL``
      - W

@@ -9,8 +9,7 @@ HANDOFF_WORK := $(WORK_HOME)/handoff_work
 HANDOFF_STAGE := $(HANDOFF_WORK)/stage
 HANDOFF_RUN ?=
 HANDOFF_MODES := func shift
-FINAL_GDS := $(ECO_RESULTS)/6_final.gds
-SIGNOFF_OUT ?= build/signoff/tile_compositor
+FINAL_GDS = $(SIGNED_RESULTS)/6_final.gds
 SIGNOFF_CORNERS := SS TT FF
 CAPTURE_REPORTS ?= $(foreach corner,slow fast,build/reports/capture_report-$(corner).log build/reports/capture_$(corner).txt)
 POWER_RATIO_OUT ?= build/power_ratio
@@ -19,7 +18,7 @@ HANDOFF_COPIED = $(FINAL_GDS) $(foreach corner,$(SIGNOFF_CORNERS),$(SIGNOFF_OUT)
   $(CAPTURE_REPORTS) $(addprefix $(POWER_RATIO_OUT)/,$(POWER_RATIO_REPORTS))
 
 # An OpenROAD session under the flow's settings, logged in the work folder.
-handoff_session = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) > $(HANDOFF_WORK)/$(2).log 2>&1 \
+handoff_session = $(ORFS) FLOW_VARIANT=$(SIGNED_VARIANT) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) > $(HANDOFF_WORK)/$(2).log 2>&1 \
   || { tail -20 $(HANDOFF_WORK)/$(2).log; exit 1; }
 
 # A constraints file for the chip level must stand alone, with no sourced file and no path of
