@@ -394,3 +394,30 @@ Clock trees
 * The tree buffers are SLVT. They count against the 25% SLVT limit, so logic cells with the most slack are made LVT after the tree until the share is 24%, and the later repairs use no SLVT.
 * The tree builder balances gated branches coarsely. After the tree, a ``core_clk`` or ``cfg_clk`` gate whose registers' mean arrival lies more than 15 ps from the clock's mean is moved to the tree net that makes up the difference (up to three rounds, since the new wire changes the arrival too). The lane FIFOs' read gates at the west edge are the main case.
 * ``cfg_clk`` has the smaller tree, so buffers are added at its root until its mean register arrival is within 10 ps of ``core_clk``'s at SS.
+
+ECO 1: contributing lanes
+-------------------------
+
+Release 1.1 adds the contributing lanes to beat 0 of every packet (bits 33:30) and sets ``ID`` to 0x54430101 (Interface, sections Packets and Registers).
+The change is made as an ECO on the signed-off database of release 1.0.2.
+The frozen RTL, bench and flow files stay as they are, so ``make`` still rebuilds that database, and the change itself lives in ``eco/``.
+
+Logic
+~~~~~
+
+* Each slot keeps four lane bits (``lanes_q`` in the scheduler, on the slot table's gated clock).
+* One cycle after a lookup, ``header_accepted`` and ``header_slot_q`` give the lanes that were served and their slot. Those lanes' bits are set in that slot.
+* A clean slot holds no bits, so an allocation starts from none and a tile that opens again reports only the lanes of its new slot. A dropped header is never accepted, so it sets nothing. A header that waits for a free slot is accepted, and sets its bit, when it is served.
+* The drain takes the lane bits of ``drain_slot`` together with the flags, and the packer loads them with the rest of the header. Bits 33:30 of beat 0 were 0 before, so they are ORed onto the beat data while the beat number is 0.
+* ``ID`` bit 0 becomes 1, so a read held at word 0 ORs a 1 into bit 0 of the read data register.
+
+Every input of the new logic is a register, whose name synthesis keeps, so the ECO finds its inputs in the routed database by name.
+
+Layout change
+~~~~~~~~~~~~~
+
+``flow/eco1.tcl`` builds the logic above on the timing ECO's database with 196 cells, 40 of them scan flops named as synthesis of the patched RTL names them.
+Every start cell keeps its place. New cells start at the centre of the cells that they connect to and are legalized into free sites with every start cell locked.
+Each new register hangs on the leaf of its neighbours' gated clock whose registers lie nearest, at most four new registers to a leaf, and moves to within 8 um of those registers, because a long leaf wire would break the clock slew limit.
+Each new register joins a ``core_clk`` scan chain right behind a flop on its own clock leaf, so that the new shift link has no clock skew.
+Only the nets that the ECO made or changed are repaired, with a hold margin of 10 ps, and only those are routed again, with the route stage's settings, as in the timing ECO.

@@ -36,6 +36,11 @@ ECO1_LOG := $(WORK_HOME)/logs/asap7/tile_compositor/eco1/6_0_eco1.log
 ECO1_START := $(ECO_RESULTS)/6_final.odb
 ECO1_SPEF := $(ECO_RESULTS)/6_final.spef
 
+# The new nets are timed on the placement estimate, and a trial's worst new hold path lost 3.7 ps
+# from that estimate to its extracted wires, so the ECO's hold margin is twice the timing ECO's.
+ECO1_SETUP_MARGIN := 5
+ECO1_HOLD_MARGIN := 10
+
 .PHONY: eco1_synth eco1 eco1_finish eco1_signoff
 
 eco1_synth: eco1_source
@@ -43,7 +48,7 @@ eco1_synth: eco1_source
 
 eco1: eco1_synth
 	ECO1_START=$(ECO1_START) ECO1_SPEF=$(ECO1_SPEF) ECO1_SYNTH=$(ECO1_RESULTS)/1_2_yosys.v ECO1_BASE_SYNTH=$(RESULTS)/1_2_yosys.v \
-	  $(ECO1_ORFS) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+	  $(ECO1_ORFS) SETUP_SLACK_MARGIN=$(ECO1_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO1_HOLD_MARGIN) \
 	  run RUN_SCRIPT=flow/eco1.tcl RUN_LOG_NAME_STEM=6_0_eco1 > /dev/null \
 	  || { tail -40 $(ECO1_LOG); exit 1; }
 	grep -E 'FLW-01(5|6)' $(ECO1_LOG)

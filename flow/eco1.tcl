@@ -485,8 +485,9 @@ proc distance {inst other} {
 }
 
 # SCAN
-# Each new register goes into a core_clk chain just ahead of the nearest scan flop of that
-# domain, and takes that flop's shift enable.
+# Each new register goes into a core_clk chain right behind a scan flop of that domain whose QN
+# feeds the next shift input directly, preferring one on the same clock leaf, so that the new
+# link has no clock skew, and else the nearest. It takes that flop's shift enable.
 set core_flops {}
 foreach cell [all_registers -cells -edge_triggered -clock core_clk] {
   set inst [sta::sta_to_db_inst $cell]
@@ -494,21 +495,36 @@ foreach cell [all_registers -cells -edge_triggered -clock core_clk] {
     lappend core_flops $inst
   }
 }
-foreach {flop neighbour} $new_flops {
-  set best {}
-  foreach other $core_flops {
-    set length [distance $flop $other]
-    if {![llength $best] || $length < [lindex $best 0]} {
-      set best [list $length $other]
+
+proc next_shift_input {flop} {
+  set found NULL
+  foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      set found $iterm
     }
   }
-  set next [lindex $best 1]
-  set shift_in [$next findITerm SI]
-  set chain [$shift_in getNet]
+  return $found
+}
+
+foreach {flop neighbour} $new_flops {
+  set clock [[$flop findITerm CLK] getNet]
+  set best {}
+  foreach other $core_flops {
+    if {[next_shift_input $other] eq "NULL"} {
+      continue
+    }
+    set cost [expr {[distance $flop $other] + ([[$other findITerm CLK] getNet] eq $clock ? 0 : 1000000 * $dbu)}]
+    if {![llength $best] || $cost < [lindex $best 0]} {
+      set best [list $cost $other]
+    }
+  }
+  set previous [lindex $best 1]
+  set shift_in [next_shift_input $previous]
   $shift_in disconnect
   $shift_in connect [[$flop findITerm QN] getNet]
-  [$flop findITerm SI] connect $chain
-  [$flop findITerm SE] connect [[$next findITerm SE] getNet]
+  [$flop findITerm SI] connect [[$previous findITerm QN] getNet]
+  [$flop findITerm SE] connect [[$previous findITerm SE] getNet]
+  lappend core_flops $flop
 }
 utl::info FLW 162 "[llength $::new_insts] cells added for the new logic, [expr {[llength $new_flops] / 2}] of them registers"
 

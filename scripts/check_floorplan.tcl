@@ -34,7 +34,8 @@ foreach inst [$block getInsts] {
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {![string match TAPCELL* [$master getName]]} {
+  } elseif {![string match TAPCELL* [$master getName]] && [$master getType] ne "CORE_SPACER"
+             && ![string match DECAP* [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
@@ -348,11 +349,21 @@ foreach net [$block getNets] {
     expect {![dict exists $layers M8] && ![dict exists $layers M9]} "signal net [$net getName] has wires on M8 or M9"
   }
   if {[$net getWire] ne "NULL"} {
-    foreach shape [[$net getWire] getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getName] in {M8 M9}} {
-        lappend failures "net [$net getName] is routed on [[$shape getTechLayer] getName]"
-        break
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set high {}
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {![$shape isVia] && [[$shape getTechLayer] getName] in {M8 M9}} {
+          set high [[$shape getTechLayer] getName]
+        }
       }
+    }
+    if {$high ne ""} {
+      lappend failures "net [$net getName] is routed on $high"
     }
   }
 }

@@ -337,7 +337,9 @@ def check_chains(design):
         problems.append(f"{len(shared)} scan flops on several chains, first {shared[0]}")
 
     core_flops = sum(1 for flop in scan_flops if design.clock_of(flop)[0] == "core_clk")
-    longest = math.ceil(core_flops / len(CORE_CHAINS))
+    # The core chains are balanced when they are stitched. An ECO adds its registers to the
+    # nearest chain, so a chain may hold up to 1% more than an even share.
+    longest = math.ceil(1.01 * core_flops / len(CORE_CHAINS))
     for chain in CORE_CHAINS:
         if chains[chain] and not 0 < len(chains[chain]["flops"]) <= longest:
             problems.append(f"chain {chain}: {len(chains[chain]['flops'])} flops, expected 1 to {longest}")
