@@ -61,3 +61,20 @@ eco1_finish:
 
 eco1_signoff:
 	signoff run signoff/tile_compositor_eco1.toml --out build/signoff/tile_compositor_eco1
+
+# RECORD
+# The routed ECO database with the added cells highlighted, and the changed wires that lie closer
+# to a clock wire than the clock's non-default spacing.
+ECO1_REPORTS := $(WORK_HOME)/reports/asap7/tile_compositor/eco1
+
+.PHONY: eco1_picture eco1_spacing
+
+eco1_picture:
+	IMAGE_ODB=$(ECO1_RESULTS)/6_final.odb IMAGE_CELLS=$(ECO1_REPORTS)/eco1_cells.txt IMAGE_OUT=$(IMAGE_OUT) \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash scripts/eco_cells_image.tcl
+
+eco1_spacing:
+	NDR_START=$(ECO1_START) NDR_ODB=$(ECO1_RESULTS)/6_final.odb NDR_REPORT=$(ECO1_REPORTS)/eco1_spacing.txt \
+	  openroad -exit -no_init -no_splash scripts/ndr_spacing.tcl > $(ECO1_REPORTS)/eco1_spacing.log 2>&1 \
+	  || { tail -20 $(ECO1_REPORTS)/eco1_spacing.log; exit 1; }
+	tail -2 $(ECO1_REPORTS)/eco1_spacing.log

@@ -27,7 +27,9 @@ reason = "ECO 1 adds the contributing-lane registers, which are new sinks of the
 # Synthesis of the patch adds 111 cells to the scheduler, the drain, the packer and the register
 # block. The ECO builds the same logic by hand from registers, without the sharing that synthesis
 # finds, and then buffers the new nets and repairs their hold, so three times that size bounds
-# the cells added. Each added cell brings about one net of its own and one changed input net.
+# the cells added. An added cell changes about two nets, its output and one input, and the
+# detailed router moves about as many neighbours again, so four nets for each of those cells
+# bound the nets rerouted.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -42,4 +44,4 @@ max = 333
 
 [[goal]]
 figure = "nets_rerouted"
-max = 666
+max = 1332

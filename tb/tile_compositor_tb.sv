@@ -1468,25 +1468,114 @@ module tile_compositor_tb;
   endtask
 
   // IDLE
-  // The bank macros' write clocks are not watched, since the bench sees only the ports. If a bank's
-  // write port clock stopped one cycle early after a lone write, the macro's write enable would stay
-  // high and the macro would rewrite that word with the data it already holds until the next write.
-  // The bank's forwarding would then return the macro's own data, so no packet or register differs
-  // and only idle power shows it.
+  // The camera head idles between exposures with its lane clocks running and no valid words. The
+  // first window, straight after start-up, is the one the idle power figure is taken over. The
+  // second follows a tile: once it has left and the pipes have drained, the bank port registers
+  // and macro clocks have stopped from each bank's own enables (Specification, section Idle
+  // power), so no bank macro may be read or written. The macro model counts its accesses, since
+  // no port shows them.
+  localparam real IDLE_WINDOW_NS = 6000.0;
+  localparam real IDLE_AFTER_TILE_NS = 2000.0;
+  localparam int IDLE_SETTLE_CYCLES = 200;
+
+  int lane_edges [4] = '{0, 0, 0, 0};
+
+  for (genvar lane = 0; lane < 4; lane++) begin : lane_edge_count
+    always @(posedge rx_clk[lane]) begin
+      lane_edges[lane] = lane_edges[lane] + 1;
+    end
+  end
+
+  task automatic idle_window(input string check, input real window_ns, input bit watch_banks);
+    int     packets_before;
+    int     sent_before [4];
+    int     edges_before [4];
+    int     edges_wanted;
+    longint reads_before;
+    longint writes_before;
+    longint start_cycle;
+
+    packets_before = packet_count;
+    sent_before = lane_sent;
+    edges_before = lane_edges;
+    reads_before = fakeregfile_128x64_activity::reads;
+    writes_before = fakeregfile_128x64_activity::writes;
+    start_cycle = core_cycle;
+    repeat (int'(window_ns / core_period_ns)) @(posedge core_clk);
+
+    // Lanes running, nothing sent
+    for (int lane = 0; lane < 4; lane++) begin
+      edges_wanted = int'(0.99 * window_ns * 1000.0 / lane_period_ps[lane]);
+      if (lane_edges[lane] - edges_before[lane] < edges_wanted) begin
+        fail(check, $sformatf("rx_clk%0d rose %0d times in the window, at least %0d expected", lane,
+                              lane_edges[lane] - edges_before[lane], edges_wanted));
+      end
+      if (lane_sent[lane] != sent_before[lane] || lane_read[lane] != lane_write[lane]) begin
+        fail(check, $sformatf("lane %0d sent a valid word in the window", lane));
+      end
+    end
+    if (packet_count != packets_before || last_beat_cycle >= start_cycle) begin
+      fail(check, "a beat left while the lanes were idle");
+    end
+
+    // Bank macros quiet
+    if (watch_banks && fakeregfile_128x64_activity::writes != writes_before) begin
+      fail(check, $sformatf("%0d bank macro writes in the window, the last by %s",
+                            fakeregfile_128x64_activity::writes - writes_before,
+                            fakeregfile_128x64_activity::last_writer));
+    end
+    if (watch_banks && fakeregfile_128x64_activity::reads != reads_before) begin
+      fail(check, $sformatf("%0d bank macro reads in the window, the last by %s",
+                            fakeregfile_128x64_activity::reads - reads_before,
+                            fakeregfile_128x64_activity::last_reader));
+    end
+  endtask
+
   task automatic run_idle();
+    int      record;
+    int      packets_before;
+    longint  dropped;
     realtime idle_start;
-    longint dropped;
+
+    // Idle after start-up
     idle_start = $realtime;
-    repeat (int'(6000.0 / core_period_ns)) @(posedge core_clk);
+    idle_window("idle after start-up", IDLE_WINDOW_NS, 1'b0);
     $display("FIGURE idle_from_ns %0.1f", idle_start);
     $display("FIGURE idle_to_ns %0.1f", $realtime);
-    if (packet_count != 0 || last_beat_cycle != 0) begin
-      fail("idle stream", "a beat left while the lanes were idle");
-    end
     check_register("idle status", REG_STATUS, STATUS_READY);
     read_dropped(dropped);
     expect_equal("idle dropped words", dropped, 0);
     check_register("idle tiles", REG_TILES_SENT, 32'h0);
+    group_done("idle after start-up");
+
+    // Last tile of an exposure. Every bank takes lone writes only, an odd number of them: one pixel
+    // of row 0, then the drain's sixteen clearing writes, paced by a slow reader that takes one beat
+    // in eight cycles. A bank write port whose clock stopped a cycle early would be left writing by
+    // every other lone write, and so by the last of an odd number.
+    set_ready(1'b0);
+    packets_before = packet_count;
+    record = new_tile(1);
+    push_header(0, record, 1);
+    for (int column = 0; column < 8; column++) begin
+      lane_idle(0, 6);
+      push_pixel(0, record, random_intensity(), $urandom_range(255, 1), column, column == 7, 1'b1);
+    end
+    wait_lanes_sent();
+    while (packet_count == packets_before) begin
+      ready_pulse(1);
+      repeat (7) @(posedge core_clk);
+    end
+    set_ready(1'b1);
+    wait_quiet(IDLE_SETTLE_CYCLES);
+    check_exact("idle last tile", record);
+
+    // Idle after the exposure
+    idle_window("idle after a tile", IDLE_AFTER_TILE_NS, 1'b1);
+    check_register("idle status after a tile", REG_STATUS, STATUS_READY);
+    read_dropped(dropped);
+    expect_equal("idle dropped words after a tile", dropped, 0);
+    check_packet_counters("idle counters");
+    group_done("idle after a tile");
   endtask
 
   // REGISTERS

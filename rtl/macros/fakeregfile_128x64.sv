@@ -1,4 +1,14 @@
 // Behavioural model of the fakeregfile_128x64 macro with the pins of its LEF.
+
+// Accesses of every instance, and the last instance that made one. No port of the block shows
+// them, so benches read them here to judge macro activity.
+package fakeregfile_128x64_activity;
+  longint reads = 0;
+  longint writes = 0;
+  string  last_reader = "";
+  string  last_writer = "";
+endpackage
+
 module fakeregfile_128x64 (
   input  logic        rclk,
   input  logic        ren_in,
@@ -10,6 +20,9 @@ module fakeregfile_128x64 (
   input  logic [63:0] wdata_in,
   input  logic [63:0] wmask_in
 );
+
+  // The import stays out of the header, which other tools read as a black box.
+  import fakeregfile_128x64_activity::*;
 
   logic [63:0] memory [128];
 
@@ -23,6 +36,21 @@ module fakeregfile_128x64 (
   always_ff @(posedge wclk) begin
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // ACTIVITY
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      reads++;
+      last_reader = $sformatf("%m");
+    end
+  end
+
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      writes++;
+      last_writer = $sformatf("%m");
     end
   end
 
