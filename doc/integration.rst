@@ -8,6 +8,12 @@ and what it can expect at the block's boundary, for the signed-off database of r
 ``third_route``. The ports themselves are specified in the Interface note, and the block's
 function, clocks and resets in the specification.
 
+Release 1.1 (ECO 1) keeps the outline, pins, clock trees and every placed cell of that database
+and adds 232 cells. Its boundary differs only in bits 33:30 of the packet header and the value of
+``ID``. Its lane window margins, clock insertion and skew, and static IR drop lie within 0.1 ps
+or 0.01 points of the figures of ``third_route`` given here (run record of ``eco1``). A chip that integrates release 1.1 must load the views of the
+release 1.1 hand-off folder, whose manifest names its commit and database.
+
 Outline and pins
 ----------------
 
