@@ -168,6 +168,47 @@ early and late (worst difference 0.13 ps, 3 ps allowed), ``make top_check`` pass
 within 3.0 ps of the flat top), and ``macro_check_bad``, ``model_check_bad``,
 ``model_check_early_bad`` and ``top_check_bad`` failed as they must.
 
+Release run ``release_1_1``
+---------------------------
+
+``make signoff NUM_CORES=12`` ran at commit 4a41779 in the checkout of run ``rebuild_1_0_2`` (a
+clean clone of 83f753c), after a checkout of 4a41779 there, with the lock beside it. No file of the
+base flow changed between the two commits, so the flow found its stages through routing up to date
+and rebuilt only the base GDS merge. It then ran the timing ECO (nothing to repair, the database
+passed on unchanged), the patched copy and its synthesis, ECO 1, its sign-off and every own check,
+in 64 min 22 s, and ended with exit status 0:
+
+.. code-block:: text
+
+   [INFO FLW-0132] no endpoint is under the thresholds, so the database is passed on unchanged
+   [INFO FLW-0166] 232 cells added, 0 resized, 0 moved, 0 removed, 343 nets to route
+   [INFO FLW-0163] routed: worst setup 29.3 ps, worst hold 2.5 ps
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS tile_compositor_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   POWER ratio idle/workload 13.31%, limit 15%
+   RESET_X PASS
+
+Its figures equal those of run ``eco1`` (setup +29.3 ps, hold +2.46 ps, 232 cells added, 788 nets
+rerouted, wire length 350,971 um). ``signoff run signoff/tile_compositor_eco1.toml --release`` then
+passed on the same database in 11 min 21 s. The base was not signed off in this run: its database
+is that of ``rebuild_1_0_2``, which was.
+
+``make handoff HANDOFF_RUN=release_1_1 NUM_CORES=6`` then built the hand-off folder from that
+database in the same checkout, followed by ``make model_check`` and ``make top_check``, in 27
+minutes. Its manifest begins:
+
+.. code-block:: text
+
+   tile_compositor hand-off, run release_1_1
+   commit 4a417799c30214c43b8bf64e4902f36f92d428f3 (clean)
+   database build/tile_compositor/results/asap7/tile_compositor/eco1/6_final.odb sha256 820776b5dabafed44182f004bdf948cddbcde0fa4c4ebfcc65f4db85de693c4b
+
+The macro check passed on 271 signal pins, the model check at SS and FF, early and late (worst
+difference 0.13 ps), and the top check (every slack within 3.0 ps of the flat top).
+
+This run did not build the base from a clean clone, so ``make signoff`` from a clean checkout of
+the release commit, base included, has not been run in one piece.
+
 Not done or not checked
 -----------------------
 

@@ -43,3 +43,4 @@ eco_trial3,ECO sign-off,LVT RVT SLVT,,,165.40 x 110.16,40.1,0,6.53,,0,,eco_trial
 rebuild_1_0_2,sign-off,LVT RVT SLVT,58378,21.58,165.40 x 110.16,29.3,0,2.45,0,0,11527,eco_trial.rst
 eco1_trial1,ECO 1 (routed; a new shift link at +0.8 ps hold in the flow),LVT RVT SLVT,,,165.40 x 110.16,29.3,0,0.8,,0,,eco1.rst
 eco1,ECO 1 sign-off,LVT RVT SLVT,58610,21.49,165.40 x 110.16,29.3,0,2.46,,0,11560,eco1.rst
+release_1_1,sign-off (ECO 1),LVT RVT SLVT,58610,21.49,165.40 x 110.16,29.3,0,2.46,,0,11560,eco1.rst

@@ -15,7 +15,8 @@ After the hand-off of release 1.0 the block is maintained by ECOs. The frozen RT
 Release 1.1 is ECO 1: the contributing lanes in bits 33:30 of the packet header and `ID` 0x54430101 (Interface, sections Packets and Registers).
 Its database is built by `flow/eco1.tcl` on the signed-off database of release 1.0.2 (run `eco1`, `runs/eco1.rst`).
 `signoff run signoff/tile_compositor_eco1.toml` gave SIGNOFF PASS on it, with 29 checks passed, among them equivalence against the resynthesized patched RTL, the frozen table and the bench, mutants and coverage of the patched copy. Every project check passed on it, and the hand-off views built from it passed `make model_check`, `make top_check` and `make macro_check`.
-The release run, `make signoff` of the release commit, is recorded in the run record; the status below holds for the commit that this README belongs to, and the figures come from run `eco1` unless a row names another run.
+Release 1.1 is commit 4a41779. `make signoff NUM_CORES=12` of that commit ran in 64 min in the checkout of run `rebuild_1_0_2`, whose base stages it found up to date (run `release_1_1`): SIGNOFF PASS with 30 checks, the recorded figures compared and equal, and every own check passed. `signoff run --release` then passed on its database.
+The status below holds for commit 4a41779, and the figures come from run `eco1` unless a row names another run; run `release_1_1` gave the same.
 
 | closed | open |
 | --- | --- |
@@ -23,7 +24,7 @@ The release run, `make signoff` of the release commit, is recorded in the run re
 | ECO 1 sign-off under its own configuration: setup +29.3 ps at SS, hold +2.46 ps at FF in both modes, static IR drop 2.42%, frozen goals (no start cell moved or removed, cells added at most 333, nets rerouted at most 1,332), equivalence with the resynthesized patched RTL | the timing ECO's open items stand for ECO 1 too: its router walks the whole die in its first iterations, and while the tree's non-default rules are off, changed wires may pass clock wires at the default spacing. In ECO 1, 24 changed wire segments on 19 nets lie within the rule's spacing of a clock wire (`make eco1_spacing`) |
 | every project check on ECO 1's database: lane capture, clock trees, idle power ratio from the patched bench (13.31%), scan shift through every chain (two core chains are 10 and 6 flops longer), four-state reset, floorplan and scan check, floorplan IR | mutant 93 of seed 4 (`packet_packer` line 55, `header_load` stuck at 1 for `lanes_q`) survives; the bench finds no input that shows it, since the drain loads a new header only after 63 requests. The same line survives for `expected_q` and `flags_q` in other draws. The default draw placed no mutant in the new logic, and seed 2's mutant in the slot lane register is caught |
 | mutant 108 is killed by the idle run's check that no bank macro is clocked with its enable high for 2000 ns after a tile; mutants 30 of 30 and 20 of 20 in the base and in the patched copy | the idle check catches mutant 108 because each bank sees an odd number of lone writes in the idle tile; it watches only the bank macros, not the lane FIFOs, and not the first idle window |
-| hand-off views of ECO 1's database; `make model_check` at SS and FF, `make top_check`, `make macro_check` and their bad-input cases | `core_clk` insertion is 338.7 ps at SS, 11.3 ps under its limit, and static IR drop at sign-off is 0.08 points under its limit, as in release 1.0.2 |
+| the hand-off folder of release 1.1 (`make handoff HANDOFF_RUN=release_1_1` at 4a41779, manifest with a clean tree and the ECO database's SHA-256 `820776b5...`); on its views `make macro_check` (271 pins), `make model_check` at SS and FF, early and late (worst 0.13 ps), and `make top_check` (within 3.0 ps) passed; the bad-input cases failed on the views of run `eco1` | `core_clk` insertion is 338.7 ps at SS, 11.3 ps under its limit, and static IR drop at sign-off is 0.08 points under its limit, as in release 1.0.2 |
 | CI with the patched bench in 18.5 minutes at 8 threads from a clean clone of 5aae137, beside a sign-off run | `make model_check` measures flat timing as `make views` does, so `make top_check` is the independent comparison; neither covers the reset and `scan_in` arcs |
 
 ## Release
@@ -33,14 +34,14 @@ Releases are named by commit; the repository carries no tag.
 Release 1.0 is commit 014a60a, release 1.0.1 is 37153eb and release 1.0.2 is 83f753c. Their signed-off database is the flow variant `eco`: the timing ECO's result, which passed the routed database on unchanged.
 Release 1.0.2 is rebuilt from its own commit with `make signoff`. At later commits the same database is the variant `eco`, built by `make eco` from the frozen files, and `make signoff_base` runs the base sign-off and the own checks on it.
 
-Release 1.1 is ECO 1, the commit that adds this section. Its signed-off database is the flow variant `eco1`, and `make signoff` builds the base, the timing ECO and ECO 1, signs off ECO 1 under `signoff/tile_compositor_eco1.toml` and runs every project check on it. The base is not signed off in that run. It changes, from 1.0.2:
+Release 1.1 is commit 4a41779, ECO 1. Its signed-off database is the flow variant `eco1`, and `make signoff` builds the base, the timing ECO and ECO 1, signs off ECO 1 under `signoff/tile_compositor_eco1.toml` and runs every project check on it. The base is not signed off in that run. It changes, from 1.0.2:
 
 - the contributing lanes in bits 33:30 of beat 0 and `ID` 0x54430101, as `eco/rtl.patch`, with the bench, model and case generator change in `eco/bench.patch`;
 - the layout script `flow/eco1.tcl` and its sign-off configuration with a frozen table;
 - the bench's idle check of the bank macros, which kills mutant 108;
 - the floorplan and scan check now reads routed databases, and the scan check allows a core chain 1% over an even share.
 
-The hand-off folder is built from ECO 1's database with `make handoff HANDOFF_RUN=NAME`.
+The hand-off folder of release 1.1 was built from ECO 1's database with `make handoff HANDOFF_RUN=release_1_1` in the checkout of the release run, and its manifest names commit 4a41779 with a clean tree.
 
 ## Targets
 
