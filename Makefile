@@ -120,39 +120,28 @@ ROUTED_ODB := $(RESULTS)/6_final.odb
 ROUTED_SPEF := $(RESULTS)/6_final.spef
 include flow/eco.mk
 include flow/handoff.mk
-include flow/eco1.mk
 
 # SIGN-OFF
-# The signed-off database is that of ECO 1, built on the timing ECO's database, which is that of
-# release 1.0.2. Its whole sign-off runs under its own configuration, then the project's own
-# checks of the targets that the command does not measure. Every check runs, and the target fails
-# if any of them failed. The release 1.0.2 database and its checks are those of the variant eco:
-# make signoff_base, or make own_checks SIGNED_VARIANT=eco.
-SIGNED_VARIANT ?= eco1
+# The signed-off database is the timing ECO's, the flow variant eco. Its sign-off runs first, then
+# the project's own checks of the targets that the command does not measure. Every check runs,
+# and the target fails if any of them failed.
+SIGNED_VARIANT ?= eco
 SIGNED_RESULTS := $(WORK_HOME)/results/asap7/tile_compositor/$(SIGNED_VARIANT)
-SIGNED_CONFIG := $(if $(filter eco1,$(SIGNED_VARIANT)),signoff/tile_compositor_eco1.toml,$(CONFIG))
-SIGNED_DESIGN := $(if $(filter eco1,$(SIGNED_VARIANT)),build/eco1/source/design.json,design.json)
-SIGNOFF_OUT ?= build/signoff/$(if $(filter eco1,$(SIGNED_VARIANT)),tile_compositor_eco1,tile_compositor)
+SIGNED_CONFIG := $(CONFIG)
+SIGNED_DESIGN := design.json
+SIGNOFF_OUT ?= build/signoff/tile_compositor
 FINAL_ODB := $(SIGNED_RESULTS)/6_final.odb
 FINAL_NETLIST := $(SIGNED_RESULTS)/6_final.v
 FINAL_SPEF := $(SIGNED_RESULTS)/6_final.spef
 OWN_CHECKS := floorplan_ir floorplan_scan lane_capture clock_trees power_ratio scan_shift reset_x_check
-.PHONY: $(OWN_CHECKS) signoff_base
+.PHONY: $(OWN_CHECKS)
 
 signoff: finish power_sources
 	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory eco1
 	git diff --quiet signoff/tile_compositor.sources.toml || echo "NOTE: the supply feed points differ from the committed ones"
 	status=0; \
 	signoff run $(SIGNED_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	exit $$status
-
-signoff_base: finish power_sources
-	$(MAKE) --no-print-directory eco
-	status=0; \
-	signoff run $(CONFIG) || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check SIGNED_VARIANT=eco || status=1; done; \
 	exit $$status
 
 # The per-lane capture report and the core_clk and cfg_clk tree report, at SS and at FF, each

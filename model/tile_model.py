@@ -15,6 +15,7 @@ FLAG_RESET = 26
 FLAG_OVERFLOW = 27
 FLAG_MISMATCH = 28
 FLAG_LOST_LAST = 29
+LANES_SHIFT = 30
 
 SUM_WIDTH = 22
 WEIGHT_SUM_WIDTH = 10
@@ -91,6 +92,7 @@ class Tile:
         self.expected = expected
         self.arrivals = 0
         self.flags = set()
+        self.lanes = 0
         self.weighted = [0] * 256
         self.weights = [0] * 256
         self.pixels = 0
@@ -107,19 +109,20 @@ class Tile:
     def packet(self):
         full = [[normalize(self.weighted[16 * row + column], self.weights[16 * row + column])
                  for column in range(16)] for row in range(16)]
-        header = self.tile_id | (self.expected << 16) | (self.arrivals << 19)
+        header = self.tile_id | (self.expected << 16) | (self.arrivals << 19) | (self.lanes << LANES_SHIFT)
         for flag in self.flags:
             header |= 1 << flag
-        return Packet(self.tile_id, self.expected, self.arrivals, sorted(self.flags),
+        return Packet(self.tile_id, self.expected, self.arrivals, sorted(self.flags), self.lanes,
                       band_values(full), pack_beats(header, band_values(full)), self.pixels)
 
 
 class Packet:
-    def __init__(self, tile_id, expected, arrivals, flags, values, beats, pixels):
+    def __init__(self, tile_id, expected, arrivals, flags, lanes, values, beats, pixels):
         self.tile_id = tile_id
         self.expected = expected
         self.arrivals = arrivals
         self.flags = flags
+        self.lanes = lanes
         self.values = values
         self.beats = beats
         self.pixels = pixels
@@ -156,7 +159,7 @@ class Compositor:
             self.failed = (self.failed + [tile.tile_id])[-REMEMBERED_FAILURES:]
         self.packets.append(tile.packet())
 
-    def header(self, tile_id, count):
+    def header(self, lane_number, tile_id, count):
         if count == 0 or count > MAX_CONTRIBUTORS:
             self.malformed += 1
             return None
@@ -169,6 +172,7 @@ class Compositor:
             self.open_tiles[tile_id] = tile
         elif count != tile.expected:
             tile.flags.add(FLAG_MISMATCH)
+        tile.lanes |= 1 << lane_number
         return tile
 
     def word(self, lane_number, word):
@@ -186,7 +190,7 @@ class Compositor:
             if lane.open:
                 self.arrive(lane.tile, FLAG_LOST_LAST)
             lane.open = True
-            lane.tile = self.header((word >> 12) & 0xFFFF, (word >> 9) & 0x7)
+            lane.tile = self.header(lane_number, (word >> 12) & 0xFFFF, (word >> 9) & 0x7)
             return
         tile = lane.tile if lane.open else None
         if tile is None or self.open_tiles.get(tile.tile_id) is not tile:
@@ -228,7 +232,11 @@ def run(lanes, time_out_open_tiles=False):
 
 # COMMAND LINE
 def read_lanes(path):
-    """Lane words from a case file: the row count, then rows {lane 3, lane 2, lane 1, lane 0} of 30 bits each."""
+    """Lane words from a case file: the row count, then rows {lane 3, lane 2, lane 1, lane 0} of 30 bits each.
+
+    A row may carry a lane reset mask above the words, bit 120 + k for lane k, which stands for LANE_RESET
+    in that lane's list.
+    """
     entries = []
     with open(path) as handle:
         for line in handle:
@@ -237,7 +245,8 @@ def read_lanes(path):
                 entries.append(int(text, 16))
     if not entries or entries[0] != len(entries) - 1:
         raise ValueError(f"{path}: row count does not match the rows")
-    return [[(row >> (30 * lane)) & 0x3FFF_FFFF for row in entries[1:]] for lane in range(4)]
+    return [[LANE_RESET if (row >> (120 + lane)) & 1 else (row >> (30 * lane)) & 0x3FFF_FFFF for row in entries[1:]]
+            for lane in range(4)]
 
 
 def main():
@@ -249,7 +258,8 @@ def main():
     compositor = run(lanes, arguments.time_out)
     for packet in compositor.packets:
         flags = ",".join(str(flag) for flag in packet.flags) or "-"
-        print(f"tile {packet.tile_id:04x} expected {packet.expected} arrivals {packet.arrivals} flags {flags}")
+        print(f"tile {packet.tile_id:04x} expected {packet.expected} arrivals {packet.arrivals} flags {flags} "
+              f"lanes {packet.lanes:04b}")
     print(f"packets {len(compositor.packets)} malformed {compositor.malformed} late {compositor.late} "
           f"dropped {sum(lane.dropped for lane in compositor.lanes)}")
     return 0

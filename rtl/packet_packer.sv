@@ -12,6 +12,7 @@ module packet_packer
   input  logic [2:0]           header_expected,
   input  logic [2:0]           header_arrived,
   input  logic [5:0]           header_flags,
+  input  logic [3:0]           header_lanes,
 
   // QUADS IN PACKET ORDER
   input  logic [1:0][47:0]     quad,
@@ -37,6 +38,7 @@ module packet_packer
   logic [2:0]                  expected_q;
   logic [2:0]                  arrived_q;
   logic [5:0]                  flags_q;
+  logic [3:0]                  lanes_q;
   logic [63:0]                 header_beat;
 
   always_ff @(posedge clk) begin
@@ -55,10 +57,11 @@ module packet_packer
       expected_q <= header_expected;
       arrived_q <= header_arrived;
       flags_q <= header_flags;
+      lanes_q <= header_lanes;
     end
   end
 
-  assign header_beat = {34'd0, flags_q, 2'b00, arrived_q, expected_q, tile_q};
+  assign header_beat = {30'd0, lanes_q, flags_q, 2'b00, arrived_q, expected_q, tile_q};
 
   // The next header is loaded long after the previous one has left.
   always_ff @(posedge clk) begin

@@ -43,6 +43,6 @@ package tc_pkg;
   localparam int PACKET_BEATS = 64;
   localparam int MAX_CONTRIBUTORS = 4;
 
-  localparam logic [31:0] BLOCK_ID = 32'h5443_0100;
+  localparam logic [31:0] BLOCK_ID = 32'h5443_0101;
 
 endpackage

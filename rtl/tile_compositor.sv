@@ -205,6 +205,7 @@ module tile_compositor #(
   logic [2:0] drain_expected;
   logic [2:0] drain_arrived;
   logic [5:0] drain_flags;
+  logic [3:0] drain_lanes;
   logic drain_ready;
   logic drain_done;
   logic [2:0] drain_done_slot;
@@ -239,6 +240,7 @@ module tile_compositor #(
     .drain_expected(drain_expected),
     .drain_arrived(drain_arrived),
     .drain_flags(drain_flags),
+    .drain_lanes(drain_lanes),
     .drain_ready(drain_ready),
     .drain_done(drain_done),
     .drain_done_slot(drain_done_slot),
@@ -296,6 +298,7 @@ module tile_compositor #(
     .drain_expected(drain_expected),
     .drain_arrived(drain_arrived),
     .drain_flags(drain_flags),
+    .drain_lanes(drain_lanes),
     .drain_ready(drain_ready),
     .drain_done(drain_done),
     .drain_done_slot(drain_done_slot),

@@ -14,6 +14,7 @@ module tile_drain
   input  logic [2:0]                       drain_expected,
   input  logic [2:0]                       drain_arrived,
   input  logic [5:0]                       drain_flags,
+  input  logic [3:0]                       drain_lanes,
   output logic                             drain_ready,
   output logic                             drain_done,
   output logic [2:0]                       drain_done_slot,
@@ -93,6 +94,7 @@ module tile_drain
   logic [2:0]                              expected_q;
   logic [2:0]                              arrived_q;
   logic [5:0]                              flags_q;
+  logic [3:0]                              lanes_q;
   logic                                    ready_q;
   logic                                    held_q;            // last request of the previous tile still to go
   logic [2:0]                              held_slot_q;
@@ -172,6 +174,7 @@ module tile_drain
       expected_q <= drain_expected;
       arrived_q <= drain_arrived;
       flags_q <= drain_flags;
+      lanes_q <= drain_lanes;
     end
     if (hold) begin
       held_slot_q <= slot_q;
@@ -419,6 +422,7 @@ module tile_drain
     .header_expected(expected_q),
     .header_arrived(arrived_q),
     .header_flags(flags_q),
+    .header_lanes(lanes_q),
     .quad(quad),
     .quad_ready(quad_ready),
     .quad_take(quad_take),

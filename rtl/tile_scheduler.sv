@@ -31,6 +31,7 @@ module tile_scheduler
   output logic [2:0]             drain_expected,
   output logic [2:0]             drain_arrived,
   output logic [5:0]             drain_flags,
+  output logic [LANES-1:0]       drain_lanes,
   input  logic                   drain_ready,
   input  logic                   drain_done,
   input  logic [2:0]             drain_done_slot,
@@ -498,6 +499,7 @@ module tile_scheduler
   // RESPONSES AND EVENTS
   logic [LANES-1:0] header_accepted_q;
   logic [2:0]       header_slot_q;
+  logic [SLOTS-1:0][LANES-1:0] lanes_q;   // lanes whose headers allocated or joined the slot
   logic             event_malformed_q;
   logic             event_late_q;
   logic [5:0]       event_flags_q;
@@ -534,6 +536,19 @@ module tile_scheduler
     end
   end
 
+  // CONTRIBUTING LANES
+  // An accepted header sets its lane's bit in the cycle after its lookup, when the slot is no longer
+  // clean. A clean slot holds no bits, so an allocation starts from none.
+  always_ff @(posedge gated_clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (clean[s]) begin
+        lanes_q[s] <= '0;
+      end else if (header_slot_q == 3'(s)) begin
+        lanes_q[s] <= lanes_q[s] | header_accepted_q;
+      end
+    end
+  end
+
   // The gate stays open while any slot is in use or any failed ID is remembered, and opens for a new header.
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -556,6 +571,7 @@ module tile_scheduler
   assign drain_expected = drain_expected_q;
   assign drain_arrived = drain_arrived_q;
   assign drain_flags = drain_flags_q;
+  assign drain_lanes = lanes_q[drain_slot_q];
   assign event_malformed = event_malformed_q;
   assign event_late = event_late_q;
   assign event_flags = event_flags_q;

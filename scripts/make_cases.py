@@ -186,6 +186,97 @@ def build_workload(rng):
     return lanes
 
 
+# CONTRIBUTORS CASE
+# Short scenes of the contributing lanes, apart by enough idle rows for the tiles before to leave and
+# their slots to clear. Tile IDs lie outside the bench's own series, which steps by 0x0101 from 0x1000.
+CONTRIBUTORS_BASE = 0xC500
+CONTRIBUTORS_GAP = 400
+
+
+class Schedule:
+    def __init__(self):
+        self.lanes = [[], [], [], []]
+
+    def send(self, lane, words, delay=0):
+        self.lanes[lane] += [tile_model.idle_word()] * delay + words
+
+    def gap(self, rows=CONTRIBUTORS_GAP):
+        length = max(len(words) for words in self.lanes) + rows
+        for words in self.lanes:
+            words += [tile_model.idle_word()] * (length - len(words))
+
+    def reset(self, lane):
+        self.gap(0)
+        for number, words in enumerate(self.lanes):
+            words.append(tile_model.LANE_RESET if number == lane else tile_model.idle_word())
+
+
+def short_contribution(tile_id, count, pixels, rng, ended=True):
+    words = [tile_model.header_word(tile_id, count)]
+    for index, address in enumerate(rng.sample(range(256), pixels)):
+        words.append(tile_model.pixel_word(rng.randint(1, 4095), rng.randint(1, 255), address,
+                                           last=ended and index == pixels - 1))
+    return words
+
+
+def build_contributors(rng):
+    schedule = Schedule()
+    joined, paired, reopened, failed, open_tile, shared, lone, cut, after = (
+        CONTRIBUTORS_BASE + index for index in range(1, 10))
+
+    # Joins: three lanes in turn, then two headers in one row
+    schedule.send(0, short_contribution(joined, 3, 60, rng))
+    schedule.send(1, short_contribution(joined, 3, 40, rng), delay=5)
+    schedule.send(3, short_contribution(joined, 3, 50, rng), delay=12)
+    schedule.gap()
+    schedule.send(1, short_contribution(paired, 2, 30, rng))
+    schedule.send(2, short_contribution(paired, 2, 30, rng))
+    schedule.gap()
+
+    # Tile opened again after a first header with too low a count
+    schedule.send(2, short_contribution(reopened, 1, 30, rng))
+    schedule.gap()
+    schedule.send(1, short_contribution(reopened, 2, 20, rng))
+    schedule.send(3, short_contribution(reopened, 2, 25, rng), delay=4)
+    schedule.gap()
+
+    # Late header of a mismatched tile while another tile is open
+    schedule.send(0, short_contribution(failed, 2, 20, rng))
+    schedule.send(1, short_contribution(failed, 3, 20, rng), delay=6)
+    schedule.gap()
+    schedule.send(3, short_contribution(open_tile, 2, 30, rng))
+    schedule.send(2, short_contribution(failed, 2, 15, rng), delay=8)
+    schedule.send(0, short_contribution(open_tile, 2, 30, rng), delay=20)
+    schedule.gap()
+
+    # Malformed headers, one of them of an open tile
+    schedule.send(0, short_contribution(shared, 2, 40, rng))
+    schedule.send(1, short_contribution(shared, 0, 10, rng), delay=5)
+    schedule.send(2, short_contribution(lone, 5, 10, rng), delay=8)
+    schedule.send(3, short_contribution(shared, 2, 20, rng), delay=20)
+    schedule.gap()
+
+    # Lane reset inside a contribution, then a new tile on that lane
+    schedule.send(1, short_contribution(cut, 2, 40, rng))
+    schedule.send(3, short_contribution(cut, 2, 25, rng, ended=False), delay=3)
+    schedule.reset(3)
+    schedule.send(3, short_contribution(after, 1, 12, rng), delay=20)
+    schedule.gap()
+
+    wanted = {joined: [0b1011], paired: [0b0110], reopened: [0b0100, 0b1010], failed: [0b0011],
+              open_tile: [0b1001], shared: [0b1001], cut: [0b1010], after: [0b1000]}
+    return schedule.lanes, wanted
+
+
+def check_contributors(compositor, wanted):
+    lanes = {}
+    for packet in compositor.packets:
+        lanes.setdefault(packet.tile_id, []).append(packet.lanes)
+    if lanes != wanted or compositor.open_tiles or compositor.malformed != 2 or compositor.late != 1:
+        raise SystemExit(f"make_cases: the contributors case gives lanes {lanes}, {compositor.malformed} malformed "
+                         f"and {compositor.late} late headers")
+
+
 # CHECKS
 def check_bound(packets):
     pixels = [packet.pixels for packet in packets]
@@ -267,22 +358,30 @@ def check_occupancy(lanes):
 
 
 # FILES
+# A lane reset is bit 120 + k of its row, and widens the rows by a digit.
 def write_lanes(path, lanes):
     rows = len(lanes[0])
+    digits = 31 if any(tile_model.LANE_RESET in words for words in lanes) else 30
     with open(path, "w") as handle:
         handle.write(HEADER + "\n")
-        handle.write(f"{rows:030x}\n")
+        handle.write(f"{rows:0{digits}x}\n")
         for position in range(rows):
             row = 0
             for lane in range(4):
-                row |= lanes[lane][position] << (30 * lane)
-            handle.write(f"{row:030x}\n")
+                if lanes[lane][position] == tile_model.LANE_RESET:
+                    row |= 1 << (120 + lane)
+                else:
+                    row |= lanes[lane][position] << (30 * lane)
+            handle.write(f"{row:0{digits}x}\n")
 
 
-def write_packets(path, packets):
+# The packet count, then the counters word {dropped words, late, malformed} when given, then the beats.
+def write_packets(path, packets, counters=None):
     with open(path, "w") as handle:
         handle.write(HEADER + "\n")
         handle.write(f"{len(packets):016x}\n")
+        if counters is not None:
+            handle.write(f"{counters:016x}\n")
         for packet in packets:
             for beat in packet.beats:
                 handle.write(f"{beat:016x}\n")
@@ -303,12 +402,22 @@ def main():
         raise SystemExit("make_cases: the workload drops words")
     if any(packet.flags or packet.arrivals != packet.expected for packet in packets):
         raise SystemExit("make_cases: a workload packet is flagged")
+    if any(bin(packet.lanes).count("1") != packet.expected for packet in packets):
+        raise SystemExit("make_cases: a workload packet's lanes differ from its contributors")
     average, start, size = check_bound(packets)
     backlog, busy, queued = check_occupancy(lanes)
 
     os.makedirs(arguments.out, exist_ok=True)
     write_lanes(os.path.join(arguments.out, "workload_lanes.hex"), lanes)
     write_packets(os.path.join(arguments.out, "workload_packets.hex"), packets)
+
+    scenes, wanted = build_contributors(random.Random(SEED + 1))
+    directed = tile_model.run(scenes)
+    check_contributors(directed, wanted)
+    dropped = sum(lane.dropped for lane in directed.lanes)
+    write_lanes(os.path.join(arguments.out, "contributors_lanes.hex"), scenes)
+    write_packets(os.path.join(arguments.out, "contributors_packets.hex"), directed.packets,
+                  (dropped << 32) | (directed.late << 16) | directed.malformed)
 
     words = sum(1 for words in lanes for word in words if tile_model.word_kind(word))
     contributors = [0] * 5
@@ -318,6 +427,8 @@ def main():
           f"contributors 1..4: {contributors[1:]}")
     print(f"workload bound: worst {average:.1f} pixels per tile over {size} tiles from tile {start}")
     print(f"occupancy: at most {busy} slots, lane backlog {backlog} words, {queued} packets queued at the output")
+    print(f"contributors: {len(scenes[0])} rows, {len(directed.packets)} tiles, {directed.malformed} malformed "
+          f"and {directed.late} late headers, {dropped} dropped words")
     return 0
 
 

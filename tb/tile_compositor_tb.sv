@@ -16,7 +16,7 @@ module tile_compositor_tb;
   localparam logic [11:0] REG_MALFORMED = 12'h048;
   localparam logic [11:0] REG_LATE = 12'h04C;
 
-  localparam logic [31:0] ID_VALUE = 32'h5443_0100;
+  localparam logic [31:0] ID_VALUE = 32'h5443_0101;
   localparam logic [31:0] TIMEOUT_RESET = 32'h0001_0000;
   localparam logic [31:0] LATE_WINDOW_RESET = 32'h0004_0000;
   localparam logic [31:0] STATUS_READY = 32'h0000_F100;
@@ -67,6 +67,9 @@ module tile_compositor_tb;
   localparam int LANE_BUFFER = 16384;
   localparam int WORKLOAD_ROWS = 16384;
   localparam int WORKLOAD_BEATS = 32768;
+  localparam int SCENE_ROWS = 8192;
+  localparam int SCENE_BEATS = 2048;
+  localparam string CASES = "tests/cases";
 
   // CLOCKS AND PINS
   logic        core_clk = 1'b0;
@@ -355,6 +358,7 @@ module tile_compositor_tb;
   int          record_expected [RECORDS];
   int          record_arrivals [RECORDS];
   logic [5:0]  record_flags [RECORDS];
+  logic [3:0]  record_lanes [RECORDS];
   int          record_words [RECORDS];
   logic [21:0] record_sum [RECORDS][256];
   logic [9:0]  record_weight [RECORDS][256];
@@ -373,6 +377,7 @@ module tile_compositor_tb;
     record_expected[record] = expected;
     record_arrivals[record] = 0;
     record_flags[record] = '0;
+    record_lanes[record] = '0;
     record_words[record] = 0;
     for (int address = 0; address < 256; address++) begin
       record_sum[record][address] = '0;
@@ -478,6 +483,7 @@ module tile_compositor_tb;
       if (feed_command != FEED_PIXEL) begin
         lane_push(feed_lane, header_word(record_tile[feed_record], feed_count));
         record_words[feed_record]++;
+        record_lanes[feed_record][feed_lane] = 1'b1;
       end
       for (int index = 0; index < pixels; index++) begin
         int intensity;
@@ -614,7 +620,7 @@ module tile_compositor_tb;
         end
       end
     end
-    expected_beats[0] = {34'd0, record_flags[record], 2'b00, 3'(record_arrivals[record]),
+    expected_beats[0] = {30'd0, record_lanes[record], record_flags[record], 2'b00, 3'(record_arrivals[record]),
                          3'(record_expected[record]), 16'(record_tile[record])};
     for (int beat = 1; beat < 64; beat++) begin
       expected_beats[beat] = '0;
@@ -678,6 +684,9 @@ module tile_compositor_tb;
             packet_start_time[packet_count] = $realtime;
           end
           packet_beats[packet_count][packet_beat] = m_axis_tdata;
+          if (packet_beat == 0 && (m_axis_tdata[63:34] != '0 || m_axis_tdata[33:30] == '0)) begin
+            fail("packet lanes", $sformatf("header %016h needs a contributing lane and zeros above it", m_axis_tdata));
+          end
           last_beat_cycle = core_cycle;
           if (m_axis_tlast != (packet_beat == 63)) begin
             fail("stream tlast", $sformatf("m_axis_tlast is %0b on beat %0d", m_axis_tlast, packet_beat));
@@ -788,9 +797,11 @@ module tile_compositor_tb;
           end else begin
             header = packet_beats[index][0];
             if (header[18:16] != 3'(record_expected[check_record]) || header[21:19] != 3'(check_arrivals)
-                || header[29:24] != check_flags || header[63:30] != '0 || header[23:22] != '0) begin
-              fail(check_name, $sformatf("tile %04h header %016h, expected count %0d, arrivals %0d, flags %06b",
-                                         tile, header, record_expected[check_record], check_arrivals, check_flags));
+                || header[29:24] != check_flags || header[33:30] != record_lanes[check_record]
+                || header[63:34] != '0 || header[23:22] != '0) begin
+              fail(check_name, $sformatf("tile %04h header %016h, expected count %0d, arrivals %0d, flags %06b, lanes %04b",
+                                         tile, header, record_expected[check_record], check_arrivals, check_flags,
+                                         record_lanes[check_record]));
             end
           end
         end
@@ -813,9 +824,10 @@ module tile_compositor_tb;
             fail(check_name, $sformatf("tile %04h left %0d times", tile, count));
           end else if (count == 1 && header[29:24] != '0) begin
             if ((header[29:24] & ~check_flags) != '0 || (check_arrivals > 0 && header[21:19] != 3'(check_arrivals))
-                || header[18:16] != 3'(record_expected[check_record])) begin
-              fail(check_name, $sformatf("tile %04h header %016h, allowed flags %06b, arrivals %0d", tile, header,
-                                         check_flags, check_arrivals));
+                || header[18:16] != 3'(record_expected[check_record]) || header[33:30] != record_lanes[check_record]
+                || header[63:34] != '0) begin
+              fail(check_name, $sformatf("tile %04h header %016h, allowed flags %06b, arrivals %0d, lanes %04b", tile,
+                                         header, check_flags, check_arrivals, record_lanes[check_record]));
             end
           end else if (count == 1) begin
             for (int beat = 0; beat < 64; beat++) begin
@@ -1301,8 +1313,8 @@ module tile_compositor_tb;
 
     workload_rows[0] = '0;
     workload_beats[0] = '0;
-    $readmemh("tests/cases/workload_lanes.hex", workload_rows);
-    $readmemh("tests/cases/workload_packets.hex", workload_beats);
+    $readmemh({CASES, "/workload_lanes.hex"}, workload_rows);
+    $readmemh({CASES, "/workload_packets.hex"}, workload_beats);
     rows = int'(workload_rows[0]);
     tiles = int'(workload_beats[0]);
     if (rows <= 0 || rows >= WORKLOAD_ROWS || tiles <= 0 || 64 * tiles >= WORKLOAD_BEATS || tiles > RECORDS) begin
@@ -1324,6 +1336,7 @@ module tile_compositor_tb;
           end
           lane_tile[lane] = tile_record[word[27:12]];
           record_words[lane_tile[lane]]++;
+          record_lanes[lane_tile[lane]][lane] = 1'b1;
         end else if (word[29:28] != KIND_IDLE && lane_tile[lane] >= 0) begin
           accumulate(lane_tile[lane], int'(word[27:16]), int'(word[15:8]), int'(word[7:0]));
           record_words[lane_tile[lane]]++;
@@ -2437,6 +2450,8 @@ module tile_compositor_tb;
     int          next;
     int          mismatch;
     int          late;
+    int          open_tile;
+    int          bad_count;
     int          overflow;
     int          weight_only;
     int          fifth;
@@ -2492,13 +2507,26 @@ module tile_compositor_tb;
     record_flags[mismatch][FLAG_MISMATCH] = 1'b1;
     wait_quiet(150);
     check_exact("contributor mismatch", mismatch);
+
+    // The late header, and a malformed header of an open tile, come while that tile is open, and
+    // neither may add its lane to it.
+    open_tile = new_tile(2);
+    push_contribution(0, open_tile, 2, 60, ORDER_RANDOM, 1'b1);
     late = new_record(record_tile[mismatch], 2);
+    lane_idle(2, 10);
     push_contribution(2, late, 2, 30, ORDER_RANDOM, 1'b1);
+    bad_count = new_record(record_tile[open_tile], 6);
+    lane_idle(1, 15);
+    push_contribution(1, bad_count, 6, 10, ORDER_RANDOM, 1'b1);
+    lane_idle(3, 45);
+    push_contribution(3, open_tile, 2, 40, ORDER_COLUMN, 1'b1);
     wait_quiet(150);
     check_register("mismatch LATE", REG_LATE, 32'h1);
+    check_register("malformed header of an open tile", REG_MALFORMED, 32'd4);
     if (packets_of(record_tile[mismatch]) != 1) begin
       fail("mismatch remembered", "the mismatched tile left again");
     end
+    check_exact("tile open under dropped headers", open_tile);
     group_done("contributor mismatch");
 
     lost_header_behind_open_tile();
@@ -2580,6 +2608,8 @@ module tile_compositor_tb;
     write_register(REG_TIMEOUT, TIMEOUT_RESET);
     group_done("fifth contributor");
 
+    headers_of_finished_tile();
+
     // FIFO overflow just before the next header: search for the length at which the next header first gets in.
     low = 40;
     high = 160;
@@ -2614,6 +2644,160 @@ module tile_compositor_tb;
     end
     check_packet_counters("error counters");
     group_done("FIFO overflow and next header");
+
+    run_scenes();
+  endtask
+
+  // A tile completes behind another packet. A header of it comes while it waits for the drain, and
+  // another once its first beats have left. Both are dropped, and neither adds its lane.
+  task automatic headers_of_finished_tile();
+    int     front;
+    int     done;
+    int     waiting;
+    int     draining;
+    int     first_packet;
+    longint dropped_before [2];
+    longint dropped_after;
+
+    for (int lane = 1; lane < 3; lane++) begin
+      read_lane_dropped(lane, dropped_before[lane - 1]);
+    end
+    set_ready(1'b0);
+    front = new_tile(1);
+    push_contribution(3, front, 1, 20, ORDER_RANDOM, 1'b1);
+    wait_lanes_sent();
+    repeat (40) @(posedge core_clk);
+    first_packet = packet_count;
+    done = new_tile(1);
+    push_contribution(0, done, 1, 30, ORDER_RANDOM, 1'b1);
+    wait_lanes_sent();
+    repeat (40) @(posedge core_clk);
+    waiting = new_record(record_tile[done], 1);
+    push_contribution(1, waiting, 1, 10, ORDER_RASTER, 1'b1);
+    wait_lanes_sent();
+    repeat (40) @(posedge core_clk);
+
+    set_ready(1'b1);
+    while (packet_count < first_packet + 1 || packet_beat < 4) begin
+      @(posedge core_clk);
+    end
+    set_ready(1'b0);
+    draining = new_record(record_tile[done], 1);
+    push_contribution(2, draining, 1, 10, ORDER_COLUMN, 1'b1);
+    wait_lanes_sent();
+    repeat (40) @(posedge core_clk);
+    set_ready(1'b1);
+    wait_quiet(150);
+
+    check_exact("packet ahead of a finished tile", front);
+    check_exact("finished tile keeps its lanes", done);
+    for (int lane = 1; lane < 3; lane++) begin
+      read_lane_dropped(lane, dropped_after);
+      expect_equal($sformatf("header of a finished tile on lane %0d dropped words", lane),
+                   dropped_after - dropped_before[lane - 1], 10);
+    end
+    check_packet_counters("finished tile counters");
+    group_done("headers of a finished tile");
+  endtask
+
+  // CONTRIBUTORS SCENES
+  // Lane words from the case files against the model's packets and counters. Before a lane reset,
+  // every word ahead of it must have reached the core, since the reset discards what its FIFO holds.
+  logic [123:0] scene_rows [SCENE_ROWS];
+  logic [63:0]  scene_beats [SCENE_BEATS];
+
+  task automatic run_scenes();
+    int          rows;
+    int          tiles;
+    int          first_packet;
+    int          tile_id;
+    int          occurrence;
+    int          index;
+    logic [63:0] counters;
+    logic [31:0] malformed_before;
+    logic [31:0] late_before;
+    logic [31:0] data;
+    longint      dropped_before;
+    longint      dropped_after;
+
+    scene_rows[0] = '0;
+    scene_beats[0] = '0;
+    $readmemh({CASES, "/contributors_lanes.hex"}, scene_rows);
+    $readmemh({CASES, "/contributors_packets.hex"}, scene_beats);
+    rows = int'(scene_rows[0]);
+    tiles = int'(scene_beats[0]);
+    counters = scene_beats[1];
+    if (rows <= 0 || rows >= SCENE_ROWS || tiles <= 0 || 2 + 64 * tiles > SCENE_BEATS) begin
+      abort_run("contributors cases", $sformatf("case files give %0d rows and %0d packets", rows, tiles));
+    end
+
+    read_register(REG_MALFORMED, malformed_before);
+    read_register(REG_LATE, late_before);
+    dropped_before = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      read_register(REG_CORE_DROPPED + 12'(4 * lane), data);
+      dropped_before += data;
+    end
+    first_packet = packet_count;
+
+    for (int row = 1; row <= rows; row++) begin
+      if (scene_rows[row][123:120] != '0) begin
+        wait_lanes_sent();
+        repeat (60) @(posedge core_clk);
+        for (int lane = 0; lane < 4; lane++) begin
+          if (scene_rows[row][120 + lane]) begin
+            pulse_lane_reset(lane, LANE_RESET_CYCLES);
+          end
+        end
+        wait_ready("contributors lane reset");
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_push(lane, scene_rows[row][120 + lane] ? 30'd0 : scene_rows[row][30 * lane +: 30]);
+      end
+    end
+    wait_quiet(150);
+
+    // Packets against the model, by tile and occurrence
+    for (int tile = 0; tile < tiles; tile++) begin
+      tile_id = int'(scene_beats[2 + 64 * tile][15:0]);
+      occurrence = 0;
+      for (int earlier = 0; earlier < tile; earlier++) begin
+        occurrence += int'(scene_beats[2 + 64 * earlier][15:0]) == tile_id;
+      end
+      index = -1;
+      for (int packet = first_packet; packet < packet_count && index < 0; packet++) begin
+        if (int'(packet_beats[packet][0][15:0]) == tile_id) begin
+          if (occurrence == 0) begin
+            index = packet;
+          end
+          occurrence--;
+        end
+      end
+      if (index < 0) begin
+        fail("contributors packet", $sformatf("model packet %0d, tile %04h, never left", tile, tile_id));
+        continue;
+      end
+      for (int beat = 0; beat < 64; beat++) begin
+        if (packet_beats[index][beat] !== scene_beats[2 + 64 * tile + beat]) begin
+          fail("contributors packet", $sformatf("tile %04h beat %0d is %016h, expected %016h", tile_id, beat,
+                                                packet_beats[index][beat], scene_beats[2 + 64 * tile + beat]));
+          break;
+        end
+      end
+    end
+    expect_equal("contributors packet count", packet_count - first_packet, tiles);
+
+    // Counters against the model
+    check_register("contributors MALFORMED", REG_MALFORMED, malformed_before + 32'(counters[15:0]));
+    check_register("contributors LATE", REG_LATE, late_before + 32'(counters[31:16]));
+    dropped_after = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      read_register(REG_CORE_DROPPED + 12'(4 * lane), data);
+      dropped_after += data;
+    end
+    expect_equal("contributors dropped words", dropped_after - dropped_before, longint'(counters[63:32]));
+    check_packet_counters("contributors counters");
+    group_done("contributors scenes");
   endtask
 
   // BATCHES
