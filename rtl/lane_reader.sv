@@ -27,6 +27,7 @@ module lane_reader
   output logic              header_valid,
   output logic [15:0]       header_tile,
   output logic [2:0]        header_count,
+  output logic              header_lost,
   input  logic              header_served,
   input  logic              header_accepted,
   input  logic [2:0]        header_slot,
@@ -41,6 +42,7 @@ module lane_reader
   localparam int PREFETCH = 3;
   localparam int CREDITS = WINDOW + PREFETCH;
   localparam logic [2:0] REASON_RESET = 3'b100;
+  localparam logic [2:0] REASON_LOST_WORDS = 3'b010;
 
   // CLOCK GATE
   logic enable_q;
@@ -74,6 +76,7 @@ module lane_reader
   logic                            header_valid_q;
   logic [15:0]                     header_tile_q;
   logic [2:0]                      header_count_q;
+  logic                            header_lost_q;      // the header's contribution was lost at the receiver
   logic                            arrival_valid_q;
   logic [2:0]                      arrival_slot_q;
   logic [2:0]                      arrival_reason_q;
@@ -156,6 +159,8 @@ module lane_reader
   logic       joined_live;
   logic       close_arrival;
   logic       reset_arrival;
+  logic       record_served;
+  logic       record_arrival;
   logic       joined_next;
 
   // A header answer can arrive two cycles after the window was flushed. The contribution ends a
@@ -166,8 +171,12 @@ module lane_reader
   assign slot_next = (header_served && header_accepted) ? header_slot : slot_q;
   assign joined_live = (header_served ? header_accepted : joined_q) && slot_open[slot_next];
   assign close_arrival = head_close && joined_live;
-  assign reset_arrival = flushed && joined_live && !head_close && !last_granted;
-  assign joined_next = joined_live && !head_close && !last_granted && !flushed;
+
+  // A lost header joins its tile and ends at once, so no pixel follows it.
+  assign record_served = header_served && header_lost_q;
+  assign record_arrival = record_served && joined_live;
+  assign reset_arrival = flushed && joined_live && !head_close && !last_granted && !record_served;
+  assign joined_next = joined_live && !head_close && !last_granted && !flushed && !record_served;
 
   // REFILL
   // One word a cycle moves from the prefetch stage into the lowest free entry.
@@ -297,6 +306,7 @@ module lane_reader
     end
     header_tile_q <= head_word[27:12];
     header_count_q <= head_word[11:9];
+    header_lost_q <= head_kind == KIND_CLOSE && head_word[CLOSE_LOST_HEADER];
   end
 
   for (genvar e = 0; e < WINDOW; e++) begin : g_entry
@@ -362,9 +372,17 @@ module lane_reader
       read_pending_q <= read_enable;
       joined_q <= joined_next;
       slot_q <= slot_next;
-      arrival_valid_q <= close_arrival || last_granted || reset_arrival;
+      arrival_valid_q <= close_arrival || last_granted || reset_arrival || record_arrival;
       arrival_slot_q <= slot_next;
-      arrival_reason_q <= head_close ? head_word[2:0] : (reset_arrival ? REASON_RESET : 3'b000);
+      if (head_close) begin
+        arrival_reason_q <= head_word[2:0];
+      end else if (record_arrival) begin
+        arrival_reason_q <= REASON_LOST_WORDS;
+      end else if (reset_arrival) begin
+        arrival_reason_q <= REASON_RESET;
+      end else begin
+        arrival_reason_q <= 3'b000;
+      end
       drop_q <= head_drop;
     end
   end
@@ -397,6 +415,7 @@ module lane_reader
   assign header_valid = header_valid_q;
   assign header_tile = header_tile_q;
   assign header_count = header_count_q;
+  assign header_lost = header_lost_q;
   assign arrival_valid = arrival_valid_q;
   assign arrival_slot = arrival_slot_q;
   assign arrival_reason = arrival_reason_q;

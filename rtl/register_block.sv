@@ -2,6 +2,7 @@
 module register_block (
   input  logic             clk,
   input  logic             reset,
+  input  logic             port_enable,
   input  logic             scan_en,
 
   // AXI4-LITE
@@ -95,8 +96,8 @@ module register_block (
   logic write_data_held_next;
   logic write_response_valid_next;
 
-  assign write_address_take = s_axil_awvalid && write_address_ready_q;
-  assign write_data_take = s_axil_wvalid && write_data_ready_q;
+  assign write_address_take = s_axil_awvalid && s_axil_awready;
+  assign write_data_take = s_axil_wvalid && s_axil_wready;
   assign write_go = write_address_held_q && write_data_held_q;
   assign write_address_held_next = write_address_take || (write_address_held_q && !write_go);
   assign write_data_held_next = write_data_take || (write_data_held_q && !write_go);
@@ -175,7 +176,7 @@ module register_block (
   logic read_address_take;
   logic read_valid_next;
 
-  assign read_address_take = s_axil_arvalid && read_address_ready_q;
+  assign read_address_take = s_axil_arvalid && s_axil_arready;
   assign read_valid_next = read_held_q || (read_valid_q && !s_axil_rready);
 
   always_ff @(posedge clk) begin
@@ -274,12 +275,13 @@ module register_block (
   end
 
   // OUTPUTS
-  assign s_axil_awready = write_address_ready_q;
-  assign s_axil_wready = write_data_ready_q;
-  assign s_axil_bvalid = write_response_valid_q;
+  // Handshakes stay quiet from the assertion of the reset, ahead of the retimed reset
+  assign s_axil_awready = write_address_ready_q && port_enable;
+  assign s_axil_wready = write_data_ready_q && port_enable;
+  assign s_axil_bvalid = write_response_valid_q && port_enable;
   assign s_axil_bresp = write_response_q;
-  assign s_axil_arready = read_address_ready_q;
-  assign s_axil_rvalid = read_valid_q;
+  assign s_axil_arready = read_address_ready_q && port_enable;
+  assign s_axil_rvalid = read_valid_q && port_enable;
   assign s_axil_rresp = read_response_q;
   assign s_axil_rdata = read_data_q;
   assign timeout = timeout_q;

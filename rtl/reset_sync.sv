@@ -2,7 +2,8 @@
 module reset_sync (
   input  logic clk,
   input  logic reset_n,
-  output logic reset
+  output logic reset,
+  output logic port_enable        // low from the assertion until the release is synchronized
 );
 
   logic first_q;
@@ -29,5 +30,9 @@ module reset_sync (
   end
 
   assign reset = reset_q;
+
+  // Ports that must be quiet during reset are gated with the cleared stage, because the retimed
+  // reset reaches their registers up to three edges after the assertion.
+  assign port_enable = second_q;
 
 endmodule

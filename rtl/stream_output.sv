@@ -4,6 +4,7 @@ module stream_output
 (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 port_enable,
 
   // BEATS FROM THE PACKER
   input  logic                 beat_valid,
@@ -23,6 +24,7 @@ module stream_output
   output logic                 packet_flagged
 );
 
+  logic                        valid_q;
   logic                        skid_valid_q;
   logic [63:0]                 skid_data_q;
   logic                        skid_last_q;
@@ -31,17 +33,18 @@ module stream_output
   logic [1:0]                  held;
   logic [1:0]                  held_next;
 
+  assign m_axis_tvalid = valid_q && port_enable;
   assign handshake = m_axis_tvalid && m_axis_tready;
-  assign load = !m_axis_tvalid || m_axis_tready;
+  assign load = !valid_q || handshake;
 
   // OUTPUT REGISTER
   always_ff @(posedge clk) begin
     if (reset) begin
-      m_axis_tvalid <= 1'b0;
+      valid_q <= 1'b0;
       m_axis_tdata <= '0;
       m_axis_tlast <= 1'b0;
     end else if (load) begin
-      m_axis_tvalid <= skid_valid_q || beat_valid;
+      valid_q <= skid_valid_q || beat_valid;
       if (skid_valid_q) begin
         m_axis_tdata <= skid_data_q;
         m_axis_tlast <= skid_last_q;
@@ -73,12 +76,12 @@ module stream_output
   // A beat is offered only when the output register or the skid is free.
   always_ff @(posedge clk) begin
     if (!reset && beat_valid) begin
-      assert (!(m_axis_tvalid && skid_valid_q));
+      assert (!(valid_q && skid_valid_q));
     end
   end
 
   // OCCUPANCY
-  assign held = 2'(m_axis_tvalid) + 2'(skid_valid_q);
+  assign held = 2'(valid_q) + 2'(skid_valid_q);
   assign held_next = held + 2'(beat_valid) - 2'(handshake);
   assign space_next = held_next <= 2'd1;
 

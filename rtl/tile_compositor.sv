@@ -63,7 +63,9 @@ module tile_compositor #(
 
   // RESETS
   logic core_reset;
+  logic core_port_enable;
   logic cfg_reset;
+  logic cfg_port_enable;
   logic [LANES-1:0] rx_reset;
   logic [LANES-1:0] rx_clk;
   logic [LANES-1:0] rx_rst_n;
@@ -78,13 +80,15 @@ module tile_compositor #(
   reset_sync u_core_reset (
     .clk(core_clk),
     .reset_n(core_rst_n),
-    .reset(core_reset)
+    .reset(core_reset),
+    .port_enable(core_port_enable)
   );
 
   reset_sync u_cfg_reset (
     .clk(cfg_clk),
     .reset_n(cfg_rst_n),
-    .reset(cfg_reset)
+    .reset(cfg_reset),
+    .port_enable(cfg_port_enable)
   );
 
   // LANES
@@ -106,6 +110,7 @@ module tile_compositor #(
   logic [LANES-1:0] header_valid;
   logic [LANES-1:0][15:0] header_tile;
   logic [LANES-1:0][2:0] header_count;
+  logic [LANES-1:0] header_lost;
   logic [LANES-1:0] header_served;
   logic [LANES-1:0] header_accepted;
   logic [LANES-1:0][2:0] header_slot;
@@ -126,7 +131,8 @@ module tile_compositor #(
     reset_sync u_reset (
       .clk(rx_clk[lane]),
       .reset_n(rx_rst_n[lane]),
-      .reset(rx_reset[lane])
+      .reset(rx_reset[lane]),
+      .port_enable()
     );
 
     lane_receiver u_receiver (
@@ -183,6 +189,7 @@ module tile_compositor #(
       .header_valid(header_valid[lane]),
       .header_tile(header_tile[lane]),
       .header_count(header_count[lane]),
+      .header_lost(header_lost[lane]),
       .header_served(header_served[lane]),
       .header_accepted(header_accepted[lane]),
       .header_slot(header_slot[lane]),
@@ -223,6 +230,7 @@ module tile_compositor #(
     .header_valid(header_valid),
     .header_tile(header_tile),
     .header_count(header_count),
+    .header_lost(header_lost),
     .header_served(header_served),
     .header_accepted(header_accepted),
     .header_slot(header_slot),
@@ -290,6 +298,7 @@ module tile_compositor #(
   tile_drain u_drain (
     .clk(core_clk),
     .reset(core_reset),
+    .port_enable(core_port_enable),
     .scan_en(scan_en),
     .drain_start(drain_start),
     .drain_slot(drain_slot),
@@ -357,6 +366,7 @@ module tile_compositor #(
   register_block u_registers (
     .clk(cfg_clk),
     .reset(cfg_reset),
+    .port_enable(cfg_port_enable),
     .scan_en(scan_en),
     .s_axil_awaddr(s_axil_awaddr),
     .s_axil_awvalid(s_axil_awvalid),

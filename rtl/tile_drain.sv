@@ -4,6 +4,7 @@ module tile_drain
 (
   input  logic                             clk,
   input  logic                             reset,
+  input  logic                             port_enable,
   input  logic                             scan_en,
 
   // SCHEDULER
@@ -40,7 +41,6 @@ module tile_drain
 );
 
   localparam int READ_LATENCY = 3;         // request in cycle d, read data in d+3
-  localparam int CLEAR_DELAY = 7;          // the zero write of a request in d lands at the end of d+6
   localparam int NORMALIZER_LATENCY = 13;
   localparam int RETURN_DEPTH = 5;         // read data held until the back end takes it
 
@@ -236,32 +236,20 @@ module tile_drain
   end
 
   // SLOT CLEAN
-  logic                                    done_pending_q;
-  logic [2:0]                              done_count_q;
-  logic [2:0]                              done_slot_q;
+  // The slot is clean from the cycle after its last bank request, before the zero writes have landed.
+  // A pixel of the next tile is picked at least three cycles after that request, so the writes still
+  // in flight reach its read through the forwarding of drain writes.
   logic                                    done_q;
-  logic                                    done_pending_next;
-  logic                                    done_next;
-
+  logic [2:0]                              done_slot_q;
   logic                                    last_issued;
 
   assign last_issued = (issue && final_request) || issue_held;
-  assign done_next = done_pending_q && done_count_q == 3'(CLEAR_DELAY - 1);
-  assign done_pending_next = last_issued || (done_pending_q && !done_next);
 
   always_ff @(posedge front_clk) begin
     if (reset) begin
-      done_pending_q <= 1'b0;
-      done_count_q <= '0;
       done_q <= 1'b0;
     end else begin
-      done_pending_q <= done_pending_next;
-      done_q <= done_next;
-      if (last_issued) begin
-        done_count_q <= '0;
-      end else if (done_pending_q) begin
-        done_count_q <= done_count_q + 3'd1;
-      end
+      done_q <= last_issued;
     end
   end
 
@@ -435,6 +423,7 @@ module tile_drain
   stream_output u_stream (
     .clk(stream_clk),
     .reset(reset),
+    .port_enable(port_enable),
     .beat_valid(beat_valid),
     .beat_data(beat_data),
     .beat_last(beat_last),
@@ -462,7 +451,7 @@ module tile_drain
   assign back_tiles_next = back_tiles_q + 2'(tile_started) - 2'(beat_valid && beat_last);
   assign open_tiles_next = open_tiles_q + 2'(tile_started) - 2'(packet_sent);
   assign front_busy_next = busy_next || held_next || issue || issue_held || select_issued != '0
-                           || select_q[READ_LATENCY-1:1] != '0 || done_pending_next || done_next || !ready_next;
+                           || select_q[READ_LATENCY-1:1] != '0 || last_issued || !ready_next;
   assign back_enable_next = space_next && (back_tiles_q != '0 || tile_started);
 
   always_ff @(posedge clk) begin

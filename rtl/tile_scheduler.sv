@@ -10,6 +10,7 @@ module tile_scheduler
   input  logic [LANES-1:0]       header_valid,
   input  logic [LANES-1:0][15:0] header_tile,
   input  logic [LANES-1:0][2:0]  header_count,
+  input  logic [LANES-1:0]       header_lost,
   output logic [LANES-1:0]       header_served,
   output logic [LANES-1:0]       header_accepted,
   output logic [LANES-1:0][2:0]  header_slot,
@@ -53,7 +54,7 @@ module tile_scheduler
   localparam int MISMATCH = 4;
   localparam int LOST_LAST = 5;
 
-  localparam int QUIET_CYCLES = 8;
+  localparam int QUIET_CYCLES = 5;
   localparam int PAIRS = SLOTS * (SLOTS - 1) / 2;
 
   function automatic int pair_index(int older, int younger);
@@ -106,7 +107,7 @@ module tile_scheduler
   logic [SLOTS-1:0][2:0]   arrived_q;
   logic [SLOTS-1:0][5:0]   flags_q;
   logic [SLOTS-1:0][23:0]  deadline;
-  logic [SLOTS-1:0][3:0]   quiet_q;           // cycles without a dispatch, up to 8
+  logic [SLOTS-1:0][3:0]   quiet_q;           // cycles without a dispatch, up to 5
   logic [PAIRS-1:0]        order_q;           // lower slot of a pair closed first
   logic [23:0]             now_q;
 
@@ -156,6 +157,8 @@ module tile_scheduler
   logic [LANES-1:0]            serve;
   logic [15:0]                 serve_tile;
   logic [2:0]                  serve_count;
+  logic                        serve_lost;
+  logic                        pick_lost_q;
 
   // A lane is not picked again while its header is looked up or answered.
   assign candidate = header_valid & ~header_served_q & ~(pick_lane_q & {LANES{pick_valid_q}});
@@ -190,6 +193,7 @@ module tile_scheduler
   always_comb begin
     serve_tile = '0;
     serve_count = '0;
+    serve_lost = 1'b0;
     for (int j = 0; j < LANES; j++) begin
       logic in_group;
       logic lower_in_group;
@@ -205,6 +209,7 @@ module tile_scheduler
       if (serve[j]) begin
         serve_tile = serve_tile | header_tile[j];
         serve_count = serve_count | header_count[j];
+        serve_lost = serve_lost | header_lost[j];
       end
     end
   end
@@ -222,6 +227,7 @@ module tile_scheduler
     pick_lane_q <= serve;
     pick_tile_q <= serve_tile;
     pick_count_q <= serve_count;
+    pick_lost_q <= serve_lost;
     pick_malformed_q <= serve_count == 3'd0 || serve_count > 3'(MAX_CONTRIBUTORS);
   end
 
@@ -237,6 +243,9 @@ module tile_scheduler
   logic             reject_gone;
   logic             accept_join;
   logic             accept_new;
+  logic             orphan;
+  logic             orphan_q;
+  logic [15:0]      orphan_tile_q;
   logic             served;
   logic [SLOTS-1:0] allocate;
   logic [SLOTS-1:0] mismatch_set;
@@ -253,15 +262,19 @@ module tile_scheduler
     end
   end
 
-  assign late = (|failed_hit) || list_hit;
+  assign late = (|failed_hit) || list_hit || (orphan_q && pick_tile_q == orphan_tile_q);
   assign reject_malformed = pick_valid_q && pick_malformed_q;
   assign reject_late = pick_valid_q && !pick_malformed_q && late;
 
   // A contribution behind the one that completed its tile must not open the tile again.
   assign reject_gone = pick_valid_q && !pick_malformed_q && !late && (|gone_hit);
   assign accept_join = pick_valid_q && !pick_malformed_q && !late && !(|gone_hit) && (|join_hit);
-  assign accept_new = pick_valid_q && !pick_malformed_q && !late && !(|gone_hit) && !(|join_hit) && (|clean);
-  assign served = reject_malformed || reject_late || reject_gone || accept_join || accept_new;
+  assign accept_new = pick_valid_q && !pick_lost_q && !pick_malformed_q && !late && !(|gone_hit) && !(|join_hit) && (|clean);
+
+  // A lost header opens no slot. When its tile holds none, the tile ID is remembered as failed, so
+  // that the tile's other contributions are dropped as late rather than wait for this one.
+  assign orphan = pick_valid_q && pick_lost_q && !pick_malformed_q && !late && !(|gone_hit) && !(|join_hit);
+  assign served = reject_malformed || reject_late || reject_gone || accept_join || accept_new || orphan;
   assign allocate = {SLOTS{accept_new}} & free_slot;
   assign mismatch_set = {SLOTS{accept_join && pick_count_q != join_expected}} & join_hit;
 
@@ -305,7 +318,7 @@ module tile_scheduler
 
   // A late window of 0 remembers nothing.
   assign remember_set = leave & (timed_out | mismatched) & {SLOTS{late_window != '0}};
-  assign insert_slot = lowest(remember_q);
+  assign insert_slot = orphan_q ? '0 : lowest(remember_q);
 
   always_comb begin
     insert_tile = '0;
@@ -313,6 +326,9 @@ module tile_scheduler
       if (insert_slot[s]) begin
         insert_tile = insert_tile | tile[s];
       end
+    end
+    if (orphan_q) begin
+      insert_tile = orphan_tile_q;
     end
   end
 
@@ -323,7 +339,7 @@ module tile_scheduler
     .reset(reset),
     .scan_en(scan_en),
     .now(now_q),
-    .insert((|insert_slot) && late_window != '0),
+    .insert((orphan_q || (|insert_slot)) && late_window != '0),
     .insert_tile(insert_tile),
     .insert_expiry(expiry_deadline),
     .lookup_tile(pick_tile_q),
@@ -515,6 +531,7 @@ module tile_scheduler
       header_slot_q <= '0;
       event_malformed_q <= 1'b0;
       event_late_q <= 1'b0;
+      orphan_q <= 1'b0;
       event_flags_q <= '0;
       drain_start_q <= 1'b0;
       slot_busy_q <= '0;
@@ -529,10 +546,17 @@ module tile_scheduler
       header_slot_q <= encode(accept_join ? join_hit : free_slot);
       event_malformed_q <= reject_malformed;
       event_late_q <= reject_late;
+      orphan_q <= orphan && late_window != '0;
       event_flags_q <= (transfer && !drain_clear_only_q) ? drain_flags_q : '0;
       drain_start_q <= drain_start_q ? !transfer : offer_valid;
       slot_busy_q <= (~clean & ~finished) | allocate;
       core_ready_q <= core_ready_q || !(|dirty_q);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (orphan) begin
+      orphan_tile_q <= pick_tile_q;
     end
   end
 
@@ -554,7 +578,7 @@ module tile_scheduler
     if (reset) begin
       enable_q <= 1'b1;
     end else begin
-      enable_q <= (|(~clean)) || list_live || (|header_valid);
+      enable_q <= (|(~clean)) || list_live || (|header_valid) || orphan_q;
     end
   end
 

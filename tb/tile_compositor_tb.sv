@@ -2204,16 +2204,14 @@ module tile_compositor_tb;
   task automatic timeout_held_slot();
     int          fill [8];
     int          held;
-    int          second;
     logic [31:0] status;
 
+    // The second contribution is never sent, and the first overflows its FIFO behind the waiting header
     write_register(REG_TIMEOUT, 32'd0);
     write_register(REG_ERRORS, 32'h3FF);
     hold_all_slots(fill);
     held = new_tile(2);
     push_contribution(0, held, 2, 60, ORDER_RASTER, 1'b1);
-    second = new_record(record_tile[held], 2);
-    push_contribution(0, second, 2, 10, ORDER_RANDOM, 1'b1);
     wait_lanes_sent();
     repeat (20) @(posedge core_clk);
     set_ready(1'b1);
