@@ -112,7 +112,10 @@
       "+test=errors",
       "+test=registers",
       "+test=hazards",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=stall",
+      "+test=recovery",
+      "+test=reset_outputs"
     ]
   },
   "spec": "doc/specification.rst",

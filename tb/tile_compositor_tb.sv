@@ -59,9 +59,6 @@ module tile_compositor_tb;
   localparam int CFG_RESET_CYCLES = 8;
   localparam int LANE_RESET_CYCLES = 16;
 
-  // Ports go quiet within this many cycles of a reset's assertion, the depth of the reset synchronizer.
-  localparam int RESET_GRACE = 4;
-
   localparam int RECORDS = 512;
   localparam int PACKETS = 512;
   localparam int LANE_BUFFER = 16384;
@@ -225,8 +222,18 @@ module tile_compositor_tb;
     end
   end
 
+  // The stall run puts every lane at 1.0 GHz with one phase, so that the lanes stay in step.
+  function automatic bit lanes_in_phase();
+    string name;
+    return $value$plusargs("test=%s", name) != 0 && name == "stall";
+  endfunction
+
   for (genvar lane = 0; lane < 4; lane++) begin : lane_clock
     initial begin
+      if (lanes_in_phase()) begin
+        lane_period_ps[lane] = 1000;
+        lane_phase_ps[lane] = 130;
+      end
       #(lane_phase_ps[lane] / 1000.0);
       forever begin
         rx_clk[lane] = 1'b1;
@@ -646,17 +653,12 @@ module tile_compositor_tb;
   logic [63:0] last_data = '0;
   logic        last_last = 1'b0;
   longint      last_beat_cycle = 0;
-  int          core_reset_edges = 0;
+  longint      held_beat_cycles = 0;
 
   always @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      core_reset_edges = core_reset_edges + 1;
-    end else begin
-      core_reset_edges = 0;
-    end
     if (monitor_on) begin
       if (!core_rst_n) begin
-        if (core_reset_edges > RESET_GRACE && m_axis_tvalid) begin
+        if (m_axis_tvalid) begin
           fail("stream in reset", "m_axis_tvalid high while core_rst_n is asserted");
         end
         if (packet_beat != 0) begin
@@ -674,6 +676,9 @@ module tile_compositor_tb;
         end
         if ($isunknown(m_axis_tvalid)) begin
           fail("stream unknown", "m_axis_tvalid is unknown after reset");
+        end
+        if (m_axis_tvalid && !m_axis_tready) begin
+          held_beat_cycles = held_beat_cycles + 1;
         end
         if (m_axis_tvalid && m_axis_tready) begin
           if (packet_count >= PACKETS) begin
@@ -937,7 +942,6 @@ module tile_compositor_tb;
   logic [1:0]  b_response = '0;
   logic [1:0]  r_response = '0;
   logic [31:0] r_value = '0;
-  int          cfg_reset_edges = 0;
   int          writes_open = 0;
   int          reads_open = 0;
   int          aw_open = 0;
@@ -946,17 +950,15 @@ module tile_compositor_tb;
 
   always @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
-      cfg_reset_edges = cfg_reset_edges + 1;
       aw_open = 0;
       w_open = 0;
       writes_open = 0;
       reads_open = 0;
-      if (axil_monitor_on && cfg_reset_edges > RESET_GRACE
+      if (axil_monitor_on
           && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid)) begin
         fail("register port in reset", "a ready or response is high while cfg_rst_n is asserted");
       end
     end else begin
-      cfg_reset_edges = 0;
       if (s_axil_awvalid && s_axil_awready) begin
         aw_count = aw_count + 1;
         aw_cycle = cfg_cycle;
@@ -1294,36 +1296,29 @@ module tile_compositor_tb;
   logic [119:0] workload_rows [WORKLOAD_ROWS];
   logic [63:0]  workload_beats [WORKLOAD_BEATS];
 
-  task automatic run_workload();
-    int rows;
-    int tiles;
+  int case_record [65536];
+
+  // Lane rows and the model's packets of a case, with a record of every tile from the rows. The bench's
+  // own sums must agree with the model's packets.
+  task automatic load_case(input string name, output int rows, output int tiles);
     int record;
-    int tile_record [65536];
+    int first;
     int lane_tile [4];
-    longint dropped;
-    longint missing;
-    longint words;
-    longint in_window;
-    realtime window_start;
-    realtime window_end;
-    real rate;
-    real drain;
-    int saturated;
-    longint spacing;
 
     workload_rows[0] = '0;
     workload_beats[0] = '0;
-    $readmemh({CASES, "/workload_lanes.hex"}, workload_rows);
-    $readmemh({CASES, "/workload_packets.hex"}, workload_beats);
+    $readmemh({CASES, "/", name, "_lanes.hex"}, workload_rows);
+    $readmemh({CASES, "/", name, "_packets.hex"}, workload_beats);
     rows = int'(workload_rows[0]);
     tiles = int'(workload_beats[0]);
-    if (rows <= 0 || rows >= WORKLOAD_ROWS || tiles <= 0 || 64 * tiles >= WORKLOAD_BEATS || tiles > RECORDS) begin
-      abort_run("workload cases", $sformatf("case files give %0d rows and %0d packets", rows, tiles));
+    if (rows <= 0 || rows >= WORKLOAD_ROWS || tiles <= 0 || 64 * tiles >= WORKLOAD_BEATS
+        || record_count + tiles > RECORDS) begin
+      abort_run({name, " cases"}, $sformatf("case files give %0d rows and %0d packets", rows, tiles));
     end
 
-    // The bench's own sums must agree with the model's packets.
+    first = record_count;
     for (int tile = 0; tile < 65536; tile++) begin
-      tile_record[tile] = -1;
+      case_record[tile] = -1;
     end
     lane_tile = '{-1, -1, -1, -1};
     for (int row = 1; row <= rows; row++) begin
@@ -1331,10 +1326,10 @@ module tile_compositor_tb;
         logic [29:0] word;
         word = workload_rows[row][30 * lane +: 30];
         if (word[29:28] == KIND_HEADER) begin
-          if (tile_record[word[27:12]] < 0) begin
-            tile_record[word[27:12]] = new_record(int'(word[27:12]), int'(word[11:9]));
+          if (case_record[word[27:12]] < 0) begin
+            case_record[word[27:12]] = new_record(int'(word[27:12]), int'(word[11:9]));
           end
-          lane_tile[lane] = tile_record[word[27:12]];
+          lane_tile[lane] = case_record[word[27:12]];
           record_words[lane_tile[lane]]++;
           record_lanes[lane_tile[lane]][lane] = 1'b1;
         end else if (word[29:28] != KIND_IDLE && lane_tile[lane] >= 0) begin
@@ -1347,7 +1342,7 @@ module tile_compositor_tb;
       end
     end
     for (int tile = 0; tile < tiles; tile++) begin
-      record = tile_record[workload_beats[1 + 64 * tile][15:0]];
+      record = case_record[workload_beats[1 + 64 * tile][15:0]];
       if (record < 0) begin
         fail("model agreement", $sformatf("expected packet %0d has a tile the lanes never send", tile));
         continue;
@@ -1362,9 +1357,26 @@ module tile_compositor_tb;
         end
       end
     end
-    if (record_count != tiles) begin
-      fail("model agreement", $sformatf("lanes open %0d tiles, model sends %0d", record_count, tiles));
+    if (record_count - first != tiles) begin
+      fail("model agreement", $sformatf("lanes open %0d tiles, model sends %0d", record_count - first, tiles));
     end
+  endtask
+
+  task automatic run_workload();
+    int rows;
+    int tiles;
+    longint dropped;
+    longint missing;
+    longint words;
+    longint in_window;
+    realtime window_start;
+    realtime window_end;
+    real rate;
+    real drain;
+    int saturated;
+    longint spacing;
+
+    load_case("workload", rows, tiles);
 
     // Full lane rate from all four lanes.
     track_lanes = 1'b1;
@@ -1398,8 +1410,8 @@ module tile_compositor_tb;
       if (index < 0 || packets_of(tile_id) != 1) begin
         fail("workload packet", $sformatf("tile %04h left %0d times, expected once", tile_id, packets_of(tile_id)));
       end
-      if (!equal && tile_record[tile_id] >= 0) begin
-        missing += record_words[tile_record[tile_id]];
+      if (!equal && case_record[tile_id] >= 0) begin
+        missing += record_words[case_record[tile_id]];
       end
     end
     if (packet_count != tiles) begin
@@ -2990,6 +3002,205 @@ module tile_compositor_tb;
     group_done("completion order");
   endtask
 
+  // STALLS WITH THE LANES IN STEP
+  // Every lane at 1.0 GHz in phase sends single-contributor tiles of 257 words in raster order, so four
+  // tiles complete together every 289 core cycles and their packets fill 256 of them. A 48-cycle stall
+  // comes every other tile, since the 33 spare cycles of one tile do not work off its backlog, and the
+  // stalls start at phases spread over a whole tile.
+  localparam int STALL_TILES = 50;
+  localparam int STALL_PHASES = 24;
+  localparam int STALL_CYCLES = 48;
+  localparam int TILE_WORDS = 257;
+
+  task automatic run_stall();
+    int          record;
+    int          base;
+    int          offset;
+    longint      held_before;
+    longint      dropped_before [4];
+    longint      dropped_after;
+
+    // Lanes in step
+    batch_size = 0;
+    @(posedge rx_clk[0]);
+    base = lane_write[0];
+    for (int lane = 1; lane < 4; lane++) begin
+      if (lane_write[lane] != base || lane_read[lane] != lane_read[0]) begin
+        abort_run("in-step stalls set-up", "the lanes do not start from one queue position");
+      end
+    end
+    for (int tile = 0; tile < STALL_TILES; tile++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        record = new_tile(1);
+        push_contribution(lane, record, 1, TILE_WORDS - 1, ORDER_RASTER, 1'b1);
+        batch_add(record);
+      end
+    end
+    wait_lane_position(0, base);
+    for (int lane = 1; lane < 4; lane++) begin
+      if (lane_read[lane] != lane_read[0]) begin
+        fail("in-step stalls set-up", $sformatf("lane %0d sends its first word apart from lane 0", lane));
+      end
+    end
+
+    // One stall a phase
+    for (int lane = 0; lane < 4; lane++) begin
+      read_lane_dropped(lane, dropped_before[lane]);
+    end
+    for (int phase = 0; phase < STALL_PHASES; phase++) begin
+      offset = TILE_WORDS * phase / STALL_PHASES;
+      wait_lane_position(0, base + TILE_WORDS * (2 * phase + 2) + offset);
+      held_before = held_beat_cycles;
+      stall(STALL_CYCLES);
+      repeat (300) @(posedge core_clk);
+      if (held_beat_cycles == held_before) begin
+        fail("in-step stalls set-up", $sformatf("the stall %0d words into a tile held no beat", offset));
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        read_lane_dropped(lane, dropped_after);
+        if (dropped_after != dropped_before[lane]) begin
+          fail("in-step stall drops", $sformatf("a %0d-cycle stall %0d words into a tile drops %0d words of lane %0d",
+                                                STALL_CYCLES, offset, dropped_after - dropped_before[lane], lane));
+        end
+        dropped_before[lane] = dropped_after;
+      end
+    end
+    wait_quiet(150);
+
+    check_batch_exact("in-step stalls");
+    for (int lane = 0; lane < 4; lane++) begin
+      check_register($sformatf("in-step stalls LANE_DROPPED%0d", lane), REG_LANE_DROPPED + 12'(4 * lane), 32'h0);
+      check_register($sformatf("in-step stalls CORE_DROPPED%0d", lane), REG_CORE_DROPPED + 12'(4 * lane), 32'h0);
+    end
+    check_register("in-step stalls ERRORS", REG_ERRORS, 32'h0);
+    check_packet_counters("in-step stall counters");
+    group_done("48-cycle stalls with the lanes in step");
+  endtask
+
+  // RECOVERY AFTER A LONG STALL
+  // Reference traffic at the full lane rate from abutting cameras, so that every tile carries 256 pixels
+  // and the stream runs at 88% of its rate, with TIMEOUT at its reset value and one long stall. Words
+  // may be lost during the stall and the catch-up after it, and then no more. The case generator checks
+  // its case against the same stall and allowance.
+  localparam int RECOVERY_STALL_START = 3000;
+  localparam int RECOVERY_STALL_CYCLES = 1500;
+  localparam int RECOVERY_TILES_CHECKED = 60;
+
+  // Eight packets of 64 cycles and a full lane FIFO of 36 words, worked off at the read margin of 0.111
+  // words a cycle, take about 840 cycles.
+  localparam int RECOVERY_ALLOWANCE = 1000;
+
+  // A tile that completes behind the seven other slots waits for their packets and then starts its own.
+  localparam int RECOVERY_LATENCY = 8 * 64;
+
+  task automatic run_recovery();
+    int          rows;
+    int          tiles;
+    int          tile_id;
+    int          index;
+    int          boundary;
+    int          checked;
+    int          missing;
+    int          slowest;
+    int          latency;
+    int          first_row [65536];
+    int          base [4];
+    longint      start_cycle;
+    longint      dropped_catch_up;
+    longint      dropped_end;
+
+    load_case("recovery", rows, tiles);
+    check_register("recovery TIMEOUT", REG_TIMEOUT, TIMEOUT_RESET);
+    for (int row = 1; row <= rows; row++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [29:0] word;
+        word = workload_rows[row][30 * lane +: 30];
+        if (word[29:28] == KIND_HEADER && first_row[word[27:12]] == 0) begin
+          first_row[word[27:12]] = row;
+        end
+      end
+    end
+
+    // Traffic with one stall
+    for (int lane = 0; lane < 4; lane++) begin
+      base[lane] = lane_write[lane];
+    end
+    for (int row = 1; row <= rows; row++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_push(lane, workload_rows[row][30 * lane +: 30]);
+      end
+    end
+    start_cycle = core_cycle;
+    while (core_cycle < start_cycle + RECOVERY_STALL_START) begin
+      @(posedge core_clk);
+    end
+    stall(RECOVERY_STALL_CYCLES);
+    repeat (RECOVERY_ALLOWANCE) @(posedge core_clk);
+    boundary = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      boundary = lane_read[lane] - base[lane] > boundary ? lane_read[lane] - base[lane] : boundary;
+    end
+    read_dropped(dropped_catch_up);
+    wait_quiet(300);
+    read_dropped(dropped_end);
+    $display("recovery: %0d words dropped in the stall and the catch-up, %0d after it", dropped_catch_up,
+             dropped_end - dropped_catch_up);
+    if (dropped_catch_up == 0) begin
+      fail("recovery set-up", "the stall dropped no word");
+    end
+    if (dropped_end != dropped_catch_up) begin
+      fail("recovery drops", $sformatf("%0d words dropped later than %0d cycles after a %0d-cycle stall",
+                                       dropped_end - dropped_catch_up, RECOVERY_ALLOWANCE, RECOVERY_STALL_CYCLES));
+    end
+
+    // Tiles sent after the catch-up, against the model and on time
+    checked = 0;
+    missing = 0;
+    slowest = 0;
+    for (int tile = 0; tile < tiles; tile++) begin
+      tile_id = int'(workload_beats[1 + 64 * tile][15:0]);
+      if (first_row[tile_id] <= boundary) begin
+        continue;
+      end
+      checked++;
+      index = find_packet(tile_id, 0);
+      if (index < 0) begin
+        missing++;
+        continue;
+      end
+      if (packets_of(tile_id) != 1) begin
+        fail("recovery packet", $sformatf("tile %04h, sent after the catch-up, left %0d times", tile_id,
+                                          packets_of(tile_id)));
+        continue;
+      end
+      for (int beat = 0; beat < 64; beat++) begin
+        if (packet_beats[index][beat] !== workload_beats[1 + 64 * tile + beat]) begin
+          fail("recovery packet", $sformatf("tile %04h beat %0d is %016h, expected %016h", tile_id, beat,
+                                            packet_beats[index][beat], workload_beats[1 + 64 * tile + beat]));
+          break;
+        end
+      end
+      latency = int'((packet_start_time[index] - tile_done_time[tile_id]) / core_period_ns);
+      slowest = latency > slowest ? latency : slowest;
+      if (latency > RECOVERY_LATENCY) begin
+        fail("recovery packet rate", $sformatf("tile %04h began to leave %0d cycles after its last word", tile_id,
+                                               latency));
+      end
+    end
+    $display("recovery: %0d tiles sent after the catch-up, the slowest left %0d cycles after its last word", checked,
+             slowest);
+    if (missing != 0) begin
+      fail("recovery packet rate", $sformatf("%0d of the %0d tiles sent after the catch-up never left", missing, checked));
+    end
+    if (checked < RECOVERY_TILES_CHECKED) begin
+      fail("recovery set-up", $sformatf("only %0d tiles are sent after the catch-up", checked));
+    end
+    if (packets_cut != 0) begin
+      fail("recovery packets", "a packet was cut short");
+    end
+    group_done("recovery after a long stall");
+  endtask
+
   // HAZARDS
   task automatic run_hazards();
     logic [3:0]  pairs [6] = '{4'b0011, 4'b1100, 4'b0110, 4'b1001, 4'b0101, 4'b1010};
@@ -3432,6 +3643,157 @@ module tile_compositor_tb;
     group_done("register reset sweep");
   endtask
 
+  // OUTPUTS DURING RESET
+  // Each reset falls between two edges of its clock and lasts its minimum length. The outputs that it
+  // must hold low are sampled at every edge while it is asserted, as a receiving flop would take them.
+  task automatic register_reset_outputs(input string check);
+    string      names [5] = '{"s_axil_awready", "s_axil_wready", "s_axil_arready", "s_axil_bvalid", "s_axil_rvalid"};
+    string      edges [5] = '{"", "", "", "", ""};
+    logic [4:0] seen;
+
+    @(posedge cfg_clk);
+    #(0.3);
+    cfg_rst_n = 1'b0;
+    for (int step = 1; step <= CFG_RESET_CYCLES; step++) begin
+      @(posedge cfg_clk);
+      seen = {s_axil_rvalid, s_axil_bvalid, s_axil_arready, s_axil_wready, s_axil_awready};
+      for (int index = 0; index < 5; index++) begin
+        if (seen[index] !== 1'b0) begin
+          edges[index] = {edges[index], $sformatf(" %0d", step)};
+        end
+      end
+    end
+    #(0.3);
+    cfg_rst_n = 1'b1;
+    for (int index = 0; index < 5; index++) begin
+      if (edges[index] != "") begin
+        fail(check, $sformatf("%s high at cfg_clk edges%s of %0d after cfg_rst_n fell", names[index], edges[index],
+                              CFG_RESET_CYCLES));
+      end
+    end
+  endtask
+
+  task automatic run_reset_outputs();
+    int          record;
+    int          next;
+    int          waited;
+    int          aw_start;
+    int          w_start;
+    int          ar_start;
+    int          b_start;
+    string       edges;
+
+    // Core reset with a beat held
+    set_ready(1'b0);
+    record = new_tile(1);
+    push_contribution(2, record, 1, 60, ORDER_RASTER, 1'b1);
+    wait_lanes_sent();
+    waited = 0;
+    while ((packet_beat < 3 || m_axis_tvalid !== 1'b1) && waited < 400) begin
+      if (m_axis_tvalid === 1'b1 && packet_beat < 3) begin
+        ready_pulse(1);
+      end else begin
+        @(posedge core_clk);
+      end
+      waited++;
+    end
+    repeat (4) @(posedge core_clk);
+    if (m_axis_tvalid !== 1'b1 || packet_beat != 3) begin
+      abort_run("core reset outputs set-up", "no beat is held after the first three of a packet");
+    end
+    @(posedge core_clk);
+    #(0.3);
+    core_rst_n = 1'b0;
+    edges = "";
+    for (int step = 1; step <= CORE_RESET_CYCLES; step++) begin
+      @(posedge core_clk);
+      if (m_axis_tvalid !== 1'b0) begin
+        edges = {edges, $sformatf(" %0d", step)};
+      end
+    end
+    #(0.3);
+    core_rst_n = 1'b1;
+    sent_since_clear = 0;
+    flagged_since_clear = 0;
+    if (edges != "") begin
+      fail("m_axis_tvalid in core reset", $sformatf("high at core_clk edges%s of %0d after core_rst_n fell", edges,
+                                                    CORE_RESET_CYCLES));
+    end
+    wait_ready("core reset outputs");
+    set_ready(1'b1);
+    next = new_tile(1);
+    push_contribution(2, next, 1, 256, ORDER_RASTER, 1'b1);
+    wait_quiet(150);
+    check_absent("tile held in a core reset", record);
+    check_exact("tile after a core reset with a beat held", next);
+    check_register("core reset outputs STATUS", REG_STATUS, STATUS_READY);
+    check_packet_counters("core reset outputs counters");
+    group_done("stream output during a core reset");
+
+    // Register reset with a write response held
+    write_register(REG_LATE_WINDOW, 32'h0000_5678);
+    aw_start = aw_count;
+    w_start = w_count;
+    cfg_step();
+    s_axil_awaddr = REG_TIMEOUT;
+    s_axil_wdata = 32'h0000_2222;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_bready = 1'b0;
+    waited = 0;
+    while ((s_axil_awvalid || s_axil_wvalid || s_axil_bvalid !== 1'b1) && waited < 32) begin
+      cfg_step();
+      waited++;
+      if (aw_count != aw_start) begin
+        s_axil_awvalid = 1'b0;
+      end
+      if (w_count != w_start) begin
+        s_axil_wvalid = 1'b0;
+      end
+    end
+    repeat (2) cfg_step();
+    if (s_axil_bvalid !== 1'b1 || s_axil_awvalid || s_axil_wvalid) begin
+      abort_run("register reset outputs set-up", "no write response is held");
+    end
+    register_reset_outputs("register port in a register reset with a write response held");
+    b_start = b_count;
+    s_axil_bready = 1'b1;
+    check_register("register reset with a write response held TIMEOUT", REG_TIMEOUT, TIMEOUT_RESET);
+    s_axil_bready = 1'b0;
+    if (b_count != b_start) begin
+      fail("register reset with a write response held", "the write response is still pending after cfg_rst_n");
+    end
+    check_register("register reset with a write response held LATE_WINDOW", REG_LATE_WINDOW, LATE_WINDOW_RESET);
+    group_done("write response during a register reset");
+
+    // Register reset with read data held
+    ar_start = ar_count;
+    cfg_step();
+    s_axil_araddr = REG_ID;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b0;
+    waited = 0;
+    while ((s_axil_arvalid || s_axil_rvalid !== 1'b1) && waited < 32) begin
+      cfg_step();
+      waited++;
+      if (ar_count != ar_start) begin
+        s_axil_arvalid = 1'b0;
+      end
+    end
+    repeat (2) cfg_step();
+    if (s_axil_rvalid !== 1'b1 || s_axil_arvalid) begin
+      abort_run("register reset outputs set-up", "no read data is held");
+    end
+    register_reset_outputs("register port in a register reset with read data held");
+    check_register("register reset with read data held TIMEOUT", REG_TIMEOUT, TIMEOUT_RESET);
+    write_register(REG_TIMEOUT, 32'h0000_3333);
+    check_register("register reset with read data held, write after it", REG_TIMEOUT, 32'h0000_3333);
+    write_register(REG_TIMEOUT, TIMEOUT_RESET);
+    check_register("register reset with read data held ID", REG_ID, ID_VALUE);
+    group_done("read data during a register reset");
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -3448,6 +3810,9 @@ module tile_compositor_tb;
       "errors": run_errors();
       "registers": run_registers();
       "hazards": run_hazards();
+      "stall": run_stall();
+      "recovery": run_recovery();
+      "reset_outputs": run_reset_outputs();
       default: abort_run("plusargs", $sformatf("unknown test %s", test_name));
     endcase
     finish_run();
