@@ -35,15 +35,12 @@ global_place:
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory -j3 placed_checks
 
-# OpenSTA passes no clock through a clock gate whose test enable is held at 1, so the shift
-# mode's endpoints are left to sign-off.
 CHECKED_SDC := flow/tile_compositor.sdc constraints/func.sdc constraints/shift.sdc
 
 placed_checks: $(addprefix placed_check-,$(basename $(notdir $(CHECKED_SDC))))
 
 placed_check-%:
 	CHECK_ODB=$(RESULTS)/3_3_place_gp.odb CHECK_SDC=$(filter %/$*.sdc,$(CHECKED_SDC)) \
-	  CHECK_ENDPOINTS=$(if $(filter shift,$*),0,1) \
 	  $(ORFS) run RUN_SCRIPT=flow/checks.tcl RUN_LOG_NAME_STEM=checks_$* > $(WORK_HOME)/checks_$*.log 2>&1 \
 	  || { tail -40 $(WORK_HOME)/checks_$*.log; exit 1; }
 	grep -E '^(PASS|FAIL)|^(tns|wns|worst)' $(WORK_HOME)/checks_$*.log

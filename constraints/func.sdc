@@ -102,18 +102,6 @@ foreach lane $lanes {
   set_input_delay {*}$lane_clock -min 0.0 [get_ports rx_rst_n$lane]
 }
 
-# An asserted reset pulls the stream valid and the AXI4-Lite handshakes low through the cleared
-# stage of its synchronizer, ahead of the retimed reset, so this path has no clock edge to meet.
-# It is bounded to 250 ps inside the block, on top of the budgets outside, and has no hold check.
-# The bench checks these ports low at every edge while each reset is asserted.
-set quiet_inside 250.0
-set stream_quiet [get_ports m_axis_tvalid]
-set register_quiet [get_ports {s_axil_awready s_axil_wready s_axil_arready s_axil_bvalid s_axil_rvalid}]
-set_max_delay [expr {0.45 * $core_period + $quiet_inside + 400.0}] -ignore_clock_latency -from [get_ports core_rst_n] -to $stream_quiet
-set_false_path -hold -from [get_ports core_rst_n] -to $stream_quiet
-set_max_delay [expr {0.45 * $cfg_period + $quiet_inside + 980.0}] -ignore_clock_latency -from [get_ports cfg_rst_n] -to $register_quiet
-set_false_path -hold -from [get_ports cfg_rst_n] -to $register_quiet
-
 # SCAN PORTS
 if {![info exists ::scan_free]} {
   set_input_delay {*}$core_clock -max [expr {0.45 * $core_period}] [get_ports {scan_en scan_mode}]

@@ -15,8 +15,8 @@ set_clock_uncertainty -setup 300.0 [all_clocks]
 set_clock_uncertainty -hold 8.0 [all_clocks]
 
 # SCAN ON
-# shift mode holds scan enable and test mode high for the whole test
-set_case_analysis 1 [get_ports scan_en]
+# Test mode stays high for the whole test. Scan enable switches between shift and capture and
+# is timed at its port below.
 set_case_analysis 1 [get_ports scan_mode]
 
 # BOUNDARY
@@ -51,14 +51,16 @@ set outside [expr {0.30 * $shift_period}]
 set core_clock [at_mean_arrival core_clk]
 set cfg_clock [at_mean_arrival cfg_clk]
 
+set clock_arrivals [dict create core_clk $core_clock cfg_clk $cfg_clock]
 foreach lane $lanes {
   set lane_clock [at_mean_arrival rx_clk$lane]
+  dict set clock_arrivals rx_clk$lane $lane_clock
   set lane_inputs [get_ports [list rx_data${lane}* rx_ctl$lane rx_rst_n$lane]]
   set_input_delay {*}$lane_clock -max $outside $lane_inputs
   set_input_delay {*}$lane_clock -min 0.0 $lane_inputs
 }
 
-set core_inputs [get_ports {m_axis_tready core_rst_n scan_en scan_mode}]
+set core_inputs [get_ports {m_axis_tready core_rst_n scan_mode}]
 set core_outputs [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
 set_input_delay {*}$core_clock -max $outside $core_inputs
 set_input_delay {*}$core_clock -min 0.0 $core_inputs
@@ -72,10 +74,31 @@ set_input_delay {*}$cfg_clock -min 0.0 $cfg_inputs
 set_output_delay {*}$cfg_clock -max $outside $cfg_outputs
 set_output_delay {*}$cfg_clock -min 0.0 $cfg_outputs
 
+# SCAN ENABLE
+# Scan enable reaches the scan flops and clock gates of all six domains, so it has the port
+# budget against each clock.
+set scan_enable [get_ports scan_en]
+dict for {clock arrival} $clock_arrivals {
+  set_input_delay {*}$arrival -add_delay -max $outside $scan_enable
+  set_input_delay {*}$arrival -add_delay -min 0.0 $scan_enable
+}
+
+# The lanes meet each other and cfg_clk only at scan enable's pins. The chip keeps scan enable
+# within its budget against every clock at once, so those pins are checked for hold against their
+# own clock only, since a launch against another tree would only add the difference between the
+# trees' mean arrivals. Setup keeps every launch. The same exceptions through scan_en would find
+# no path in OpenSTA once a search between two clocks has run, so they are set between the clocks.
+set lane_clocks [lmap lane $lanes { string cat rx_clk $lane }]
+foreach clock $lane_clocks {
+  set others [lsearch -all -inline -exact -not [concat cfg_clk $lane_clocks] $clock]
+  set_false_path -hold -from [get_clocks $clock] -to [get_clocks $others]
+}
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks $lane_clocks]
+
 # Chains 0 to 3 shift on the lane clocks, chain 4 on cfg_clk and chains 5 to 11 on core_clk
 foreach chain {0 1 2 3 4 5 6 7 8 9 10 11} {
   if {$chain < 4} {
-    set chain_clock [at_mean_arrival rx_clk$chain]
+    set chain_clock [dict get $clock_arrivals rx_clk$chain]
   } elseif {$chain == 4} {
     set chain_clock $cfg_clock
   } else {

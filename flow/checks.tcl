@@ -31,14 +31,12 @@ foreach query $::unmatched {
 # UNCONSTRAINED ENDPOINTS
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
-if {$::env(CHECK_ENDPOINTS)} {
-  check_setup -verbose -unconstrained_endpoints -no_clock -loops > $report_stem.setup.txt
-  set findings [open $report_stem.setup.txt]
-  set text [string trim [read $findings]]
-  close $findings
-  if {$text ne ""} {
-    lappend failures "check_setup: [lindex [split $text \n] 0] (see $report_stem.setup.txt)"
-  }
+check_setup -verbose -unconstrained_endpoints -no_clock -loops > $report_stem.setup.txt
+set findings [open $report_stem.setup.txt]
+set text [string trim [read $findings]]
+close $findings
+if {$text ne ""} {
+  lappend failures "check_setup: [lindex [split $text \n] 0] (see $report_stem.setup.txt)"
 }
 
 # MACROS
