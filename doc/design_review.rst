@@ -127,7 +127,32 @@ Second review
      - A combined close-and-header word carries the closed ID as its tag and the new header in its payload.
      - ``errors`` (overflow followed at once by a header)
    * - S5
-     - Lanes in step with tiles of 257 words lose words after about 73 cycles of output stall, not the 250 first stated.
+     - Lanes in step with tiles of 257 words lose words after about 73 cycles of output stall, not the 250 first stated. Counted with the window and prefetch stage already full behind a waiting header and with the drain's start-up, 42 to 48 cycles lose words at phases between the four that a test tried.
      - moderate
-     - The specification states 48 cycles at any phase and about 250 only for evenly staggered lanes.
-     - ``backpressure`` (48 cycles with the lanes in step)
+     - The specification states 48 cycles at any phase and 200 for evenly staggered lanes. The drain starts after 5 quiet cycles, and a slot is clean from the cycle after the drain's last request, the zero writes still in flight reaching the next tile through the forwarding of drain writes.
+     - ``stall`` (48 cycles with the lanes in step at 24 phases of a tile), ``backpressure``, pipeline model (drain zero write as a bypass source)
+
+Cases after release
+-------------------
+
+These cases were found on the released design and are repaired in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Reference traffic with one output stall of 700 to 2,000 cycles. Headers that find a full FIFO are dropped unseen, tiles with their other contributions accepted hold slots until the time-out, every FIFO overflows behind headers that wait for a slot, and the block goes on dropping nearly every word after the stall.
+     - serious
+     - A lost header reaches the scheduler as a record that ends its contribution with lost words. The receiver keeps the first and the latest of an overflow. A record joins its tile's open slot, opens none, and marks a tile that holds no slot as failed.
+     - ``recovery`` (1,500-cycle stall at the reset ``TIMEOUT``, no word dropped after the catch-up)
+   * - P2
+     - A packet held on the stream, or an AXI4-Lite response held, when its reset is asserted. The retimed reset reaches the output registers three edges after the assertion, so ``m_axis_tvalid`` and the AXI4-Lite valids and readies stay high for three edges.
+     - moderate
+     - Those ports are ANDed with the reset synchronizer's second stage, which the assertion clears at once.
+     - ``reset_outputs`` (each case, the ports checked at every edge while the reset is asserted)

@@ -115,24 +115,26 @@ asserted. The lengths and effects are those of the Interface note, section Reset
      - 16 cycles
      - slots, pipes, drain, stream output, core counters and errors, the read side of every lane
        FIFO, and ``LANE_DROPPED<k>`` through the reset handshake
-     - ``m_axis_tvalid`` is low. Lane words are dropped until the handshake ends, and each
-       receiver then discards words up to the next header.
+     - ``m_axis_tvalid`` is low from the first edge after the assertion. Lane words are dropped
+       until the handshake ends, and each receiver then discards words up to the next header.
    * - ``cfg_rst_n``
      - ``cfg_clk``
      - 8 cycles
      - ``TIMEOUT``, ``LATE_WINDOW`` and the AXI4-Lite port
-     - ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low, and no response is
+     - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and
+       ``s_axil_rvalid`` are low from the first edge after the assertion, and no response is
        pending after the reset.
    * - ``rx_rst_n<k>``
      - ``rx_clk<k>``
      - 16 cycles
      - lane k's capture, framing and the write side of its FIFO, and ``LANE_DROPPED<k>``
      - Words on lane k are dropped. The core ends lane k's open contribution as reset and
-       discards the words still in its FIFO.
+       discards the words still in its FIFO, a header that waits for a slot among them.
 
-After ``core_rst_n`` is released the core clears its 8 slots in 128 cycles and then sets the core
-ready bit of ``STATUS``. A lane sets its ready bit about 8 ``core_clk`` cycles after a core reset
-and 5 ``rx_clk`` cycles after a lane reset, and takes words again at the latest from then on.
+After ``core_rst_n`` is released the core clears its 8 slots and sets the core ready bit of
+``STATUS`` at most 140 ``core_clk`` cycles later. After ``rx_rst_n<k>`` is released, lane k takes
+words again at most 17 ``rx_clk<k>`` cycles later, which is the bound the warp die can use, since
+it cannot read ``STATUS``. The lane's ready bit follows at most 20 cycles after the release.
 
 Port budgets
 ------------
@@ -175,7 +177,7 @@ The storage neighbour must keep its stalls within the limit of the Interface not
 Back-pressure: "With all four lanes at the full rate and tiles of 257 words or more, the block
 rides out ``m_axis_tready`` held low for up to 48 consecutive ``core_clk`` cycles without dropping
 a word, for any phase of the lanes." Longer stalls drop words, which are counted and flagged on
-their tiles' packets.
+their tiles' packets, and the losses end with the backlog of the stall.
 
 Scan
 ----

@@ -211,10 +211,12 @@ Lane rules
 * A header that arrives while the bit is set ends the open contribution as lost-last, and opens the new one.
 * When a word of an open contribution cannot be stored, because the lane FIFO is full, the word is dropped and counted, and the rest of the contribution up to its last pixel is discarded and counted. The contribution ends as lost-words.
 * A lane reset, or a core reset, ends the open contribution as reset, and the receiver discards words until the next header.
+* A header that cannot be stored, because the lane FIFO is full, is dropped and counted with its contribution, and the contribution ends as lost-words. Of the headers lost in one overflow the lane passes on the first and the latest once the FIFO has room. Such a header opens no slot: it joins its tile's open slot, and a tile that holds no slot is remembered as failed (Tiles and slots). A tile with an accepted contribution that lost another header of the same overflow waits for its time-out.
 * A contribution that ends in any of these ways still counts as one arrival of its tile, and the tile's packet carries the reason as a flag.
 
 The lane FIFO holds 32 words and the core reads it at up to one word per ``core_clk`` cycle, against 0.889 arriving.
 Words are never dropped at the full lane rate unless the core has no free slot for a new tile or the stream output is held off.
+This holds for the pixel orders of the reference workload (Specification, section Reference workload). No rate is promised for orders whose pixels pile onto one bank across the lanes.
 
 Tiles and slots
 ---------------
@@ -222,15 +224,17 @@ Tiles and slots
 A tile is 16x16 pixels. Every pixel adds weight x intensity to a 22-bit sum and its weight to a 10-bit sum.
 A tile waits in one of 8 slots until its arrivals (contributions ended, normally or not) equal its expected count.
 It is then normalized and sent, and its slot is cleared for reuse.
+At most 8 tiles may be in progress, from a tile's first header until its last contribution ends. With more, every lane's oldest word can be a header that waits for a slot that only the contributions queued behind those headers could free.
 
 * The first header of a tile allocates a free slot and sets the expected count. A header whose tile is already in a slot that is still open joins it.
 * A joining header with a different expected count sets the mismatch flag. The expected count stays that of the first header.
 * A header that finds no free slot waits, and its lane waits behind it. Words that then overflow the lane FIFO are dropped.
+* The order in which waiting headers of different tiles on different lanes are served as slots free is free. Under overload one lane can be served far less often than the others.
 * A malformed header is dropped and counted in ``MALFORMED``, and the pixels of its contribution are dropped and counted.
 * A slot times out ``TIMEOUT`` cycles of ``core_clk`` after its allocation, unless it completed before. The tile is then sent with the time-out flag, with the arrivals it has.
 * Once a slot is no longer open, words of its tile are dropped and counted, and so are the contributions whose headers arrive while the slot is complete or draining.
 * Every header of a tile must carry the tile's true contributor count. A tile whose first header gives too low a count leaves early with a clean packet, and a contribution that arrives after its slot has been cleared opens the tile again.
-* The IDs of the last eight tiles that ended by time-out or mismatch are remembered for ``LATE_WINDOW`` cycles of ``core_clk``. A header of such a tile within that time is treated as malformed but counted in ``LATE`` instead, so no tile leaves twice. After that time the ID may open a new tile.
+* The IDs of the last eight tiles that ended by time-out or mismatch are remembered for ``LATE_WINDOW`` cycles of ``core_clk``. A header of such a tile within that time is treated as malformed but counted in ``LATE`` instead, and sets ``ERRORS`` bit 7, not bit 0, so no tile leaves twice. After that time the ID may open a new tile.
 * Two lanes that present headers of one tile in the same cycle share one slot. The lane with the lower number is served first.
 * Tiles are sent in the order in which they complete. Tiles that complete in the same cycle are sent in the order of their slot numbers.
 * The same pixel address may be sent by several contributions, and its sums then add. The order in which the lanes' pixels are added is free, since the sums commute.
@@ -284,14 +288,14 @@ Beat 0 is the header.
    * - 29
      - lost last (a contribution ended by a header while open)
    * - 33:30
-     - contributing lanes in release 1.1, 0 in release 1.0
+     - contributing lanes (0 in release 1.0)
    * - 63:34
      - 0
 
-In release 1.1, bit 30+k of the header is set when a header from lane k allocated the tile's slot or joined it.
+Bit 30+k of the header is set when a header from lane k allocated the tile's slot or joined it.
 The bits are cleared when the slot is allocated, so a tile that opens again reports only the lanes of its new slot.
 A header that is dropped (malformed, late, or of a tile whose slot is complete or draining) sets no bit.
-A header that waits for a free slot sets its bit when it is served.
+A header that waits for a free slot sets its bit when it is served, and a header lost at a full FIFO that joins its tile's slot sets its bit too.
 A contribution that ends early (lost words, lost last or reset) keeps the bit that its header set.
 The storage neighbour can read the field to find a camera that has stopped sending.
 
@@ -312,7 +316,7 @@ Back-pressure
 ~~~~~~~~~~~~~
 
 With all four lanes at the full rate and tiles of 257 words or more, the block rides out ``m_axis_tready`` held low for up to 48 consecutive ``core_clk`` cycles without dropping a word, for any phase of the lanes.
-With the lanes' tile boundaries evenly staggered it rides out about 250 cycles.
+With the lanes' tile boundaries evenly staggered (64 words apart) it rides out 200 cycles at any phase.
 Longer stalls fill the slots and the lane FIFOs, and the words that overflow are dropped, counted, and flagged on their tile's packet.
 
 Over any run of more than eight tiles, the block keeps up only if tiles carry at least 228 pixels on average, since each packet takes 64 beats.
@@ -323,7 +327,7 @@ Registers
 The registers are 32 bits wide at 4-byte aligned addresses. ``wstrb`` selects bytes of a write.
 A read of an unmapped address returns 0 with ``SLVERR``, and a write to one is ignored with ``SLVERR``.
 A write to a read-only register is ignored with ``OKAY``.
-The port takes one read and one write at a time. When a read and a write of one address are accepted in the same ``cfg_clk`` cycle, the read returns the value before the write.
+The port takes one read and one write at a time. When a read and a write of one address are accepted in the same ``cfg_clk`` cycle, the read returns the value before the write. A read accepted in a later cycle than the address and data of a write returns the written value.
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +341,7 @@ The port takes one read and one write at a time. When a read and a write of one 
      - ``ID``
      - R
      - 0x54430101
-     - block identifier and version: 0x54430101 in release 1.1, 0x54430100 in release 1.0
+     - block identifier and version: 0x54430101 since release 1.1, 0x54430100 in release 1.0
    * - 0x004
      - ``CONTROL``
      - W
@@ -352,7 +356,7 @@ The port takes one read and one write at a time. When a read and a write of one 
      - ``TIMEOUT``
      - RW
      - 0x010000
-     - [23:0] slot time-out in ``core_clk`` cycles, 0 for none
+     - [23:0] slot time-out in ``core_clk`` cycles; 0 for none, for test only: a tile that misses a contribution then holds its slot until a core reset
    * - 0x010
      - ``LATE_WINDOW``
      - RW
@@ -399,6 +403,7 @@ Address bits [1:0] are ignored and reserved bits read 0.
 ``STATUS`` follows its sources one or two ``core_clk`` cycles late.
 An error in the same cycle as a write of 1 to its ``ERRORS`` bit leaves the bit set.
 ``ERRORS`` bit 8 is set when a ``LANE_DROPPED<k>`` value changes to a value other than 0.
+``ERRORS`` bits 1 to 6 are set from a tile's flags when the tile's drain starts, not when the event happens in its slot, so a tile that waits behind others has not yet set them.
 The port accepts a read or write at most every third ``cfg_clk`` cycle, since ready stays low until the response has been taken.
 ``TIMEOUT`` and ``LATE_WINDOW`` take effect for slots allocated, and IDs remembered, after the write.
 A clear of the counters and a count in the same cycle leave the counter at 0.
@@ -426,11 +431,12 @@ Every reset is asserted asynchronously and released through a synchronizer in it
    * - ``rx_rst_n<k>``
      - 16 ``rx_clk<k>`` cycles
      - lane k's capture, framing and the write side of its FIFO, and ``LANE_DROPPED<k>``
-     - the core ends lane k's contribution as reset and discards the words still in its FIFO
+     - the core ends lane k's contribution as reset and discards the words still in its FIFO, including a header that waits for a slot, which opens no tile
 
-* After ``core_rst_n`` is released the core clears the 8 slots in 128 cycles and then sets ``STATUS`` core ready. Each lane sets its ready bit once the FIFO pointers of both sides are cleared, about 8 ``core_clk`` cycles after a core reset and 5 ``rx_clk`` cycles after a lane reset.
-* Words that arrive on a lane while its reset is asserted, or while the handshake after a reset of either side is in progress, are dropped. The lane takes words again at the latest when its ready bit is set, and a word taken before the core is ready waits in the FIFO.
+* After ``core_rst_n`` is released the core clears the 8 slots and sets ``STATUS`` core ready at most 140 ``core_clk`` cycles later. The first slot is usable at most 26 cycles after the release.
+* After ``rx_rst_n<k>`` is released, lane k takes words again at most 17 ``rx_clk<k>`` cycles later and sets its ready bit at most 20 cycles later. After a core reset each lane sets its ready bit once the FIFO pointers of both sides are cleared, about 8 ``core_clk`` cycles after the release.
+* Words that arrive on a lane while its reset is asserted, or while the handshake after a reset of either side is in progress, are dropped. Whether they count in ``LANE_DROPPED<k>`` is free. The pixels that the receiver then discards up to the next header count there. A word taken before the core is ready waits in the FIFO.
 * The minimum lengths cover the other side's response as well: a core reset must last until the lane side has stopped writing (4 ``core_clk`` cycles), and a lane reset until the drop count is cleared (9 ``rx_clk`` cycles).
-* During ``core_rst_n``, ``m_axis_tvalid`` is low. During ``cfg_rst_n``, ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low and no response is pending after it.
+* From the first edge after ``core_rst_n`` is asserted until it is released, ``m_axis_tvalid`` is low. From the first edge after ``cfg_rst_n`` is asserted, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are low, and no response is pending after the reset.
 * The resets are independent, and may be asserted alone or together in any order.
 * A register access in the first ``cfg_clk`` cycle after ``cfg_rst_n`` is released is accepted as usual.

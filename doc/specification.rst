@@ -88,8 +88,9 @@ Units
      - 3,000
 
 The budget adds up to about 48,000 cells with ``PIPES`` = 4.
-``PIPES`` may be 4 to 6 and is set from the first synthesis to come nearest 48,000 cells.
-That synthesis gave 45,395 cells with four pipes and 47,893 with five, so ``PIPES`` is 5. The count per unit is in the run records.
+``PIPES`` was set from the first synthesis to come nearest 48,000 cells, which gave 45,395 cells with four pipes and 47,893 with five, so ``PIPES`` is 5. The count per unit is in the run records.
+The lane rule of the interface (no word dropped at the full lane rate while a slot is free and the stream runs) holds with five pipes.
+Four fall short: full tiles split into four contributions of 64 pixels on random addresses, one to each lane in turn, drop 26 to 76 words in 400 tiles with slots free and the stream running, where five drop none.
 
 Memories
 --------
@@ -137,10 +138,17 @@ Idle words are never stored, so the fourth kind code is used for a close word.
    * - 43:28
      - tag, the tile ID of the contribution (a close carries the ID that it closes)
    * - 27:0
-     - payload as received; for a close, [27:12] the tile ID of a header that follows, [11:9] its count, [8] a header follows, [2] reset, [1] lost words, [0] lost last
+     - payload as received; for a close, [27:12] the tile ID of a header that follows, [11:9] its count, [8] a header follows, [3] the header that follows lost its contribution, [2] reset, [1] lost words, [0] lost last
 
 A close owed and a header arriving in the same ``rx_clk`` cycle are written as one combined word, because the FIFO takes one word a cycle and the lane cannot be stalled.
 The reader performs the close and then the header.
+
+A header that finds the FIFO full is kept as a lost header, and its contribution's words are dropped and counted.
+The receiver keeps the first lost header of an overflow and the latest, which a later loss replaces, and writes them as combined words with bit 3 set once the FIFO has room, ahead of any new word.
+A header that arrives while they are still owed becomes a lost header too, so the receiver needs no second write in a cycle.
+The reader presents a lost header like any header and ends it at once as an arrival with lost words.
+The scheduler never opens a slot for it. When its tile holds an open slot it joins that slot, and when its tile holds none, the tile ID goes into the failed-ID list, so that the tile's other contributions are dropped instead of waiting for it.
+A tile that lost a third header in one overflow, between the first and the latest, still waits for its time-out if another of its contributions was accepted.
 
 Bank word and bank map
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -215,12 +223,12 @@ Slot states
 
 A slot is dirty, clean, open, complete or draining.
 
-* A core reset marks all eight slots dirty. The drain clears a dirty slot with all eight banks in parallel in 16 cycles, so the first slot is usable 16 cycles after reset and all eight after 128.
+* A core reset marks all eight slots dirty. The drain clears a dirty slot with all eight banks in parallel in 16 cycles. Counted from the release of ``core_rst_n``, the first slot is usable at most 26 cycles later and all eight at most 140 cycles later (23 and 136 in the bench), since the clear starts only after the reset's synchronizer and the drain's start.
 * Only a clean slot is allocated. The first header of a tile opens it.
 * A slot leaves the open state when its arrivals equal its expected count, or when its time-out expires. From then on words of its tile are dropped and counted.
-* The slot joins the completion queue when it leaves the open state, so tiles leave in that order. Its drain starts only once no pixel has been dispatched to it for 8 cycles, so every write in flight has landed (5 would be enough).
+* The slot joins the completion queue when it leaves the open state, so tiles leave in that order. Its drain starts only once no pixel has been dispatched to it for 5 cycles, so the drain's first request comes at least 11 cycles after the slot's last dispatch, where the pipeline model needs five.
 * A header whose tile is still held by a slot that is complete or draining is dropped with its contribution, so the tile cannot open a second time behind its own drain.
-* The drain takes slots from the queue in order. A slot is clean again once the drain's last zero write has landed.
+* The drain takes slots from the queue in order. A slot is clean from the cycle after the drain's last request, before its zero writes have landed. A pixel of the next tile is picked at least three cycles after that request, and the forwarding of drain writes (Accumulate pipeline) gives it the zero.
 * The drain reads row r in four requests. Request n takes bank pair k = n XOR r[2:1] (banks 2k and 2k+1), which gives columns 2n, 2n+1, 2n+8 and 2n+9 of the row, so the reducer's row buffer fills in column order and is never overwritten early at a tile boundary.
 * The normalizer computes floor((A + floor(W/2)) / W) as q + [2r >= W], where q and r are the quotient and remainder of A / W, with one restoring step per stage (13 stages). The value saturates when A[21:12] >= W.
 * The IDs of the last eight tiles that ended by time-out or mismatch are kept for ``LATE_WINDOW`` cycles, and late contributions to them are dropped. The entry expires so that a later exposure can use the ID again. ``LATE_WINDOW`` must be longer than the greatest lateness of a contribution and shorter than the shortest reuse interval of a tile ID, which is about 4.2 ms of full-rate traffic for 65,536 IDs at one tile every 64 ns.
@@ -258,17 +266,36 @@ Throughput and margins
 
 The link sends one 64-beat packet per 64 cycles whatever the tile's coverage, so a long run of sparse tiles (the edge of the camera field) fills the slots.
 The workload bound holds over any run longer than the slot buffer, and the sustained bench run checks its workload against it.
+Packets that queue leave one per 64 cycles. A packet that starts on an idle link has its header beat about 27 cycles after the tile's last word has reached the pins, and takes 80 cycles from its header beat to its last beat, because its data beats wait for the normalizer pipeline.
+
+Reference workload
+~~~~~~~~~~~~~~~~~~
+
+The rate of 3.556 words per core cycle is stated for the reference workload, which ``scripts/make_cases.py`` writes for the sustained bench run.
+
+* Each lane first sends three single-contributor full tiles, all four lanes in step.
+* Then each tile has one to four cameras, drawn with these shares: one camera covering the whole tile 12%, one camera covering it up to an edge 2 to 7 pixels in 10%, two cameras split at a row or column with 2 to 8 pixels of overlap 22%, two cameras both covering the whole tile 8%, three cameras (one half, the other half split again) 18%, four quadrants 20%, and four cameras all covering the whole tile 10%. Cut positions lie between pixels 5 and 11, and feathers span 4, 6 or 8 pixels.
+* Each camera sends its pixels in raster order (40%), column order (30%) or a random order (30%).
+* Each contribution goes to one of the lanes with the fewest words queued, one lane per camera of a tile.
+* The lanes never idle until the run ends.
+
+The lane rule of the interface is stated for these pixel orders. An order that puts the pixels of all four lanes into one bank at once (every other pixel at row 7i mod 16, column (5 floor(i/16) + i) mod 16, for instance) drops about half of the words with slots free and the stream running, and no rate is promised for it.
 
 Back-pressure
 ~~~~~~~~~~~~~
 
 When ``m_axis_tready`` is low, the drain stops, completed tiles wait in their slots and new headers find no free slot.
-A lane whose header waits fills its FIFO and window at 0.889 words per cycle.
-The FIFO (32 words, about 29 usable behind the pointer synchronizers), the prefetch stage and the window hold about 36 words, or about 40 cycles of lane traffic.
-In the worst phase, four lanes in step with single-contributor tiles of 257 words, all four need new slots in the same cycle after four drains that a stall has pushed back, and the last lane waits for three drains beyond the stall.
-This gives about 33 + 40 = 73 cycles of stall before a word is lost, less the drain's own overhead, so we state 48 cycles at any phase.
-With the lanes' tile boundaries evenly staggered the slack of the other slots adds up to about 250 cycles.
-A storage neighbour that needs more must be told that words are then lost and flagged.
+A waiting header is the oldest word of its window, so the window and the prefetch stage already hold the pixels behind it, and only the FIFO's free space, about 27 words or 30 cycles of lane traffic, absorbs the wait.
+The worst phase is four lanes in step with single-contributor tiles of 257 words.
+Four tiles complete together every 289 cycles, and their next headers take the four free slots.
+The first drain starts 5 cycles after completion and its slot is clean about 73 cycles after completion. The other three follow 64 cycles apart, so the fourth slot is clean after about 265 cycles, some 24 cycles before the headers of the following burst.
+A stall during those drains pushes all of them back, and the last lane's header then waits, which leaves about 24 + 30 cycles less the two-cycle lookup before its FIFO overflows.
+The bench run ``stall`` checks 48 cycles at 24 phases of a tile. Run by hand with other lengths and phases, it lost no word with 48 cycles at every word of a tile or with 50 cycles at its 24 phases, and lost words at one phase with 51, so we state 48 cycles at any phase.
+With the lanes' tile boundaries staggered by 64 words the other slots' slack adds to this. In the same run with the lanes staggered, no word was lost for stalls of 225 cycles at every seventh word of a tile, and 250 cycles lost words at every phase tried, so we state 200 cycles.
+
+After a longer stall the slots and FIFOs drain at the tile service rate. The lost headers that reach the scheduler (Lane FIFO word) end their tiles' waits, so the loss ends with the backlog.
+In the bench run ``recovery`` (reference traffic, a stall of 1,500 cycles, ``TIMEOUT`` at its reset value) no word is dropped from 1,000 cycles after the stall on.
+A storage neighbour that needs more than 48 cycles must be told that words are then lost and flagged.
 
 Clocks
 ------
@@ -321,6 +348,9 @@ Every reset is asserted asynchronously and released through a two-flop synchroni
 The synchronizer's output passes through two more flops without asynchronous reset, and only that result resets the domain, synchronously.
 An assertion close to a clock edge then reaches every flop of the domain in the same cycle.
 Flops use synchronous reset, because no ASAP7 scan flop has an asynchronous reset.
+The retimed reset reaches the domain up to three edges after the assertion, so the ports that must be quiet in reset (``m_axis_tvalid``, and ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid``) are ANDed with the synchronizer's second stage, which the assertion clears at once.
+A handshake on those ports therefore also needs the gated signal, so no transfer is taken in those edges.
+OpenSTA times no path through a flop's clear, so the assertion path to the ports is not timed. The bench checks them at every edge while each reset is asserted, and the release path from the second stage is timed as a register output.
 
 A reset of one side of a lane FIFO never clears a pointer or count that the other side is still reading.
 The reset side sends a request that stops the far reader or writer, the far side acknowledges, both pointers and the count base are cleared, and the far side resumes once the cleared value has passed its synchronizer.
@@ -348,6 +378,11 @@ The minimum reset lengths in the interface note cover each domain's own synchron
 A round trip started by a lane takes 5 to 7 ``rx_clk`` and 6 to 9 ``core_clk`` cycles, about 10 to 15 ns, and about 18 ns when every synchronizer takes its extra cycle.
 A core reset must last 4 ``core_clk`` cycles, so that the stop has reached the lane's hold before the core acts on the acknowledge, and a lane reset 9 ``rx_clk`` cycles, so that the drop count clears inside the reset.
 The interface states 16 cycles for both, which leaves a margin of four and almost two.
+
+The lane keeps its request set while its reset is asserted, so the core repeats the round until the release has passed the lane's reset synchronizer, 5 ``rx_clk`` cycles at most.
+The request is cleared only while the lane's hold is high after that, so a release that comes just after a round's hold has fallen needs one more round.
+The rest of the first round (the core sees the acknowledge fall) and the new round up to the hold falling take at most 6 ``core_clk`` and 6 ``rx_clk`` cycles, and the lane's ready bit follows 3 ``core_clk`` cycles later.
+So the lane takes words again at most 17 ``rx_clk`` cycles after ``rx_rst_n<k>`` is released and sets its ready bit at most 20 cycles after it. The bench saw the ready bit at most 16 cycles after the release, over reset lengths of 16 to 55 cycles.
 
 Idle power
 ~~~~~~~~~~
@@ -395,29 +430,13 @@ Clock trees
 * The tree builder balances gated branches coarsely. After the tree, a ``core_clk`` or ``cfg_clk`` gate whose registers' mean arrival lies more than 15 ps from the clock's mean is moved to the tree net that makes up the difference (up to three rounds, since the new wire changes the arrival too). The lane FIFOs' read gates at the west edge are the main case.
 * ``cfg_clk`` has the smaller tree, so buffers are added at its root until its mean register arrival is within 10 ps of ``core_clk``'s at SS.
 
-ECO 1: contributing lanes
--------------------------
+Contributing lanes
+------------------
 
-Release 1.1 adds the contributing lanes to beat 0 of every packet (bits 33:30) and sets ``ID`` to 0x54430101 (Interface, sections Packets and Registers).
-The change is made as an ECO on the signed-off database of release 1.0.2.
-The frozen RTL, bench and flow files stay as they are, so ``make`` still rebuilds that database, and the change itself lives in ``eco/``.
-
-Logic
-~~~~~
+Beat 0 of every packet carries the lanes whose headers allocated or joined the tile's slot (bits 33:30, Interface, section Packets).
 
 * Each slot keeps four lane bits (``lanes_q`` in the scheduler, on the slot table's gated clock).
 * One cycle after a lookup, ``header_accepted`` and ``header_slot_q`` give the lanes that were served and their slot. Those lanes' bits are set in that slot.
 * A clean slot holds no bits, so an allocation starts from none and a tile that opens again reports only the lanes of its new slot. A dropped header is never accepted, so it sets nothing. A header that waits for a free slot is accepted, and sets its bit, when it is served.
-* The drain takes the lane bits of ``drain_slot`` together with the flags, and the packer loads them with the rest of the header. Bits 33:30 of beat 0 were 0 before, so they are ORed onto the beat data while the beat number is 0.
-* ``ID`` bit 0 becomes 1, so a read held at word 0 ORs a 1 into bit 0 of the read data register.
-
-Every input of the new logic is a register, whose name synthesis keeps, so the ECO finds its inputs in the routed database by name.
-
-Layout change
-~~~~~~~~~~~~~
-
-``flow/eco1.tcl`` builds the logic above on the timing ECO's database with 196 cells, 40 of them scan flops named as synthesis of the patched RTL names them.
-Every start cell keeps its place. New cells start at the centre of the cells that they connect to and are legalized into free sites with every start cell locked.
-Each new register hangs on the leaf of its neighbours' gated clock whose registers lie nearest, at most four new registers to a leaf, and moves to within 8 um of those registers, because a long leaf wire would break the clock slew limit.
-Each new register joins a ``core_clk`` scan chain right behind a flop on its own clock leaf, so that the new shift link has no clock skew.
-Only the nets that the ECO made or changed are repaired, with a hold margin of 10 ps, and only those are routed again, with the route stage's settings, as in the timing ECO.
+* A lost header (Lane FIFO word) that joins its tile's slot is accepted, so it sets its lane's bit as well.
+* The drain takes the lane bits of ``drain_slot`` together with the flags, and the packer loads them with the rest of the header and ORs them onto bits 33:30 of beat 0.

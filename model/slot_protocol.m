@@ -8,6 +8,7 @@ const
   STICKY_REJECT : true;                 -- a reader drops its contribution once its slot shows closed
   CORE_RESET_CLEARS_OPEN : true;        -- core reset handshake clears the receiver's open bit
   UNDERSTATED_COUNTS : false;           -- a header may declare fewer contributors than its tile has
+  LOST_HEADER_RECORDS : true;           -- a header lost at a full FIFO still reaches the scheduler
 
 type
   lane_t : scalarset(2);
@@ -24,6 +25,7 @@ type
     tag : tile_t;                       -- header: its tile, close: the tile it closes
     next_tile : tile_t;                 -- header half of a combined word
     count : count_t;
+    lost : boolean;                     -- the header lost its contribution at a full FIFO
     g_tile : tile_t;
   end;
 
@@ -39,6 +41,12 @@ type
     tag : tile_t;
     in_reset : boolean;                 -- lane reset until the core has flushed
     core_flush : boolean;               -- core reset handshake pending
+    first : boolean;                    -- first lost header of an overflow, still owed
+    first_tile : tile_t;
+    first_count : count_t;
+    latest : boolean;                   -- latest lost header after it, replaced by a later loss
+    latest_tile : tile_t;
+    latest_count : count_t;
   end;
 
   reader_state_t : enum { IDLE, ACTIVE, REJECTED };
@@ -108,6 +116,8 @@ begin
   return forall k : lane_t do
       !(sender[k].active & sender[k].tile = t)
     & !(reader[k].state = ACTIVE & reader[k].tag = t)
+    & !(receiver[k].first & receiver[k].first_tile = t)
+    & !(receiver[k].latest & receiver[k].latest_tile = t)
     & forall i : 0..FIFO_DEPTH - 1 do
         i >= fill[k]
         | !(fifo[k][i].kind = HEADER & fifo[k][i].tag = t)
@@ -132,6 +142,7 @@ begin
     & forall s : slot_t do slot[s].state = CLEAN end
     & forall k : lane_t do
         !sender[k].active & !receiver[k].owed & !receiver[k].in_reset
+        & !receiver[k].first & !receiver[k].latest
         & !receiver[k].core_flush & fill[k] = 0
         & (reader[k].state = IDLE & !receiver[k].open
            | reader[k].state = REJECTED & receiver[k].open)
@@ -163,11 +174,22 @@ begin
   fill[k] := 0;
 end;
 
+procedure clear_lost(k : lane_t);
+begin
+  receiver[k].first := false;
+  undefine receiver[k].first_tile;
+  undefine receiver[k].first_count;
+  receiver[k].latest := false;
+  undefine receiver[k].latest_tile;
+  undefine receiver[k].latest_count;
+end;
+
 procedure clear_receiver(k : lane_t);
 begin
   receiver[k].open := false;
   receiver[k].owed := false;
   undefine receiver[k].tag;
+  clear_lost(k);
   sender[k].framed := true;
 end;
 
@@ -178,6 +200,15 @@ begin
 end;
 
 -- LANE RECEIVER
+
+procedure lose_header(k : lane_t; w : word_t);
+begin
+  if LOST_HEADER_RECORDS then
+    receiver[k].first := true;
+    receiver[k].first_tile := w.tag;
+    receiver[k].first_count := w.count;
+  end;
+end;
 
 procedure receive(k : lane_t; w : word_t);
 var
@@ -192,13 +223,22 @@ begin
 
   switch w.kind
   case HEADER:
-    if receiver[k].open | receiver[k].owed then
+    if receiver[k].first then
+      -- Owed lost headers go first, so this one is lost too.
+      if LOST_HEADER_RECORDS then
+        cover "header lost behind a lost header" true;
+        receiver[k].latest := true;
+        receiver[k].latest_tile := w.tag;
+        receiver[k].latest_count := w.count;
+      end;
+    elsif receiver[k].open | receiver[k].owed then
       if room then
         undefine combined;
         combined.kind := CLOSE_HEADER;
         combined.tag := receiver[k].tag;
         combined.next_tile := w.tag;
         combined.count := w.count;
+        combined.lost := false;
         cover "close owed and a header together" receiver[k].owed;
         push(k, combined);
         receiver[k].open := true;
@@ -207,11 +247,14 @@ begin
       else
         receiver[k].open := false;
         receiver[k].owed := true;
+        lose_header(k, w);
       end;
     elsif room then
       push(k, w);
       receiver[k].open := true;
       receiver[k].tag := w.tag;
+    else
+      lose_header(k, w);
     end;
 
   case LAST:
@@ -288,6 +331,7 @@ startstate
     receiver[k].owed := false;
     receiver[k].in_reset := false;
     receiver[k].core_flush := false;
+    clear_lost(k);
     flush_fifo(k);
     idle_reader(k);
   end;
@@ -342,6 +386,7 @@ ruleset k : lane_t; t : tile_t; c : count_t do
     w.kind := HEADER;
     w.tag := t;
     w.count := c;
+    w.lost := false;
     receive(k, w);
   end;
 end;
@@ -387,7 +432,7 @@ ruleset k : lane_t do
 -- LANE RECEIVER
 
   rule "owed close written"
-    receiver[k].owed & fill[k] < FIFO_DEPTH & !receiver[k].in_reset
+    receiver[k].owed & !receiver[k].first & fill[k] < FIFO_DEPTH & !receiver[k].in_reset
   ==>
   var w : word_t;
   begin
@@ -397,6 +442,39 @@ ruleset k : lane_t do
     push(k, w);
     receiver[k].owed := false;
     undefine receiver[k].tag;
+  end;
+
+  -- With a close owed the lost header rides in the combined word, else it goes alone.
+  rule "lost header written"
+    receiver[k].first & fill[k] < FIFO_DEPTH & !receiver[k].in_reset
+  ==>
+  var w : word_t;
+  begin
+    undefine w;
+    w.lost := true;
+    w.count := receiver[k].first_count;
+    if receiver[k].owed then
+      w.kind := CLOSE_HEADER;
+      w.tag := receiver[k].tag;
+      w.next_tile := receiver[k].first_tile;
+      receiver[k].owed := false;
+      undefine receiver[k].tag;
+    else
+      w.kind := HEADER;
+      w.tag := receiver[k].first_tile;
+    end;
+    push(k, w);
+    if receiver[k].latest then
+      receiver[k].first_tile := receiver[k].latest_tile;
+      receiver[k].first_count := receiver[k].latest_count;
+    else
+      undefine receiver[k].first_tile;
+      undefine receiver[k].first_count;
+    end;
+    receiver[k].first := receiver[k].latest;
+    receiver[k].latest := false;
+    undefine receiver[k].latest_tile;
+    undefine receiver[k].latest_count;
   end;
 
 -- LANE READER
@@ -409,7 +487,7 @@ ruleset k : lane_t do
   end;
 
   rule "header served"
-    fill[k] > 0 & !receiver[k].core_flush & fifo[k][0].kind = HEADER & expected_word(k)
+    fill[k] > 0 & !receiver[k].core_flush & fifo[k][0].kind = HEADER & !fifo[k][0].lost & expected_word(k)
     & (late[fifo[k][0].tag] | fifo[k][0].count = 0 | held(fifo[k][0].tag))
   ==>
   var t : tile_t;
@@ -430,6 +508,32 @@ ruleset k : lane_t do
             slot[s].mismatch := true;
           end;
         end;
+      end;
+    end;
+    pop(k);
+  end;
+
+  -- A lost header opens no slot and leaves its reader idle, since no word of its contribution follows.
+  rule "lost header served"
+    fill[k] > 0 & !receiver[k].core_flush & fifo[k][0].kind = HEADER & fifo[k][0].lost & expected_word(k)
+  ==>
+  var t : tile_t;
+  begin
+    t := fifo[k][0].tag;
+    if !late[t] & fifo[k][0].count != 0 then
+      if held(t) then
+        for s : slot_t do
+          if holds(s, t) & slot[s].state = OPEN & slot[s].open_seen then
+            cover "lost header joins its tile" true;
+            if fifo[k][0].count != slot[s].expected then
+              slot[s].mismatch := true;
+            end;
+            arrival(s, true);
+          end;
+        end;
+      else
+        cover "lost header marks its tile failed" true;
+        late[t] := true;
       end;
     end;
     pop(k);
@@ -512,7 +616,7 @@ end;
 
 ruleset k : lane_t; s : slot_t do
   rule "header allocates"
-    fill[k] > 0 & !receiver[k].core_flush & fifo[k][0].kind = HEADER & expected_word(k)
+    fill[k] > 0 & !receiver[k].core_flush & fifo[k][0].kind = HEADER & !fifo[k][0].lost & expected_word(k)
     & !late[fifo[k][0].tag] & fifo[k][0].count != 0 & !held(fifo[k][0].tag)
     & slot[s].state = CLEAN
   ==>

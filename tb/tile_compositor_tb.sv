@@ -59,6 +59,9 @@ module tile_compositor_tb;
   localparam int CFG_RESET_CYCLES = 8;
   localparam int LANE_RESET_CYCLES = 16;
 
+  // A reset held from time 0 acts at its first clock edge, since its clear sees no falling edge.
+  localparam int POWER_UP_EDGES = 1;
+
   localparam int RECORDS = 512;
   localparam int PACKETS = 512;
   localparam int LANE_BUFFER = 16384;
@@ -654,11 +657,14 @@ module tile_compositor_tb;
   logic        last_last = 1'b0;
   longint      last_beat_cycle = 0;
   longint      held_beat_cycles = 0;
+  int          core_reset_edges = 0;
+  bit          powering_up = 1'b1;
 
   always @(posedge core_clk) begin
+    core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
     if (monitor_on) begin
       if (!core_rst_n) begin
-        if (m_axis_tvalid) begin
+        if (m_axis_tvalid && !(powering_up && core_reset_edges <= POWER_UP_EDGES)) begin
           fail("stream in reset", "m_axis_tvalid high while core_rst_n is asserted");
         end
         if (packet_beat != 0) begin
@@ -942,6 +948,7 @@ module tile_compositor_tb;
   logic [1:0]  b_response = '0;
   logic [1:0]  r_response = '0;
   logic [31:0] r_value = '0;
+  int          cfg_reset_edges = 0;
   int          writes_open = 0;
   int          reads_open = 0;
   int          aw_open = 0;
@@ -949,12 +956,13 @@ module tile_compositor_tb;
   bit          axil_monitor_on = 1'b0;
 
   always @(posedge cfg_clk) begin
+    cfg_reset_edges = cfg_rst_n ? 0 : cfg_reset_edges + 1;
     if (!cfg_rst_n) begin
       aw_open = 0;
       w_open = 0;
       writes_open = 0;
       reads_open = 0;
-      if (axil_monitor_on
+      if (axil_monitor_on && !(powering_up && cfg_reset_edges <= POWER_UP_EDGES)
           && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid)) begin
         fail("register port in reset", "a ready or response is high while cfg_rst_n is asserted");
       end
@@ -1279,6 +1287,7 @@ module tile_compositor_tb;
         rx_rst_n[3] = 1'b1;
       end
     join
+    powering_up = 1'b0;
     $asserton;
     wait_ready("start up");
   endtask
