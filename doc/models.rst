@@ -14,9 +14,9 @@ The target fails when Rumur, gcc or ``timeout`` is missing, when a verifier repo
      - rules fired
      - run time
    * - ``model/slot_protocol.m``
-     - 10,249,591
-     - 56,877,730
-     - 113 to 134 s
+     - 26,471,541
+     - 140,233,497
+     - 282 s
    * - ``model/accumulate_pipeline.m``
      - 195,445
      - 1,530,744
@@ -29,7 +29,7 @@ Slot protocol
 -------------
 
 The model has two lanes, two slots and two tile IDs.
-Each lane is a camera, a receiver with its open bit, tag and owed close word, a lane FIFO of one word, and a lane reader whose contribution is idle, active on a slot, or rejected.
+Each lane is a camera, a receiver with its open bit, tag, owed close word and owed lost headers (the first and the latest of an overflow), a lane FIFO of one word, and a lane reader whose contribution is idle, active on a slot, or rejected.
 The scheduler keeps each slot as dirty, clearing, clean, open, complete or draining, with its expected and arrived counts, a flag, the mismatch bit, the registered open bit as the readers see it, and whether its allocation has reached the slot table.
 There is one drain, a completion queue, the failed-ID list and the slot time-out.
 Every rule is one event, and events interleave freely, so the model covers every order between the lanes and the core, not only those that the clocks allow.
@@ -46,7 +46,7 @@ The model checks:
 * Order. A tile leaves at most once per exposure, and the completion queue holds only complete slots.
 * Messages. The reader must expect every word it reads, a header only between contributions and a last pixel or close word only inside one, with the same tag. Any other word is an error.
 * Deadlock. The cameras may stop at any point, and from there every state must lead to one in which every lane, slot and the drain are idle and every failed tile ID has been released. A state with no way on is an error.
-* Covers. A combined close-and-header word, a close owed while a header arrives, a header that joins an allocation still being written, a late header, a core reset that cuts a contribution in the receiver and a released failed ID must each be reached.
+* Covers. A combined close-and-header word, a close owed while a header arrives, a header lost behind an owed lost header, a lost header that joins its tile and one that marks its tile failed, a header that joins an allocation still being written, a late header, a core reset that cuts a contribution in the receiver and a released failed ID must each be reached.
 
 It leaves out:
 
@@ -63,8 +63,8 @@ The one-word FIFO, the contributions without plain pixels and the rule of one fa
 
 Decisions that the specification must state:
 
-* A header that finds the lane FIFO full is dropped with its whole contribution. Nothing reaches the scheduler, so its tile ends only by time-out and carries the time-out flag, not lost words.
-* After a dropped word the receiver writes the close word in the first cycle with FIFO room and drops the rest of the contribution like words outside one. A header that arrives while a close is owed goes out as the combined word if there is room, and is dropped otherwise, with the close still owed.
+* A header that finds the lane FIFO full is dropped with its contribution and kept as a lost header. The receiver keeps the first and the latest of an overflow and writes them once there is room, ahead of any new word, the first in the combined word when a close is owed. A lost header joins its tile's open slot as an arrival with lost words, opens no slot, and marks a tile that holds none as failed.
+* After a dropped word the receiver writes the close word in the first cycle with FIFO room and drops the rest of the contribution like words outside one. A header that arrives while a close is owed goes out as the combined word if there is room, and is kept as a lost header otherwise, with the close still owed.
 * A malformed header, and a header of a failed tile, open the receiver like any header. The scheduler rejects them and the reader drops the contribution up to its last pixel or close word.
 * The lookup matches a tile in any slot that is not free. A header whose tile sits in a complete or draining slot is dropped with its contribution.
 * The lane reader keeps the slot of its contribution from the header on. In the first cycle in which that slot shows closed, the reader marks the contribution rejected and drops the rest of it (case M2).
@@ -111,7 +111,8 @@ The first version, with no bound on the load and no reset of idle values, did no
 Decisions that the specification must state:
 
 * The drain's zero write is a bypass source in its d+5 register as well, since it has no pipe result register. Without it a pixel one dispatch behind the drain on the same word misses the zero (case M4).
-* The drain's read has no bypass. The first drain request to a word must come at least five dispatch cycles after the last pixel dispatched to it, and the slot's quiet period of eight cycles covers that. With four the drain reads the word without the last pixel.
+* The drain's read has no bypass. The first drain request to a word must come at least five dispatch cycles after the last pixel dispatched to it. The slot's quiet period of five cycles, with the report of the dispatches and the drain's start, puts it at least 11 cycles after. With four the drain reads the word without the last pixel.
+* A pixel may follow the drain's zero write to its word at any distance, so a slot can be handed to its next tile before the zero writes have landed.
 * The history shifts every cycle, and holds no write in a cycle without one, so its entries are exactly one and two cycles old.
 * A pixel writes only its own half, and its bypass uses only that half of a write. A drain's zero write hits both halves.
 
@@ -144,11 +145,8 @@ With the reader's rejection, the pixel is dropped and counted, U holds only its 
 
 #. Lane 0 sends the header of T (count 2). It waits in the FIFO while the slots are still being cleared.
 #. Lane 0 sends the last pixel. The FIFO is full, so the pixel is dropped and a close word is owed.
-#. Lane 0 sends a second header of T, for its second contribution. The FIFO is still full, so the header is dropped with its contribution.
 #. The header of T allocates slot s, the close word follows, and T has one of its two arrivals.
-#. No further word of T comes. Slot s stays open until a reset.
-
-A lost last pixel with no later header on that lane holds the slot in the same way.
+#. The camera of T's second contribution loses its header. No further word of T comes, and slot s stays open until a reset.
 
 **M4, a pixel one dispatch behind the drain.**
 This case needs a pixel to a word that is being drained, which the slot rules exclude, so it is a case for the pipeline alone.
