@@ -178,8 +178,9 @@ floorplan_scan:
 	  || { tail -20 build/reports/floorplan_scan.log; exit 1; }
 	grep -E '^(FAIL|check_floorplan: PASS)' build/reports/floorplan_scan.log
 
-# Idle against full-load standard-cell power, each from its own bench run on the final netlist
-# with its extracted parasitics.
+# Idle against full-load standard-cell power at the targets' corner (SS, 0.63 V, 100 C), each from
+# its own bench run on the final netlist with its extracted parasitics. The kit has one set of
+# extraction rules, so the flow's SPEF serves the slow corner too.
 power_ratio:
 	scripts/power_ratio $(FINAL_NETLIST) --spef $(FINAL_SPEF) --design $(SIGNED_DESIGN) --out build/power_ratio
 

@@ -87,7 +87,7 @@ First review
      - Ungated readers, dispatcher, bank ports and register block leave no margin under the 15% idle limit.
      - moderate
      - Those registers are gated too. Only capture, framing, pointer synchronizers and the AXI4-Lite handshake run free.
-     - ``make power_ratio``, the ``idle`` and ``workload`` runs on the final netlist with extracted parasitics (run ``third_route``: 13.33%)
+     - ``make power_ratio``, the ``idle`` and ``workload`` runs on the final netlist with extracted parasitics (run ``third_route``: 13.33% at TT)
    * - R15
      - Point feeds at 2.2 W/mm\ :sup:`2` read about 3.7% of drop, and 4.7% over the banks.
      - moderate

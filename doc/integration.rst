@@ -183,10 +183,13 @@ Scan
 ----
 
 Twelve chains, one per lane domain, one for ``cfg_clk`` and seven for ``core_clk``. The tester
-drives all six clocks at 100 MHz with ``scan_en`` and ``scan_mode`` high. Scan flops have only an
-inverted output, so each bit leaves a chain inverted once per flop. A lane chain of n flops
-shows its first bit after n - 1 shift cycles, since its falling-edge flops come first. The other
-chains take n cycles. ``scan_out`` stays low whenever ``scan_mode`` is low.
+drives all six clocks at 100 MHz with ``scan_mode`` high, and ``scan_en`` high while the chains
+shift and low for each capture. ``scan_en`` reaches the scan flops and clock gates of every
+domain, so the shift constraints give it the port budget against each of the six clocks, and the
+chip must meet all six at once. Scan flops have only an inverted output, so each bit leaves a
+chain inverted once per flop. A lane chain of n flops shows its first bit after n - 1 shift
+cycles, since its falling-edge flops come first. The other chains take n cycles. ``scan_out``
+stays low whenever ``scan_mode`` is low.
 
 Power
 -----
@@ -243,8 +246,8 @@ Power figures
    * - sign-off power at TT, workload run (estimate)
      - 104.1 mW
      - sign-off run, memories counted as in the sign-off IR check
-   * - idle standard-cell power, share of full load (estimate)
-     - 13.33%, against a limit of 15%
+   * - idle standard-cell power, share of full load at TT (estimate)
+     - 13.33%, against a limit of 15% at SS
      - ``make power_ratio``
 
 Typical-only memory views

@@ -397,7 +397,7 @@ Modes
 -----
 
 * ``func``: all clocks at their periods, ``scan_en`` and ``scan_mode`` held at 0.
-* ``shift``: all six clocks at 100 MHz, ``scan_en`` and ``scan_mode`` at 1. Chains never mix domains: one chain per lane, one for ``cfg_clk`` and seven for ``core_clk``. Falling-edge flops come first in a lane chain. No chain ends on a synchronizer's first stage, and the reset synchronizers are left out.
+* ``shift``: all six clocks at 100 MHz and ``scan_mode`` at 1. ``scan_en`` switches between shift and capture, and its setup and hold are checked against each clock at the scan flops and clock gates of that clock's domain. Chains never mix domains: one chain per lane, one for ``cfg_clk`` and seven for ``core_clk``. Falling-edge flops come first in a lane chain. No chain ends on a synchronizer's first stage, and the reset synchronizers are left out.
   With all clocks rising at the start of each shift cycle, the falling-edge flops at the head of a lane chain take ``scan_in`` in the cycle it is applied, so a lane chain of n flops shows its first bit at ``scan_out`` after n - 1 cycles. Every other chain takes n cycles. Each scan flop has only an inverted output, so a bit arrives inverted once per flop.
 
 Floorplan
