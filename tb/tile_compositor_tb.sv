@@ -2964,6 +2964,7 @@ module tile_compositor_tb;
     group_done("recovery after the long stall");
 
     completion_order();
+    lost_headers();
   endtask
 
   // Seven tiles are opened in one order while the stream holds the packet of an eighth. The first one
@@ -3009,6 +3010,206 @@ module tile_compositor_tb;
     end
     check_packet_counters("completion order counters");
     group_done("completion order");
+  endtask
+
+  // LOST HEADERS OF ONE OVERFLOW
+  // Three tiles of two contributions are open with one contribution in, and five complete tiles hold
+  // the other slots while the stream is held off. On the lane under test a header then waits for a
+  // slot, its pixels fill the FIFO behind it, and the second contributions of the three open tiles
+  // come while the FIFO is full. The lane passes on the first and the latest of these lost headers,
+  // which complete their tiles with lost words; the tile between them waits for its time-out. The
+  // waiting tile's pixels have distinct addresses and nonzero values, so those that reached its
+  // packet can be counted from it.
+  // The first and the latest tile complete about 300 cycles after their slots open, well inside
+  // this short time-out, which lets the middle one leave soon after.
+  localparam int LOST_TIMEOUT = 600;
+  localparam int LOST_FILL_PIXELS = 48;
+  localparam int LOST_PIXELS = 3;
+
+  // Waiting header and its overflow, so that the lane's FIFO is full behind it
+  task automatic push_overflow(input int lane, input int record);
+    push_header(lane, record, 1);
+    for (int pixel = 0; pixel < LOST_FILL_PIXELS; pixel++) begin
+      push_pixel(lane, record, $urandom_range(4095, 1), $urandom_range(255, 1), pixel, pixel == LOST_FILL_PIXELS - 1,
+                 1'b1);
+    end
+  endtask
+
+  // A contribution whose header finds the FIFO full, none of whose words reach the core
+  task automatic push_lost(input int lane, input int record, input int count);
+    push_header(lane, record, count);
+    for (int pixel = 0; pixel < LOST_PIXELS; pixel++) begin
+      push_pixel(lane, record, 4095, 255, 255 - pixel, pixel == LOST_PIXELS - 1, 1'b0);
+    end
+  endtask
+
+  // Words of the waiting tile's overflow and of the lost contributions, all dropped at the receiver
+  task automatic check_overflow_drops(input string check, input int lane, input int waiting, input int lost,
+                                      input logic [31:0] lane_before);
+    int          index;
+    int          reached;
+    logic [31:0] lane_after;
+    check_header(check, waiting, 1, 6'(1 << FLAG_LOST_WORDS));
+    index = find_packet(record_tile[waiting], 0);
+    reached = index >= 0 ? covered_pixels(index) : 0;
+    read_register(REG_LANE_DROPPED + 12'(4 * lane), lane_after);
+    expect_equal({check, " LANE_DROPPED"}, 16'(lane_after - lane_before),
+                 LOST_FILL_PIXELS - reached + lost * (1 + LOST_PIXELS));
+  endtask
+
+  task automatic lost_headers_on_lane(input int lane);
+    int          opened [3];
+    int          fill [5];
+    int          waiting;
+    int          polls;
+    int          first_packet;
+    logic [31:0] status;
+    logic [31:0] lane_before;
+    logic [31:0] core_before;
+    logic [31:0] core_after;
+
+    // Open tiles, then complete ones in the other slots
+    set_ready(1'b0);
+    first_packet = packet_count;
+    for (int tile = 0; tile < 3; tile++) begin
+      opened[tile] = new_tile(2);
+      push_contribution((lane + 1) % 4, opened[tile], 2, 6, ORDER_RANDOM, 1'b1);
+    end
+    for (int slot = 0; slot < 5; slot++) begin
+      fill[slot] = new_tile(1);
+      push_contribution((lane + 2 + slot % 2) % 4, fill[slot], 1, 4, ORDER_RASTER, 1'b1);
+    end
+    wait_lanes_sent();
+    status = '0;
+    polls = 0;
+    while (status[7:0] !== 8'hFF) begin
+      read_register(REG_STATUS, status);
+      polls++;
+      if (polls > 200) begin
+        abort_run("lost headers slot fill", $sformatf("STATUS 0x%08h, the slots never all fill", status));
+      end
+    end
+    repeat (20) @(posedge core_clk);
+    read_register(REG_LANE_DROPPED + 12'(4 * lane), lane_before);
+    read_register(REG_CORE_DROPPED + 12'(4 * lane), core_before);
+
+    // Overflow, then three lost headers
+    waiting = new_tile(1);
+    push_overflow(lane, waiting);
+    for (int tile = 0; tile < 3; tile++) begin
+      push_lost(lane, opened[tile], 2);
+    end
+    wait_lanes_sent();
+    repeat (20) @(posedge core_clk);
+    set_ready(1'b1);
+
+    // The middle tile leaves last, at its time-out.
+    wait_packets(first_packet + 9, 3 * LOST_TIMEOUT);
+    wait_quiet(100);
+
+    // Expected packets
+    for (int slot = 0; slot < 5; slot++) begin
+      check_exact($sformatf("lost headers on lane %0d fill", lane), fill[slot]);
+    end
+    for (int tile = 0; tile < 3; tile += 2) begin
+      record_arrivals[opened[tile]] = 2;
+      record_flags[opened[tile]][FLAG_LOST_WORDS] = 1'b1;
+    end
+    record_lanes[opened[1]][lane] = 1'b0;
+    record_flags[opened[1]][FLAG_TIMEOUT] = 1'b1;
+    check_exact($sformatf("first lost header on lane %0d", lane), opened[0]);
+    check_exact($sformatf("middle lost header on lane %0d", lane), opened[1]);
+    check_exact($sformatf("latest lost header on lane %0d", lane), opened[2]);
+    check_overflow_drops($sformatf("waiting header on lane %0d", lane), lane, waiting, 3, lane_before);
+    read_register(REG_CORE_DROPPED + 12'(4 * lane), core_after);
+    expect_equal($sformatf("lost headers on lane %0d CORE_DROPPED", lane), 32'(core_after - core_before), 0);
+  endtask
+
+  // LOST HEADERS OF TILES WITH NO SLOT
+  // Every slot holds a complete tile while the stream is held off, and every lane overflows behind a
+  // waiting header. Then each lane loses two headers of tiles that hold no slot. The lane passes on
+  // both, they open no slot and their tiles are remembered as failed, so that later contributions of
+  // those tiles are dropped and counted in LATE; eight failed IDs fill the list exactly.
+  // The latest lost header waits in the receiver until its FIFO has room, for a number of lane cycles
+  // that the core sets, and a fault in the register that holds it can show for one parity of that
+  // wait only. Each pass puts one more idle word before the latest header, and the lanes' FIFOs get
+  // room in another order, so that the passes vary the wait on every lane.
+  localparam int NO_SLOT_PASSES = 4;
+
+  task automatic lost_headers_without_slot(input int pass);
+    int          fill [8];
+    int          waiting [4];
+    int          first [4];
+    int          latest [4];
+    int          late;
+    logic [31:0] late_before;
+    logic [31:0] lane_before [4];
+    logic [31:0] core_before [4];
+    logic [31:0] core_after;
+
+    // Overflow behind a waiting header on every lane, then two lost headers each
+    hold_all_slots(fill);
+    repeat (20) @(posedge core_clk);
+    read_register(REG_LATE, late_before);
+    for (int lane = 0; lane < 4; lane++) begin
+      read_register(REG_LANE_DROPPED + 12'(4 * lane), lane_before[lane]);
+      read_register(REG_CORE_DROPPED + 12'(4 * lane), core_before[lane]);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      waiting[lane] = new_tile(1);
+      first[lane] = new_tile(1);
+      latest[lane] = new_tile(1);
+      push_overflow(lane, waiting[lane]);
+      push_lost(lane, first[lane], 1);
+      lane_idle(lane, pass);
+      push_lost(lane, latest[lane], 1);
+    end
+    wait_lanes_sent();
+    repeat (20) @(posedge core_clk);
+    set_ready(1'b1);
+    wait_quiet(100);
+
+    // Packets and drops
+    for (int slot = 0; slot < 8; slot++) begin
+      check_exact($sformatf("no-slot headers pass %0d fill", pass), fill[slot]);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      check_overflow_drops($sformatf("no-slot headers pass %0d waiting header on lane %0d", pass, lane), lane,
+                           waiting[lane], 2, lane_before[lane]);
+      check_absent($sformatf("no-slot headers pass %0d first on lane %0d", pass, lane), first[lane]);
+      check_absent($sformatf("no-slot headers pass %0d latest on lane %0d", pass, lane), latest[lane]);
+    end
+
+    // Late contributions of the failed tiles, all dropped
+    for (int lane = 0; lane < 4; lane++) begin
+      late = new_record(record_tile[first[lane]], 1);
+      push_contribution(lane, late, 1, 4, ORDER_RASTER, 1'b1);
+      late = new_record(record_tile[latest[lane]], 1);
+      push_contribution(lane, late, 1, 4, ORDER_RASTER, 1'b1);
+    end
+    wait_quiet(100);
+    for (int lane = 0; lane < 4; lane++) begin
+      check_absent($sformatf("no-slot headers pass %0d late first on lane %0d", pass, lane), first[lane]);
+      check_absent($sformatf("no-slot headers pass %0d late latest on lane %0d", pass, lane), latest[lane]);
+      read_register(REG_CORE_DROPPED + 12'(4 * lane), core_after);
+      expect_equal($sformatf("no-slot headers pass %0d lane %0d CORE_DROPPED", pass, lane),
+                   32'(core_after - core_before[lane]), 8);
+    end
+    check_register($sformatf("no-slot headers pass %0d LATE", pass), REG_LATE, late_before + 32'd8);
+  endtask
+
+  task automatic lost_headers();
+    write_register(REG_TIMEOUT, 32'(LOST_TIMEOUT));
+    for (int lane = 0; lane < 4; lane++) begin
+      lost_headers_on_lane(lane);
+    end
+    write_register(REG_TIMEOUT, TIMEOUT_RESET);
+    for (int pass = 0; pass < NO_SLOT_PASSES; pass++) begin
+      lost_headers_without_slot(pass);
+    end
+    check_register("no slot held after lost headers", REG_STATUS, STATUS_READY);
+    check_packet_counters("lost headers counters");
+    group_done("lost headers");
   endtask
 
   // STALLS WITH THE LANES IN STEP
