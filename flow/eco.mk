@@ -32,6 +32,25 @@ eco:
 	  || { tail -40 $(ECO_LOG); exit 1; }
 	grep -E 'FLW-013' $(ECO_LOG)
 	$(MAKE) --no-print-directory eco_finish
+	$(MAKE) --no-print-directory eco_shift
+
+# The shift mode times scan enable against each clock's own tree, which the flow's constraints
+# repeat only in part, so a second pass repairs hold under the shift constraints, on the first
+# pass's extracted database. The result keeps the flow's constraints for its final report.
+ECO_SHIFT_LOG := $(WORK_HOME)/logs/asap7/tile_compositor/$(ECO_VARIANT)/6_0_eco_shift.log
+
+.PHONY: eco_shift
+
+eco_shift:
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_flow.sdc
+	ECO_START=$(ECO_RESULTS)/6_final.odb ECO_SLOW_SPEF=$(ECO_RESULTS)/6_final.spef ECO_FAST_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  ECO_SETUP_TRIGGER=0 ECO_HOLD_TRIGGER=0 ECO_DESIGN_REPAIR=0 \
+	  $(ECO_ORFS) FLOW_SDC=constraints/shift.sdc SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+	  run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_shift > /dev/null \
+	  || { tail -40 $(ECO_SHIFT_LOG); exit 1; }
+	grep -E 'FLW-013' $(ECO_SHIFT_LOG)
+	cp $(ECO_RESULTS)/6_0_flow.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	grep -q 'FLW-0132' $(ECO_SHIFT_LOG) || $(MAKE) --no-print-directory eco_finish
 
 # The variant has no routing stage of its own, so its final constraints are the ECO's.
 eco_finish:

@@ -21,6 +21,7 @@ source flow/route.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 global_route -start_incremental
+set incremental 1
 set block [ord::get_db_block]
 
 # Each cell's master, location and nets, to find what the ECO changes
@@ -136,15 +137,68 @@ if {!$under_threshold && ![llength $moved_nets]} {
 
 # REPAIR
 # The design repair holds the routed nets to the flow's data net rules, which lie well under the
-# Liberty limits, before and after the timing repair.
+# Liberty limits, before and after the timing repair. The shift pass has no such rules in its
+# constraints and leaves it to the first pass, whose second design repair on the shift view
+# stopped in one trial on a net that the timing repair had not touched (RSZ-0074).
 # A trial's raised trigger raises the margin with it, so that the endpoints that start the repair
 # are repaired. No buffer is removed, since the frozen placement allows no start cell to go.
 set ::env(SETUP_SLACK_MARGIN) [expr {max($::env(SETUP_SLACK_MARGIN), $::env(ECO_SETUP_TRIGGER))}]
 set ::env(HOLD_SLACK_MARGIN) [expr {max($::env(HOLD_SLACK_MARGIN), $::env(ECO_HOLD_TRIGGER))}]
 set ::env(SKIP_BUFFER_REMOVAL) 1
-repair_design
-repair_timing_helper
-repair_design
+set design_repair [expr {![info exists ::env(ECO_DESIGN_REPAIR)] || $::env(ECO_DESIGN_REPAIR)}]
+if {$design_repair} {
+  repair_design
+  repair_timing_helper
+  repair_design
+} else {
+  # In the shift pass the driver of each scan enable pin that misses hold takes the next slower
+  # threshold flavour of its footprint, swapped in the database so that its wires stay (the
+  # resizer's replace_cell unroutes the cell's nets). A buffer there made the router
+  # stop on a pin of the scan enable net with no access point (DRT-1231). Scan enable is constant
+  # in the functional mode, so only shift paths see the change. The incremental global route ends
+  # first, since it takes the wires off the nets of every cell that changes while it runs.
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  set incremental 0
+  for {set round 0} {$round < 3} {incr round} {
+    set drivers {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $::env(HOLD_SLACK_MARGIN)] {
+      # Only scan enable pins, whose drivers drive nothing else. A driver already at the slowest
+      # flavour passes the change to the buffer ahead of it.
+      set pin [get_property $path_end endpoint]
+      if {![string match */SE [get_full_name $pin]]} {
+        continue
+      }
+      for {set level 0} {$level < 4} {incr level} {
+        set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+        if {$driver eq ""} {
+          break
+        }
+        set cell [get_cells -of_objects $driver]
+        if {![regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+          break
+        }
+        if {![string match *_R [get_property $cell ref_name]]} {
+          dict set drivers [get_full_name $cell] $cell
+          break
+        }
+        set pin [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+      }
+    }
+    set swapped 0
+    dict for {name cell} $drivers {
+      set master [get_property $cell ref_name]
+      if {[regsub {_SL$} $master _L slower] || [regsub {_L$} $master _R slower]} {
+        utl::info FLW 139 "$name takes $slower for hold in the shift mode"
+        [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster $slower]
+        incr swapped
+      }
+    }
+    if {!$swapped} {
+      break
+    }
+  }
+}
 report_slack repaired
 
 # LEGALIZATION
@@ -212,7 +266,8 @@ dict for {name state} $after {
   if {$master ne $old_master} {
     incr resized
   }
-  if {$master ne $old_master || $location ne $old_location || $orient ne $old_orient} {
+  if {[regsub {_(SL|L|R)$} $master {}] ne [regsub {_(SL|L|R)$} $old_master {}] || $location ne $old_location
+      || $orient ne $old_orient} {
     lappend nets {*}[dict values $pins] {*}[dict values $old_pins]
   } elseif {$pins ne $old_pins} {
     foreach {pin net} [concat $pins $old_pins] {
@@ -246,38 +301,44 @@ utl::info FLW 133 "$added cells added, $resized resized, $removed removed, $rero
 # The incremental router counts the routed wires at full weight and stops on the overflow they
 # leave in the crowded gcells (GRT-0116), though the detailed router then finds room. So the
 # congestion is allowed here.
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+if {$incremental} {
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+}
 
-# Read back from the database, the tree's wires break their own non-default spacing, with about
-# 830 M1 and M2 spacing violations at the rails that a second iteration did not reduce, though the
-# route stage left them clean. So the rules come off every net that keeps its wires while the
-# changed nets are routed, and go back on after.
-set rules [dict create]
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
-    dict set rules [$net getName] $rule
-    $net setNonDefaultRule NULL
+# A pass that changes no wire skips the detailed router, which stopped on this database on a scan
+# enable pin with no access point (DRT-1231) even with no net to route.
+if {$rerouted} {
+  # Read back from the database, the tree's wires break their own non-default spacing, with about
+  # 830 M1 and M2 spacing violations at the rails that a second iteration did not reduce, though the
+  # route stage left them clean. So the rules come off every net that keeps its wires while the
+  # changed nets are routed, and go back on after.
+  set rules [dict create]
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+      dict set rules [$net getName] $rule
+      $net setNonDefaultRule NULL
+    }
   }
-}
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_args
+  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  detailed_route {*}$route_args
 
-dict for {name rule} $rules {
-  [$block findNet $name] setNonDefaultRule $rule
-}
-set violations [drt::detailed_route_num_drvs]
-if {$violations} {
-  utl::error FLW 135 "$violations routing violations left, see $::env(REPORTS_DIR)/eco_route_drc.rpt"
+  dict for {name rule} $rules {
+    [$block findNet $name] setNonDefaultRule $rule
+  }
+  set violations [drt::detailed_route_num_drvs]
+  if {$violations} {
+    utl::error FLW 135 "$violations routing violations left, see $::env(REPORTS_DIR)/eco_route_drc.rpt"
+  }
 }
 if {![design_is_routed -verbose]} {
   utl::error FLW 136 "unrouted nets left"

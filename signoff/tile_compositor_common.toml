@@ -56,10 +56,11 @@ reason = "every reset is asserted asynchronously at its pin and released through
 
 # The FIFO pointers travel in Gray code, the drop count too, and the lane reset handshake is
 # level based. Each bit crosses through a two-flop synchronizer. Synthesis merges the top bit
-# of each binary pointer with its Gray twin, so the binary registers appear as sources.
+# of each binary pointer and of the binary drop count with its Gray twin, so the binary registers
+# appear as sources.
 [[crossing]]
 scheme = "synchroniser"
-from = ["lanes[*].u_fifo.write_gray_q", "lanes[*].u_fifo.write_binary_q", "lanes[*].u_fifo.read_gray_q", "lanes[*].u_fifo.read_binary_q", "lanes[*].u_fifo.request_q", "lanes[*].u_fifo.hold_q", "lanes[*].u_fifo.stop_q", "lanes[*].u_receiver.dropped_gray"]
+from = ["lanes[*].u_fifo.write_gray_q", "lanes[*].u_fifo.write_binary_q", "lanes[*].u_fifo.read_gray_q", "lanes[*].u_fifo.read_binary_q", "lanes[*].u_fifo.request_q", "lanes[*].u_fifo.hold_q", "lanes[*].u_fifo.stop_q", "lanes[*].u_receiver.dropped_gray", "lanes[*].u_receiver.dropped_count_q"]
 reason = "Gray pointers, the Gray drop count and the lane reset handshake, each bit through a two-flop synchronizer"
 
 # POWER
