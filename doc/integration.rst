@@ -4,15 +4,12 @@ Integration notes
 The tile compositor is a flat ASAP7 block with twelve memory macros inside it. The aggregation
 chip places four of them, each fed by the four lanes of one warp die and each sending tiles to
 the storage neighbour on its own AXI4-Stream. This note lists what the chip level must provide
-and what it can expect at the block's boundary, for the signed-off database of run
-``third_route``. The ports themselves are specified in the Interface note, and the block's
-function, clocks and resets in the specification.
-
-Release 1.1 (ECO 1) keeps the outline, pins, clock trees and every placed cell of that database
-and adds 232 cells. Its boundary differs only in bits 33:30 of the packet header and the value of
-``ID``. Its lane window margins, clock insertion and skew, and static IR drop lie within 0.1 ps
-or 0.01 points of the figures of ``third_route`` given here (run record of ``eco1``). A chip that integrates release 1.1 must load the views of the
-release 1.1 hand-off folder, whose manifest names its commit and database.
+and what it can expect at the block's boundary, for the database of run ``fourth_route``
+(release 1.2). The ports themselves are specified in the Interface note, and the block's
+function, clocks and resets in the specification. Release 1.2 is not signed off: its clock-pin
+slew at TT, its ``core_clk`` insertion and its idle power ratio at SS miss their limits (run
+record of ``fourth_route``). A chip that integrates release 1.2 must load the views of the
+release 1.2 hand-off folder, whose manifest names its commit and database.
 
 Outline and pins
 ----------------
@@ -91,8 +88,7 @@ Clocks
 * Each lane's capture flops are clocked from the pin through one buffer (about 60 ps at SS), the
   rest of the lane domain through a tree. The lane budgets count from the clock at the pin.
 * The budgets of all other ports count from the mean clock arrival at the block's registers (see
-  Port budgets). The insertion figures of run ``third_route`` are in its run record, section Own
-  checks.
+  Port budgets). The insertion figures of run ``fourth_route`` are in its run record.
 
 Resets
 ------
@@ -169,9 +165,9 @@ arrival of their clock at the block's registers, not against the clock pin.
      - the mean register arrival
      - 45% of the period max, 0 min
 
-In run ``third_route`` the least lane window margin inside the block is 93.5 ps at SS and
-123.7 ps at FF, and the clock-minus-data spread of the worst lane and edge is 1.6 ps at both
-corners. The capture reports of both corners are in the hand-off folder.
+In run ``fourth_route`` the least lane window margin inside the block is 93.7 ps at SS and
+123.1 ps at FF, and the clock-minus-data spread of the worst lane and edge is 3.3 ps at SS and
+2.7 ps at FF. The capture reports of both corners are in the hand-off folder.
 
 The storage neighbour must keep its stalls within the limit of the Interface note, section
 Back-pressure: "With all four lanes at the full rate and tiles of 257 words or more, the block
@@ -217,11 +213,11 @@ that of the chip's own grid and bumps, so the 2.5% is shared between the two lev
      - power counted
      - VDD
      - VSS
-   * - sign-off IR check, routed database of run ``third_route``
+   * - sign-off IR check, routed database of run ``fourth_route``
      - each memory's own Liberty power plus its budget of 2.0 mW (128x64) or 0.6 mW (32x46),
        68.6 mW of memories in all
-     - 2.41%
-     - 2.37%
+     - 2.15%
+     - 2.29%
    * - floorplan IR check (``make floorplan_ir``)
      - the specification's memory figures (18.4 mW) and 35 mW of standard cells spread over the
        tap cells
@@ -230,7 +226,7 @@ that of the chip's own grid and bumps, so the 2.5% is shared between the two lev
 
 Both figures are estimates. The sign-off check overstates the drop, because it counts 68.6 mW of
 memories where the specification counts 18.4 mW. Taken at the sign-off check's figure the block
-uses nearly all of the 2.5%, with 0.09 points left on VDD. The chip must therefore either feed the
+uses most of the 2.5%, with 0.21 points left on VSS. The chip must therefore either feed the
 block as the feed points assume and budget its own grid's drop against the floorplan check's
 figure, or agree the block's share of the 2.5%. No chip-level budget is set in this note.
 
@@ -241,13 +237,13 @@ Power figures
    :header-rows: 1
 
    * - figure
-     - run ``third_route``
+     - run ``fourth_route``
      - source
    * - sign-off power at TT, workload run (estimate)
-     - 104.1 mW
+     - 105.9 mW
      - sign-off run, memories counted as in the sign-off IR check
-   * - idle standard-cell power, share of full load at TT (estimate)
-     - 13.33%, against a limit of 15% at SS
+   * - idle standard-cell power, share of full load at SS, 0.63 V, 100 C (estimate)
+     - 19.42%, against a limit of 15%
      - ``make power_ratio``
 
 Typical-only memory views

@@ -44,3 +44,11 @@ rebuild_1_0_2,sign-off,LVT RVT SLVT,58378,21.58,165.40 x 110.16,29.3,0,2.45,0,0,
 eco1_trial1,ECO 1 (routed; a new shift link at +0.8 ps hold in the flow),LVT RVT SLVT,,,165.40 x 110.16,29.3,0,0.8,,0,,eco1.rst
 eco1,ECO 1 sign-off,LVT RVT SLVT,58610,21.49,165.40 x 110.16,29.3,0,2.46,,0,11560,eco1.rst
 release_1_1,sign-off (ECO 1),LVT RVT SLVT,58610,21.49,165.40 x 110.16,29.3,0,2.46,,0,11560,eco1.rst
+pre_repair,final report (RTL before the repairs),LVT RVT SLVT,,,165.40 x 110.16,35.6,0,,,0,,fourth_route.rst
+fourth_route,placed repair,LVT RVT SLVT,51792,24.0,165.40 x 110.16,21.7,0,,,,,fourth_route.rst
+fourth_route,clock tree,LVT RVT SLVT,,,165.40 x 110.16,25.2,0,10.0,,,,fourth_route.rst
+fourth_route,global route,LVT RVT SLVT,59416,,165.40 x 110.16,23.8,0,9.5,0,,,fourth_route.rst
+fourth_route,detailed route,LVT RVT SLVT,,,165.40 x 110.16,,,,,0,,fourth_route.rst
+fourth_route,sign-off of the flow's result (failed),LVT RVT SLVT,59536,21.61,165.40 x 110.16,14.1,0,-5.0,,0,11721,fourth_route.rst
+fourth_route_leaf_trial,ECO with leaf and register moves (stopped),LVT RVT SLVT,,,165.40 x 110.16,17.5,0,5.1,,,,fourth_route.rst
+fourth_route,sign-off after the shift pass,LVT RVT SLVT,59536,21.61,165.40 x 110.16,14.1,0,2.9,,0,11721,fourth_route.rst
