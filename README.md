@@ -13,7 +13,7 @@ Release 1.2 is a new layout of the repaired RTL, in the outline fixed at RTL fre
 The RTL carries ECO 1 in place and the repairs listed under Release. Its database is the timing ECO's result of run `fourth_route` (`runs/fourth_route.rst`).
 **Release 1.2 is not signed off.** `signoff run signoff/tile_compositor.toml --record` gave SIGNOFF FAIL with 27 checks passed and one failed, the clock-pin slew, which stands in `signoff/pending` with the two project checks that miss their targets.
 The flow stages ran from commit 528e4b6, whose RTL, constraints and flow settings are those of the release, and the timing ECO, sign-off and own checks at the release commit in the same checkout. `make signoff` has not run in one piece from a clean clone of the release commit.
-The figures below come from run `fourth_route`: its flow at 528e4b6, and its timing ECO, sign-off and own checks at the release commit.
+Release 1.2 is commit beb5fe8. The figures below come from run `fourth_route`: its flow at 528e4b6, and its timing ECO, sign-off and own checks at beb5fe8.
 
 | closed | open |
 | --- | --- |
@@ -22,7 +22,7 @@ The figures below come from run `fourth_route`: its flow at 528e4b6, and its tim
 | the timing ECO's shift pass: shift hold at FF from -5.0 to +2.9 ps by slower threshold flavours on 8 scan enable buffers, with no wire changed | idle standard-cell power 19.42% of full load at SS, 0.63 V, 100 C against 15% (13.1% at TT), measured at the targets' corner for the first time (`make power_ratio`); no flow change yet |
 | project checks: lane capture, scan shift through every chain, four-state reset, floorplan and scan, floorplan IR | mutant 103 (the lane receiver's gate enable stuck at 1) survives: it changes only power, and the bench sees nothing inside the design |
 | mutants 100%, 95% in control, coverage 100% of lines, 98.9% of branches; CI in 17.0 minutes at 8 threads with an empty HOME from a clean clone of afdfdf9, beside an ECO run | only the first and the latest header lost in one overflow reach the scheduler; a tile that lost another one in the same overflow and has an accepted contribution waits for its time-out |
-| the hand-off folder of release 1.2 is built with `make handoff HANDOFF_RUN=fourth_route` in the checkout of the run | `make model_check` measures flat timing as `make views` does, so `make top_check` is the independent comparison; neither covers the reset and `scan_in` arcs |
+| the hand-off folder of release 1.2 (`make handoff HANDOFF_RUN=fourth_route` at beb5fe8, manifest with a clean tree and the database's SHA-256 `cd26b0d0...`), its shift SDC carrying `scan_en`'s budgets; `make macro_check` passed (271 pins) | `make model_check` and `make top_check` were not run on the views of release 1.2; `make model_check` measures flat timing as `make views` does, and neither covers the reset and `scan_in` arcs |
 
 ## Release
 
@@ -34,7 +34,7 @@ Releases are named by commit; the repository carries no tag. Each is rebuilt fro
 | 1.0.1 | 37153eb | the same, with early and late timing views |
 | 1.0.2 | 83f753c | the same database, rebuilt in run `rebuild_1_0_2` |
 | 1.1 | 4a41779 | ECO 1 (`flow/eco1.tcl`) on the database of 1.0.2, run `eco1` |
-| 1.2 | the commit that adds this row | a new layout of the repaired RTL, run `fourth_route` |
+| 1.2 | beb5fe8 | a new layout of the repaired RTL, run `fourth_route` |
 
 ECO 1's patches (`eco/rtl.patch`, `eco/bench.patch`), its layout script `flow/eco1.tcl` with `flow/eco1.mk`, its sign-off configuration `signoff/tile_compositor_eco1.toml` and the scripts `scripts/eco_cells_image.tcl` and `scripts/ndr_spacing.tcl` run at commit 4a41779. The RTL and bench carry ECO 1 from 1.2 on, so these files stay in the tree outside the build and CI.
 
