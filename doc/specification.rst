@@ -429,6 +429,14 @@ Clock trees
 * The tree buffers are SLVT. They count against the 25% SLVT limit, so logic cells with the most slack are made LVT after the tree until the share is 24%, and the later repairs use no SLVT.
 * The tree builder balances gated branches coarsely. After the tree, a ``core_clk`` or ``cfg_clk`` gate whose registers' mean arrival lies more than 15 ps from the clock's mean is moved to the tree net that makes up the difference (up to three rounds, since the new wire changes the arrival too). The lane FIFOs' read gates at the west edge are the main case.
 * ``cfg_clk`` has the smaller tree, so buffers are added at its root until its mean register arrival is within 10 ps of ``core_clk``'s at SS.
+* The trees are mended once more on the routed database, by the ECO, since some wires come out far longer than their estimates:
+
+  * a leaf buffer more than 20 um from the centre of its loads is moved there (the tree builder's dummy loads, inverters that drive nothing, do not count as branches);
+  * a leaf buffer more than 90 um from the buffer that drives it is moved towards that buffer until it lies 35 um from its loads;
+  * registers more than 60 um from their leaf buffer get a copy of that buffer beside them, on the same parent net;
+  * while the mean register arrivals of ``core_clk`` and ``cfg_clk`` differ by more than 10 ps at SS on the extracted wires, the balance buffer at the later clock's port is taken out.
+
+  A timing repair follows on the same database, and it runs again on the extracted result until that meets setup and hold (two more rounds at most).
 
 Contributing lanes
 ------------------

@@ -1,6 +1,6 @@
 # ECO
-# A timing repair of the routed database with its extracted parasitics, written as the flow
-# variant eco. The flow's own final report and GDS steps then run in that variant. The changed
+# A repair of the clock tree and of timing on the routed database with its extracted
+# parasitics, written as the flow variant eco (flow/eco_clock.tcl and flow/eco.tcl). The flow's own final report and GDS steps then run in that variant. The changed
 # nets are routed in place among the other wires, and the router took up to 24 GB at 12 threads.
 # Sign-off's parasitics can stand in for the final ones, for example
 # make eco ECO_SLOW_SPEF=build/signoff/tile_compositor/parasitics/SS.spef ECO_FAST_SPEF=build/signoff/tile_compositor/parasitics/FF.spef
@@ -24,15 +24,52 @@ ECO_LOG := $(WORK_HOME)/logs/asap7/tile_compositor/$(ECO_VARIANT)/6_0_eco.log
 
 .PHONY: eco eco_finish eco_signoff
 
+# The detailed router can stop on a pin without an access point on a net that the ECO did not
+# touch (DRT-1231). The pass then runs again with that pin's net rerouted as well, four times
+# at most, and the later passes of the ECO reroute it from the start.
+ECO_ACCESS_PINS := $(ECO_RESULTS)/eco_access_pins.txt
+
+define eco_pass
+	mkdir -p $(ECO_RESULTS)
+	touch $(ECO_ACCESS_PINS)
+	for attempt in 1 2 3 4; do \
+	  ECO_ACCESS_PINS=$(abspath $(ECO_ACCESS_PINS)) $(1) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=$(2) > /dev/null && break; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(3) | head -1); \
+	  if [ -z "$$pin" ] || [ $$attempt = 4 ]; then tail -40 $(3); exit 1; fi; \
+	  echo "$$pin" >> $(ECO_ACCESS_PINS); \
+	  echo "ECO: $$pin had no access point, so its net is rerouted in the next attempt"; \
+	done
+	grep -E 'FLW-01(3[1-9]|4[0-9])' $(3)
+endef
+
 eco:
-	ECO_START=$(ECO_START) ECO_SLOW_SPEF=$(ECO_SLOW_SPEF) ECO_FAST_SPEF=$(ECO_FAST_SPEF) \
+	mkdir -p $(ECO_RESULTS)
+	: > $(ECO_ACCESS_PINS)
+	$(call eco_pass,ECO_START=$(ECO_START) ECO_SLOW_SPEF=$(ECO_SLOW_SPEF) ECO_FAST_SPEF=$(ECO_FAST_SPEF) \
 	  ECO_SETUP_TRIGGER=$(ECO_SETUP_TRIGGER) ECO_HOLD_TRIGGER=$(ECO_HOLD_TRIGGER) \
-	  $(ECO_ORFS) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
-	  run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null \
-	  || { tail -40 $(ECO_LOG); exit 1; }
-	grep -E 'FLW-013' $(ECO_LOG)
+	  $(ECO_ORFS) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN),6_0_eco,$(ECO_LOG))
 	$(MAKE) --no-print-directory eco_finish
+	log=$(ECO_LOG); \
+	for round in 2 3; do \
+	  grep -Eq 'FLW-0131\] after: .*\(([1-9][0-9]*) endpoints|FLW-0131\] after: .*\(([1-9][0-9]*) under' $$log || break; \
+	  $(MAKE) --no-print-directory eco_round ECO_ROUND=$$round || exit 1; \
+	  log=$(ECO_ROUND_LOG)$$round.log; \
+	done
 	$(MAKE) --no-print-directory eco_shift
+
+# The clock repair moves clock wires that the timing repair sees only as estimates, and on run
+# fourth_route the extracted result missed hold by 10.9 ps on scan inputs that the estimate had
+# passed. A round whose result misses setup or hold is followed by one on that result with its
+# extracted wires, without the clock repair, twice at most.
+ECO_ROUND_LOG := $(WORK_HOME)/logs/asap7/tile_compositor/$(ECO_VARIANT)/6_0_eco_round
+
+.PHONY: eco_round
+
+eco_round:
+	$(call eco_pass,ECO_START=$(ECO_RESULTS)/6_final.odb ECO_SLOW_SPEF=$(ECO_RESULTS)/6_final.spef ECO_FAST_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  ECO_SETUP_TRIGGER=$(ECO_SETUP_TRIGGER) ECO_HOLD_TRIGGER=$(ECO_HOLD_TRIGGER) ECO_CLOCK_REPAIR=0 \
+	  $(ECO_ORFS) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN),6_0_eco_round$(ECO_ROUND),$(ECO_ROUND_LOG)$(ECO_ROUND).log)
+	$(MAKE) --no-print-directory eco_finish
 
 # The shift mode times scan enable against each clock's own tree, which the flow's constraints
 # repeat only in part, so a second pass repairs hold under the shift constraints, on the first
@@ -43,12 +80,9 @@ ECO_SHIFT_LOG := $(WORK_HOME)/logs/asap7/tile_compositor/$(ECO_VARIANT)/6_0_eco_
 
 eco_shift:
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_flow.sdc
-	ECO_START=$(ECO_RESULTS)/6_final.odb ECO_SLOW_SPEF=$(ECO_RESULTS)/6_final.spef ECO_FAST_SPEF=$(ECO_RESULTS)/6_final.spef \
-	  ECO_SETUP_TRIGGER=0 ECO_HOLD_TRIGGER=0 ECO_DESIGN_REPAIR=0 \
-	  $(ECO_ORFS) FLOW_SDC=constraints/shift.sdc SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
-	  run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_shift > /dev/null \
-	  || { tail -40 $(ECO_SHIFT_LOG); exit 1; }
-	grep -E 'FLW-013' $(ECO_SHIFT_LOG)
+	$(call eco_pass,ECO_START=$(ECO_RESULTS)/6_final.odb ECO_SLOW_SPEF=$(ECO_RESULTS)/6_final.spef ECO_FAST_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  ECO_SETUP_TRIGGER=0 ECO_HOLD_TRIGGER=0 ECO_DESIGN_REPAIR=0 ECO_CLOCK_REPAIR=0 \
+	  $(ECO_ORFS) FLOW_SDC=constraints/shift.sdc SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN),6_0_eco_shift,$(ECO_SHIFT_LOG))
 	cp $(ECO_RESULTS)/6_0_flow.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	grep -q 'FLW-0132' $(ECO_SHIFT_LOG) || $(MAKE) --no-print-directory eco_finish
 

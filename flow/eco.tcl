@@ -42,65 +42,69 @@ proc cell_state {} {
 
 set before [cell_state]
 
-# LEAF CLOCK BUFFERS
-# A leaf buffer far from its registers breaks the clock slew limit at them, as bank 6's read
-# clock leaf did 31 um away. One more than 20 um from the centre of its loads is moved there,
-# and legalization finds its site. Its nets are estimated again after the SPEF is read. The lane
-# capture buffers stay beside their capture columns.
-set leaf_reach [expr {20.0 * [$block getDefUnits]}]
+# The first pass also mends the clock tree on the routed wires, before any estimate.
+set clock_repair [expr {![info exists ::env(ECO_CLOCK_REPAIR)] || $::env(ECO_CLOCK_REPAIR)}]
 set moved_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [string match lane*_capture_clock [$net getName]]} {
-    continue
+if {$clock_repair} {
+  source flow/eco_clock.tcl
+  set moved_nets $clock_nets
+}
+
+proc read_parasitics {} {
+  estimate_parasitics -placement
+  dict for {corner file} $::spef_files {
+    read_spef -corner $corner $file
   }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [$iterm getInst]
-    }
-  }
-  if {![llength $loads] || [llength [lsearch -all -regexp [lmap load $loads {[$load getMaster] getName}] {^(BUF|INV)}]]} {
-    continue
-  }
-  set x 0.0
-  set y 0.0
-  foreach load $loads {
-    lassign [$load getLocation] load_x load_y
-    set x [expr {$x + $load_x}]
-    set y [expr {$y + $load_y}]
-  }
-  set x [expr {round($x / [llength $loads])}]
-  set y [expr {round($y / [llength $loads])}]
-  set buffer [$driver getInst]
-  lassign [$buffer getLocation] buffer_x buffer_y
-  if {abs($buffer_x - $x) + abs($buffer_y - $y) > $leaf_reach} {
-    utl::info FLW 137 [format "%s moved %.1f um to the centre of its %d loads" [$buffer getName] \
-      [expr {double(abs($buffer_x - $x) + abs($buffer_y - $y)) / [$block getDefUnits]}] [llength $loads]]
-    $buffer setLocation $x $y
-    foreach iterm [$buffer getITerms] {
-      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-        lappend moved_nets [[$iterm getNet] getName]
-      }
-    }
+  foreach name $::moved_nets {
+    est::estimate_parasitic_net [get_nets $name]
   }
 }
 
-estimate_parasitics -placement
-dict for {corner file} $spef_files {
-  read_spef -corner $corner $file
-}
-foreach name $moved_nets {
-  est::estimate_parasitic_net [get_nets $name]
-}
+read_parasitics
 
 # The port budgets follow the built tree, as after clock tree synthesis.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# CORE AND CONFIGURATION CLOCK BALANCE
+# The tree stage balanced the mean register arrivals of core_clk and cfg_clk within 10 ps on
+# placement estimates, with buffers at the root of the earlier clock. On the routed wires of run
+# fourth_route core_clk came 14 ps later, with one such buffer at its port. While the difference
+# is over 10 ps, the later clock's balance buffer next to its port is taken out. The parasitics
+# are made again after the edit, since the resizer refuses to work on those of a removed net
+# (EST-0104).
+if {$clock_repair} {
+  for {set step 0} {$step < 4} {incr step} {
+    set difference [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival cfg_clk slow]}]
+    utl::info FLW 142 [format "core_clk mean arrival %+.1f ps from cfg_clk's at the slow corner" $difference]
+    if {abs($difference) <= 10.0} {
+      break
+    }
+    set later [expr {$difference > 0 ? "core_clk" : "cfg_clk"}]
+    set port_net [[$block findBTerm $later] getNet]
+    set balance_buffer ""
+    foreach iterm [$port_net getITerms] {
+      if {[string match ${later}_balance_buffer_* [[$iterm getInst] getName]]} {
+        set balance_buffer [$iterm getInst]
+      }
+    }
+    if {$balance_buffer eq ""} {
+      break
+    }
+    set output_net [[$balance_buffer findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $port_net
+      }
+    }
+    utl::info FLW 143 "[$balance_buffer getName] taken out of $later"
+    odb::dbInst_destroy $balance_buffer
+    odb::dbNet_destroy $output_net
+    lappend moved_nets [$port_net getName]
+    read_parasitics
+  }
+}
 
 # Worst setup and hold slack over both corners in ps, and the number of endpoints under the
 # thresholds, which are zero unless a trial raises them to exercise the ECO on a passing database.
@@ -141,7 +145,7 @@ if {!$under_threshold && ![llength $moved_nets]} {
 # constraints and leaves it to the first pass, whose second design repair on the shift view
 # stopped in one trial on a net that the timing repair had not touched (RSZ-0074).
 # A trial's raised trigger raises the margin with it, so that the endpoints that start the repair
-# are repaired. No buffer is removed, since the frozen placement allows no start cell to go.
+# are repaired. The timing repair removes no buffer, so that only new and resized cells move.
 set ::env(SETUP_SLACK_MARGIN) [expr {max($::env(SETUP_SLACK_MARGIN), $::env(ECO_SETUP_TRIGGER))}]
 set ::env(HOLD_SLACK_MARGIN) [expr {max($::env(HOLD_SLACK_MARGIN), $::env(ECO_HOLD_TRIGGER))}]
 set ::env(SKIP_BUFFER_REMOVAL) 1
@@ -282,6 +286,25 @@ dict for {name state} $before {
     incr removed
     lappend nets {*}[dict values [lindex $state 3]]
   }
+}
+# A pin that the detailed router found without an access point in an earlier attempt (DRT-1231)
+# has its net rerouted too, since the router then stopped on a net that the ECO had not touched.
+if {[info exists ::env(ECO_ACCESS_PINS)] && [file isfile $::env(ECO_ACCESS_PINS)]} {
+  set file [open $::env(ECO_ACCESS_PINS)]
+  foreach pin [split [string trim [read $file]] \n] {
+    set separator [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$separator - 1}]]]]
+    }
+    if {$inst eq "NULL" || [$inst findITerm [string range $pin [expr {$separator + 1}] end]] eq "NULL"} {
+      utl::error FLW 144 "pin $pin of $::env(ECO_ACCESS_PINS) is not in the design"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
+    utl::info FLW 145 "[$net getName] is rerouted, since $pin had no access point"
+    lappend nets [$net getName]
+  }
+  close $file
 }
 set rerouted 0
 foreach name [lsort -unique $nets] {

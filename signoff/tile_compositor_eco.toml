@@ -3,9 +3,10 @@
 include = ["signoff/tile_compositor.toml"]
 name = "tile_compositor_eco"
 
-# The ECO may add buffers, resize cells and route the changed nets again. The ports, the logic,
-# the clock tree, the placed cells, the pins and the outline stay as routed.
+# The ECO may add buffers, resize cells, move and add clock leaf buffers, take a balance buffer
+# out of a clock root and route the changed nets again. The ports, the logic, the pins and the
+# outline stay as routed.
 [frozen]
 start = "$synthesized/6_final.odb"
-keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "a timing repair after routing changes buffers, sizes and wires only"
+keep = ["ports", "logic", "pins", "pin_order", "outline"]
+reason = "a clock and timing repair after routing changes buffers, sizes, clock buffer places and wires only"
