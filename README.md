@@ -5,24 +5,24 @@ Pixels arrive from one warp die on four source-synchronous DDR lanes at 1.0 GHz,
 Registers are on a 32-bit AXI4-Lite port at 562.5 MHz.
 The block is one flat level (`tile_compositor`) in ASAP7, with about 49,000 cells, eight `fakeregfile_128x64` banks and four `fakeregfile_32x46` lane FIFOs.
 
-![routed database of run fourth_route](runs/fourth_route.png)
+![routed database of run clock_repair](runs/clock_repair.png)
 
 ## Status
 
-Release 1.2 is a new layout of the repaired RTL, in the outline fixed at RTL freeze (commit ea2199d): die 169.775 x 114.629 um (19,461 um2), core 165.40 x 110.16 um.
-The RTL carries ECO 1 in place and the repairs listed under Release. Its database is the timing ECO's result of run `fourth_route` (`runs/fourth_route.rst`).
-**Release 1.2 is not signed off.** `signoff run signoff/tile_compositor.toml --record` gave SIGNOFF FAIL with 27 checks passed and one failed, the clock-pin slew, which stands in `signoff/pending` with the two project checks that miss their targets.
-The flow stages ran from commit 528e4b6, whose RTL, constraints and flow settings are those of the release, and the timing ECO, sign-off and own checks at the release commit in the same checkout. `make signoff` has not run in one piece from a clean clone of the release commit.
-Release 1.2 is commit beb5fe8. The figures below come from run `fourth_route`: its flow at 528e4b6, and its timing ECO, sign-off and own checks at beb5fe8.
+Release 1.2.1 is release 1.2's layout of the repaired RTL with its clock trees mended on the routed database, in the outline fixed at RTL freeze (commit ea2199d): die 169.775 x 114.629 um (19,461 um2), core 165.40 x 110.16 um.
+The RTL carries ECO 1 in place and the repairs listed under Release. Its database is the ECO's result of run `clock_repair` (`runs/clock_repair.rst`) on the routed database of run `fourth_route` (`runs/fourth_route.rst`).
+`signoff run signoff/tile_compositor.toml --record` gave SIGNOFF PASS on the database of release 1.2.1, with 28 checks passed. **Release 1.2.1 is not signed off as a whole:** the idle power ratio at SS misses its target and stands in `signoff/pending`, and `make signoff` has not run in one piece from a clean clone of the release commit. Every other project check passes.
+The flow stages ran from commit 528e4b6, whose RTL, constraints and flow settings are those of the release. The ECO, the sign-off and the own checks ran in the same checkout with the ECO files of commit 6205e62 and the pending list of commit 55a740a copied in, and the hand-off folder was built there at 55a740a with a clean tree. The ECO's second round and its shift pass ran as separate make targets, which `make eco` now runs in order by itself.
+The figures below come from run `clock_repair`.
 
 | closed | open |
 | --- | --- |
-| the repairs, each with a bench run that fails on the RTL of release 1.1 and passes now: `stall` (48-cycle stalls at 24 phases with the lanes in step), `recovery` (no word dropped after the catch-up of a 1,500-cycle stall), `reset_outputs` (stream and AXI4-Lite ports low at every edge of their reset) | clock-pin slew at TT 73.8 ps against 60 ps on 14 of 9,821 pins, at the cfg_clk reset synchronizer and at bank 5's write-clock registers (sign-off `clocks`); an ECO trial that moved them stopped in the router (DRT-1231) |
-| sign-off on the routed database: setup +14.1 ps at SS, hold +2.9 ps (shift at FF), both modes, crossings, equivalence, DRC and LVS, static IR drop 2.15% VDD, 2.29% VSS; `scan_en` timed against every clock in the shift mode | `core_clk` insertion 366.9 ps at SS against 350 ps, at the core reset synchronizer (`make clock_trees`) |
-| the timing ECO's shift pass: shift hold at FF from -5.0 to +2.9 ps by slower threshold flavours on 8 scan enable buffers, with no wire changed | idle standard-cell power 19.42% of full load at SS, 0.63 V, 100 C against 15% (13.1% at TT), measured at the targets' corner for the first time (`make power_ratio`); no flow change yet |
-| project checks: lane capture, scan shift through every chain, four-state reset, floorplan and scan, floorplan IR | mutant 103 (the lane receiver's gate enable stuck at 1) survives: it changes only power, and the bench sees nothing inside the design |
-| mutants 100%, 95% in control, coverage 100% of lines, 98.9% of branches; CI in 17.0 minutes at 8 threads with an empty HOME from a clean clone of afdfdf9, beside an ECO run | only the first and the latest header lost in one overflow reach the scheduler; a tile that lost another one in the same overflow and has an accepted contribution waits for its time-out |
-| the hand-off folder of release 1.2 (`make handoff HANDOFF_RUN=fourth_route` at beb5fe8, manifest with a clean tree and the database's SHA-256 `cd26b0d0...`), its shift SDC carrying `scan_en`'s budgets; `make macro_check` passed (271 pins) | `make model_check` and `make top_check` were not run on the views of release 1.2; `make model_check` measures flat timing as `make views` does, and neither covers the reset and `scan_in` arcs |
+| the repairs, each with a bench run that fails on the RTL of release 1.1 and passes now: `stall` (48-cycle stalls at 24 phases with the lanes in step), `recovery` (no word dropped after the catch-up of a 1,500-cycle stall), `reset_outputs` (stream and AXI4-Lite ports low at every edge of their reset) | idle standard-cell power 19.36% of full load at SS, 0.63 V, 100 C against 15% (`make power_ratio`, estimate); SLVT cells carry 81.6% of it and the clock tree about two thirds |
+| sign-off on the routed database: setup +9.6 ps at SS, hold +5.0 ps at FF, both modes, clock-pin slew 41.0 ps at TT, crossings, equivalence, DRC and LVS, static IR drop 2.15% VDD, 2.28% VSS; `scan_en` timed against every clock in the shift mode | mutant 103 (the lane receiver's gate enable stuck at 1) survives: it changes only power, and the bench sees nothing inside the design |
+| the ECO's clock repair: 19 leaf buffers moved to their loads, the core reset leaf moved off the end of a 113 um wire, the cfg_clk reset synchronizer given a leaf buffer of its own, and the `core_clk` balance buffer taken out, so `core_clk` insertion at SS went from 366.9 to 342.6 ps and the slew from 73.8 to 41.0 ps | only the first and the latest header lost in one overflow reach the scheduler; a tile that lost another one in the same overflow and has an accepted contribution waits for its time-out |
+| project checks: lane capture, clock trees, scan shift through every chain, four-state reset, floorplan and scan, floorplan IR | `make model_check` and `make top_check` were not run on the views of release 1.2.1; `make model_check` measures flat timing as `make views` does, and neither covers the reset and `scan_in` arcs |
+| mutants 100%, 95% in control, coverage 100% of lines, 98.9% of branches; CI in 17.0 minutes at 8 threads with an empty HOME from a clean clone of afdfdf9, beside an ECO run | `make signoff` from a clean clone of the release commit |
+| the hand-off folder of release 1.2.1 (`make handoff HANDOFF_RUN=clock_repair`), its shift SDC carrying `scan_en`'s budgets; `make macro_check` passed | |
 
 ## Release
 
@@ -35,8 +35,11 @@ Releases are named by commit; the repository carries no tag. Each is rebuilt fro
 | 1.0.2 | 83f753c | the same database, rebuilt in run `rebuild_1_0_2` |
 | 1.1 | 4a41779 | ECO 1 (`flow/eco1.tcl`) on the database of 1.0.2, run `eco1` |
 | 1.2 | beb5fe8 | a new layout of the repaired RTL, run `fourth_route` |
+| 1.2.1 | the commit that adds this row | the layout of 1.2 with its clock trees mended by the ECO, run `clock_repair` |
 
 ECO 1's patches (`eco/rtl.patch`, `eco/bench.patch`), its layout script `flow/eco1.tcl` with `flow/eco1.mk`, its sign-off configuration `signoff/tile_compositor_eco1.toml` and the scripts `scripts/eco_cells_image.tcl` and `scripts/ndr_spacing.tcl` run at commit 4a41779. The RTL and bench carry ECO 1 from 1.2 on, so these files stay in the tree outside the build and CI.
+
+Release 1.2.1 changes, from 1.2, only the layout: the ECO mends the clock trees on the routed database before its timing repair (Specification, Clock trees), reroutes the net of a pin that the router found without an access point, and repeats the timing repair on its extracted result while that misses setup or hold. The RTL, the constraints and the flow stages up to routing are those of 1.2.
 
 Release 1.2 changes, from 1.1:
 
@@ -50,31 +53,31 @@ Release 1.2 changes, from 1.1:
 
 ## Targets
 
-Release 1.2 figures come from run `fourth_route`, those of release 1.1 from run `eco1`, with the checks named. Figures that rest on the typical-only SRAM views are estimates.
+Release 1.2.1 figures come from run `clock_repair`, those of release 1.2 from run `fourth_route`, with the checks named. Figures that rest on the typical-only SRAM views are estimates.
 
-| target | limit | release 1.2 | release 1.1 | check |
+| target | limit | release 1.2.1 | release 1.2 | check |
 | --- | --- | --- | --- | --- |
 | lane words accepted per core cycle, reference workload | at least 3.55 | 3.556 | 3.556 | bench `workload` |
 | words dropped in that run | 0 | 0 | 0 | same |
 | tile service at full output rate | under 72 cycles per tile | 64 | 64 | same |
-| output stall ridden out, lanes in step, 257-word tiles | 48 cycles at any phase | no word lost at 24 phases | words lost at 16 of those phases | bench `stall` |
-| cells | about 48,000 (at most 96,000 planned) | 49,160 synthesized | 47,974 | synthesis; sign-off `size` |
+| output stall ridden out, lanes in step, 257-word tiles | 48 cycles at any phase | no word lost at 24 phases | the same | bench `stall` |
+| cells | about 48,000 (at most 96,000 planned) | 49,160 synthesized | 49,160 synthesized | synthesis; sign-off `size` |
 | outline | 1.5:1 at 52% | core 165.40 x 110.16 um | same | `one_gate_level` floorplan at 1588710 |
-| setup, extracted parasitics, SS with 5% OCV, both modes | not negative | +14.1 ps | +29.3 ps | sign-off `slack` |
-| hold, extracted parasitics, SS, TT and FF, both modes | not negative | +2.9 ps (shift at FF) | +2.46 ps at FF (`scan_en` untimed) | same |
-| detailed routing violations | 0 | 0 | 0 | flow; sign-off `routing` |
-| static IR drop | 2.5% per rail | 2.15% VDD, 2.29% VSS (estimate) | 2.42% VDD (estimate) | sign-off `ir` |
+| setup, extracted parasitics, SS with 5% OCV, both modes | not negative | +9.6 ps | +14.1 ps | sign-off `slack` |
+| hold, extracted parasitics, SS, TT and FF, both modes | not negative | +5.0 ps at FF | +2.9 ps (shift at FF) | same |
+| detailed routing violations | 0 | 0 | 0 | flow and ECO; sign-off `routing` |
+| static IR drop | 2.5% per rail | 2.15% VDD, 2.28% VSS (estimate) | 2.15% VDD, 2.29% VSS (estimate) | sign-off `ir` |
 | floorplan IR drop | 2.5% per rail | 1.17% VDD, 1.27% VSS | same | `make floorplan_ir` |
-| clock slew | at most 60 ps | **73.8 ps at TT (miss)** | 44.0 ps at TT | sign-off `clocks` |
-| SLVT share of standard cells | at most 25% | 21.61% | 21.49% | `make clock_trees` |
-| utilization of cells and macros | | 64.3% | 63.4% | same |
-| lane capture spread (SS, FF) | at most 20 ps | 3.3 ps, 2.7 ps; window margins at least 93.7 ps | 1.6 ps, 1.6 ps | `make lane_capture` |
-| lane clock insertion | at most 350 ps | 247.4 ps at SS | 228.9 ps at SS | same |
-| `core_clk` and `cfg_clk` insertion at SS | at most 350 ps | **366.9 ps and 322.8 ps (miss)** | 338.7 ps and 298.1 ps | `make clock_trees` |
-| `core_clk` and `cfg_clk` skew (SS, FF) | at most 80 ps | 68.6 ps, 70.6 ps | 68.5 ps, 65.3 ps | same |
-| idle standard-cell power | at most 15% of full load at SS, 0.63 V, 100 C | **19.42% (miss, estimate)** | 13.31% at TT (estimate) | `make power_ratio` |
-| mutants caught | 85% of all, 70% in control | 100%, 95% in control | 100%, 100% in control | sign-off `mutants` |
-| RTL coverage | 90% of lines and branches | 100% of lines, 98.9% of branches | 100% of lines, 98.9% of branches | sign-off `coverage` |
+| clock slew | at most 60 ps | 41.0 ps at TT | **73.8 ps at TT (miss)** | sign-off `clocks` |
+| SLVT share of standard cells | at most 25% | 21.58% | 21.61% | `make clock_trees` |
+| utilization of cells and macros | | 64.4% | 64.3% | same |
+| lane capture spread (SS, FF) | at most 20 ps | 3.3 ps, 2.7 ps; window margins at least 93.7 ps | the same | `make lane_capture` |
+| lane clock insertion | at most 350 ps | 247.4 ps at SS | 247.4 ps at SS | same |
+| `core_clk` and `cfg_clk` insertion at SS | at most 350 ps | 342.6 ps and 324.9 ps | **366.9 ps and 322.8 ps (miss)** | `make clock_trees` |
+| `core_clk` and `cfg_clk` skew (SS, FF) | at most 80 ps | 55.4 ps, 49.3 ps | 68.6 ps, 70.6 ps | same |
+| idle standard-cell power | at most 15% of full load at SS, 0.63 V, 100 C | **19.36% (miss, estimate)** | **19.42% (miss, estimate)** | `make power_ratio` |
+| mutants caught | 85% of all, 70% in control | 100%, 95% in control | the same | sign-off `mutants` |
+| RTL coverage | 90% of lines and branches | 100% of lines, 98.9% of branches | the same | sign-off `coverage` |
 
 ## Repository
 
@@ -103,7 +106,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | --- | --- |
 | `bash .ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff`, beside the flow through global placement, then `signoff --early` on the placed database, the floorplan check, with a bad floorplan that it must reject, and the floorplan IR check. It took 17.0 minutes at 8 threads with an empty HOME from a clean clone of afdfdf9, beside an ECO run (13.7 for the flow and the function checks side by side) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each from the database of the stage before; placement ends with a timing repair, whose reports `make placed` prints |
-| `make eco` | the timing repair of the routed database with its extracted parasitics, written as the flow variant `eco`, which is the database that is signed off: a pass under the flow's constraints, then one under the shift constraints that gives each scan enable driver ahead of a hold miss a slower threshold flavour (`make eco_shift`). Endpoints under zero slack start a pass, and `ECO_VARIANT` and `ECO_SETUP_TRIGGER` or `ECO_HOLD_TRIGGER` run a trial in a variant of its own. Changed nets are routed in place among the other wires, and a pass that changes no wire leaves the routing alone |
+| `make eco` | the clock and timing repair of the routed database with its extracted parasitics, written as the flow variant `eco`, which is the database that is signed off: a first pass that mends the clock trees (`flow/eco_clock.tcl`) and repairs timing, a timing-only round on its extracted result while that misses setup or hold (two at most), then a pass under the shift constraints that gives each scan enable driver ahead of a hold miss a slower threshold flavour (`make eco_shift`). A pass that the router stops on a pin without an access point (DRT-1231) runs again with that pin's net rerouted. Endpoints under zero slack start a timing pass, and `ECO_VARIANT` and `ECO_SETUP_TRIGGER` or `ECO_HOLD_TRIGGER` run a trial in a variant of its own. Changed nets are routed in place among the other wires, and a pass that changes no wire leaves the routing alone |
 | `make eco_signoff ECO_VARIANT=NAME` | the sign-off of an ECO's database under `signoff/tile_compositor_eco.toml`: the block's limits with a frozen table of what the ECO may change, in `build/signoff/tile_compositor_NAME` |
 | `make rc_correlation` | the per-layer wire resistance and capacitance fitted to the extraction of the routed database, and the worst 100 endpoints on the global route's estimate against the extracted wires |
 | `make views` | the abstract LEF and an early and a late Liberty timing model at SS and FF of the signed-off database, with its derates, each corner in a session of its own |
@@ -114,4 +117,4 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | `make lane_capture`, `make clock_trees`, `make power_ratio`, `make scan_shift`, `make reset_x_check`, `make floorplan_scan` | the project's own checks, on the signed-off results of the variant `SIGNED_VARIANT` (default `eco`); `make power_ratio` measures at SS, 0.63 V, 100 C |
 | `make power_sources` | writes the supply feed points of the IR check from the floorplan's grid |
 | `make model` | the Murphi models, outside CI |
-| `make signoff` | the whole flow, the timing ECO with its shift pass, the sign-off and the project's own checks. In run `fourth_route` the flow took 2 h at 12 threads, detailed routing 1 h 04 min and 24.7 GB of memory at most, and the sign-off 10 min |
+| `make signoff` | the whole flow, the timing ECO with its shift pass, the sign-off and the project's own checks. In run `fourth_route` the flow took 2 h at 12 threads, detailed routing 1 h 04 min and 24.7 GB of memory at most; in run `clock_repair` the ECO took about 1 h (each detailed route of a pass 11 to 13 min, 24.9 GB) and the sign-off 9 min |
