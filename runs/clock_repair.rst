@@ -135,5 +135,9 @@ the row taken out:
 clock trees, scan shift (12 chains, 9,797 scan flops) and four-state reset passed, and the idle
 power ratio failed at 19.36% (idle 7.07 mW, SLVT cells 81.6% of it).
 
-Not checked: ``make model_check`` and ``make top_check`` on the new views, and ``make signoff``
-in one piece from a clean clone.
+``make handoff HANDOFF_RUN=clock_repair`` at commit 55a740a with a clean tree rebuilt the
+hand-off folder (database SHA-256 ``34ce8f41...``), and ``make macro_check`` passed on 271 pins.
+``make model_check`` passed at SS and FF, and ``make top_check`` found every slack within 3 ps
+of the flat top.
+
+Not checked: ``make signoff`` in one piece from a clean clone.

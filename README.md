@@ -12,7 +12,7 @@ The block is one flat level (`tile_compositor`) in ASAP7, with about 49,000 cell
 Release 1.2.1 is release 1.2's layout of the repaired RTL with its clock trees mended on the routed database, in the outline fixed at RTL freeze (commit ea2199d): die 169.775 x 114.629 um (19,461 um2), core 165.40 x 110.16 um.
 The RTL carries ECO 1 in place and the repairs listed under Release. Its database is the ECO's result of run `clock_repair` (`runs/clock_repair.rst`) on the routed database of run `fourth_route` (`runs/fourth_route.rst`).
 `signoff run signoff/tile_compositor.toml --record` gave SIGNOFF PASS on the database of release 1.2.1, with 28 checks passed. **Release 1.2.1 is not signed off as a whole:** the idle power ratio at SS misses its target and stands in `signoff/pending`, and `make signoff` has not run in one piece from a clean clone of the release commit. Every other project check passes.
-The flow stages ran from commit 528e4b6, whose RTL, constraints and flow settings are those of the release. The ECO, the sign-off and the own checks ran in the same checkout with the ECO files of commit 6205e62 and the pending list of commit 55a740a copied in, and the hand-off folder was built there at 55a740a with a clean tree. The ECO's second round and its shift pass ran as separate make targets, which `make eco` now runs in order by itself.
+The flow stages ran from commit 528e4b6, whose RTL, constraints and flow settings are those of the release. The ECO, the sign-off and the own checks ran in the same checkout with the ECO files of commit 6205e62 and the pending list of commit 55a740a copied in, and the hand-off folder and its view checks were built there at 55a740a with a clean tree. Release 1.2.1 is commit d2eff33, whose design files are those of 55a740a. The ECO's second round and its shift pass ran as separate make targets, which `make eco` now runs in order by itself.
 The figures below come from run `clock_repair`.
 
 | closed | open |
@@ -20,9 +20,9 @@ The figures below come from run `clock_repair`.
 | the repairs, each with a bench run that fails on the RTL of release 1.1 and passes now: `stall` (48-cycle stalls at 24 phases with the lanes in step), `recovery` (no word dropped after the catch-up of a 1,500-cycle stall), `reset_outputs` (stream and AXI4-Lite ports low at every edge of their reset) | idle standard-cell power 19.36% of full load at SS, 0.63 V, 100 C against 15% (`make power_ratio`, estimate); SLVT cells carry 81.6% of it and the clock tree about two thirds |
 | sign-off on the routed database: setup +9.6 ps at SS, hold +5.0 ps at FF, both modes, clock-pin slew 41.0 ps at TT, crossings, equivalence, DRC and LVS, static IR drop 2.15% VDD, 2.28% VSS; `scan_en` timed against every clock in the shift mode | mutant 103 (the lane receiver's gate enable stuck at 1) survives: it changes only power, and the bench sees nothing inside the design |
 | the ECO's clock repair: 19 leaf buffers moved to their loads, the core reset leaf moved off the end of a 113 um wire, the cfg_clk reset synchronizer given a leaf buffer of its own, and the `core_clk` balance buffer taken out, so `core_clk` insertion at SS went from 366.9 to 342.6 ps and the slew from 73.8 to 41.0 ps | only the first and the latest header lost in one overflow reach the scheduler; a tile that lost another one in the same overflow and has an accepted contribution waits for its time-out |
-| project checks: lane capture, clock trees, scan shift through every chain, four-state reset, floorplan and scan, floorplan IR | `make model_check` and `make top_check` were not run on the views of release 1.2.1; `make model_check` measures flat timing as `make views` does, and neither covers the reset and `scan_in` arcs |
+| project checks: lane capture, clock trees, scan shift through every chain, four-state reset, floorplan and scan, floorplan IR; `make model_check` (SS and FF) and `make top_check` (every slack within 3 ps of the flat top) on the views of release 1.2.1 | `make model_check` measures flat timing as `make views` does, and neither it nor `make top_check` covers the reset and `scan_in` arcs |
 | mutants 100%, 95% in control, coverage 100% of lines, 98.9% of branches; CI in 17.0 minutes at 8 threads with an empty HOME from a clean clone of afdfdf9, beside an ECO run | `make signoff` from a clean clone of the release commit |
-| the hand-off folder of release 1.2.1 (`make handoff HANDOFF_RUN=clock_repair`), its shift SDC carrying `scan_en`'s budgets; `make macro_check` passed | |
+| the hand-off folder of release 1.2.1 (`make handoff HANDOFF_RUN=clock_repair` at 55a740a, manifest with a clean tree and the database's SHA-256 `34ce8f41...`), its shift SDC carrying `scan_en`'s budgets; `make macro_check` passed (271 pins) | |
 
 ## Release
 
@@ -35,7 +35,7 @@ Releases are named by commit; the repository carries no tag. Each is rebuilt fro
 | 1.0.2 | 83f753c | the same database, rebuilt in run `rebuild_1_0_2` |
 | 1.1 | 4a41779 | ECO 1 (`flow/eco1.tcl`) on the database of 1.0.2, run `eco1` |
 | 1.2 | beb5fe8 | a new layout of the repaired RTL, run `fourth_route` |
-| 1.2.1 | the commit that adds this row | the layout of 1.2 with its clock trees mended by the ECO, run `clock_repair` |
+| 1.2.1 | d2eff33 | the layout of 1.2 with its clock trees mended by the ECO, run `clock_repair` |
 
 ECO 1's patches (`eco/rtl.patch`, `eco/bench.patch`), its layout script `flow/eco1.tcl` with `flow/eco1.mk`, its sign-off configuration `signoff/tile_compositor_eco1.toml` and the scripts `scripts/eco_cells_image.tcl` and `scripts/ndr_spacing.tcl` run at commit 4a41779. The RTL and bench carry ECO 1 from 1.2 on, so these files stay in the tree outside the build and CI.
 
