@@ -56,6 +56,7 @@ eco:
 	  log=$(ECO_ROUND_LOG)$$round.log; \
 	done
 	$(MAKE) --no-print-directory eco_shift
+	$(MAKE) --no-print-directory eco_power
 
 # The clock repair moves clock wires that the timing repair sees only as estimates, and on run
 # fourth_route the extracted result missed hold by 10.9 ps on scan inputs that the estimate had
@@ -85,6 +86,21 @@ eco_shift:
 	  $(ECO_ORFS) FLOW_SDC=constraints/shift.sdc SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN),6_0_eco_shift,$(ECO_SHIFT_LOG))
 	cp $(ECO_RESULTS)/6_0_flow.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	grep -q 'FLW-0132' $(ECO_SHIFT_LOG) || $(MAKE) --no-print-directory eco_finish
+
+# Logic cells with setup slack to spare take slower threshold flavours of their footprint on the
+# final database, which keeps every wire, to lower the idle leakage at SS (flow/eco_power.tcl).
+ECO_POWER_LOG := $(WORK_HOME)/logs/asap7/tile_compositor/$(ECO_VARIANT)/6_0_eco_power.log
+
+.PHONY: eco_power
+
+eco_power:
+	mkdir -p $(dir $(ECO_POWER_LOG))
+	POWER_ODB=$(ECO_RESULTS)/6_final.odb POWER_SPEF=$(ECO_RESULTS)/6_final.spef POWER_OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb \
+	  NUM_CORES=$(NUM_CORES) openroad -exit -no_init -threads $(NUM_CORES) flow/eco_power.tcl > $(ECO_POWER_LOG) 2>&1 \
+	  || { tail -30 $(ECO_POWER_LOG); exit 1; }
+	grep -E 'FLW-01(7[4-9]|8[0-9])' $(ECO_POWER_LOG)
+	cp $(ECO_RESULTS)/6_0_flow.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(MAKE) --no-print-directory eco_finish
 
 # The variant has no routing stage of its own, so its final constraints are the ECO's.
 eco_finish:
