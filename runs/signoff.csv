@@ -15,8 +15,8 @@ tile_compositor,exceptions,14
 tile_compositor,hold_slack_ns,0.004987
 tile_compositor,max_delays_ns,10.889
 tile_compositor,period_ns,0.889
-tile_compositor,power_mw,105.842
-tile_compositor,setup_slack_ns,0.009584
+tile_compositor,power_mw,105.179
+tile_compositor,setup_slack_ns,0.010058
 tile_compositor,synth_cells,49160
 tile_compositor,timed_endpoints,52419
 tile_compositor,wire_length_um,353955
