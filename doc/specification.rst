@@ -393,6 +393,8 @@ Each enable comes straight from a flop one cycle ahead, because a gate near the 
 Gates of finer grain (reader window entries, scheduler slots, closed-ID entries and the reducer's row buffers) also take the ungated clock, with their unit's enable ANDed into their own.
 No gate is fed by another gate's output, so every gated register sits behind exactly one gate and the tree has one gate level to balance.
 
+At SS and 100 C an SLVT cell leaks about six times as much as its LVT twin, which leaks about six times as much as RVT. The ECO's last pass therefore gives every logic cell and data buffer with 100 ps of setup slack at both corners the LVT flavour, and then every one with 200 ps the RVT flavour, in the database, so that no wire changes. A cell goes back to its old flavour when a path through it or beside it ends under 10 ps of setup, under the hold margin, or over a slew or capacitance limit. Clock buffers, clock gates, registers and cells on clock nets keep their flavour, since ``core_clk`` insertion is close to its limit.
+
 Modes
 -----
 

@@ -54,3 +54,4 @@ fourth_route_leaf_trial,ECO with leaf and register moves (stopped),LVT RVT SLVT,
 fourth_route,sign-off after the shift pass,LVT RVT SLVT,59536,21.61,165.40 x 110.16,14.1,0,2.9,,0,11721,fourth_route.rst
 clock_repair,ECO first pass with the clock repair (hold missed),LVT RVT SLVT,,,165.40 x 110.16,9.7,0,-10.9,,0,,clock_repair.rst
 clock_repair,ECO second round and sign-off (passed),LVT RVT SLVT,59601,21.58,165.40 x 110.16,9.6,0,5.0,,0,11727,clock_repair.rst
+vt_recovery,ECO leakage pass and sign-off (passed),LVT RVT SLVT,59601,3.52,165.40 x 110.16,10.1,0,5.0,,0,11727,vt_recovery.rst
