@@ -120,4 +120,4 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | `make lane_capture`, `make clock_trees`, `make power_ratio`, `make scan_shift`, `make reset_x_check`, `make floorplan_scan` | the project's own checks, on the signed-off results of the variant `SIGNED_VARIANT` (default `eco`); `make power_ratio` measures at SS, 0.63 V, 100 C |
 | `make power_sources` | writes the supply feed points of the IR check from the floorplan's grid |
 | `make model` | the Murphi models, outside CI |
-| `make signoff` | the whole flow, the timing ECO with its shift pass, the sign-off and the project's own checks. In run `fourth_route` the flow took 2 h at 12 threads, detailed routing 1 h 04 min and 24.7 GB of memory at most; in run `clock_repair` the ECO took about 1 h (each detailed route of a pass 11 to 13 min, 24.9 GB) and the sign-off 9 min |
+| `make signoff` | the whole flow, the ECO with all its passes, the sign-off and the project's own checks. In run `fourth_route` the flow took 2 h at 12 threads, detailed routing 1 h 04 min and 24.7 GB of memory at most; in run `clock_repair` the ECO took about 1 h (each detailed route of a pass 11 to 13 min, 24.9 GB) and the sign-off 9 min |
