@@ -21,7 +21,7 @@ The figures below come from run `vt_recovery`, and from run `clock_repair` where
 | sign-off on the routed database: setup +10.1 ps at SS, hold +5.0 ps at FF, both modes, clock-pin slew 41.0 ps at TT, crossings, equivalence, DRC and LVS, static IR drop 2.14% VDD, 2.28% VSS; `scan_en` timed against every clock in the shift mode | mutant 103 (the lane receiver's gate enable stuck at 1) survives: it changes only power, and the bench sees nothing inside the design |
 | the ECO's clock repair: 19 leaf buffers moved to their loads, the core reset leaf moved off the end of a 113 um wire, the cfg_clk reset synchronizer given a leaf buffer of its own, and the `core_clk` balance buffer taken out, so `core_clk` insertion at SS went from 366.9 to 342.6 ps and the slew from 73.8 to 41.0 ps | only the first and the latest header lost in one overflow reach the scheduler; a tile that lost another one in the same overflow and has an accepted contribution waits for its time-out |
 | project checks: lane capture, clock trees, scan shift through every chain, four-state reset, floorplan and scan, floorplan IR; `make model_check` (SS and FF) and `make top_check` (every slack within 3 ps of the flat top) on the views of release 1.2.2 | `make model_check` measures flat timing as `make views` does, and neither it nor `make top_check` covers the reset and `scan_in` arcs |
-| mutants 100%, 95% in control, coverage 100% of lines, 98.9% of branches; CI in 17.0 minutes at 8 threads with an empty HOME from a clean clone of afdfdf9, beside an ECO run | `make signoff` from a clean clone of the release commit |
+| mutants 100%, 95% in control, coverage 100% of lines, 98.9% of branches; CI in 13.3 minutes at 8 threads with an empty HOME from a clean clone of a047056, on an otherwise idle machine | `make signoff` from a clean clone of the release commit |
 | the hand-off folder of release 1.2.2 (`make handoff HANDOFF_RUN=vt_recovery` at bdbd6c3, manifest with a clean tree and the database's SHA-256 `85f19d3d...`), its shift SDC carrying `scan_en`'s budgets; `make macro_check` passed (271 pins) | |
 
 ## Release
@@ -107,7 +107,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 
 | command | what it does |
 | --- | --- |
-| `bash .ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff`, beside the flow through global placement, then `signoff --early` on the placed database, the floorplan check, with a bad floorplan that it must reject, and the floorplan IR check. It took 17.0 minutes at 8 threads with an empty HOME from a clean clone of afdfdf9, beside an ECO run (13.7 for the flow and the function checks side by side) |
+| `bash .ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff`, beside the flow through global placement, then `signoff --early` on the placed database, the floorplan check, with a bad floorplan that it must reject, and the floorplan IR check. It took 13.3 minutes at 8 threads with an empty HOME from a clean clone of a047056 on an otherwise idle machine |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each from the database of the stage before; placement ends with a timing repair, whose reports `make placed` prints |
 | `make eco` | the clock and timing repair of the routed database with its extracted parasitics, written as the flow variant `eco`, which is the database that is signed off: a first pass that mends the clock trees (`flow/eco_clock.tcl`) and repairs timing, a timing-only round on its extracted result while that misses setup or hold (two at most), a pass under the shift constraints that gives each scan enable driver ahead of a hold miss a slower threshold flavour (`make eco_shift`), and the leakage pass that moves slack-rich logic cells to slower flavours (`make eco_power`, `flow/eco_power.tcl`). A pass that the router stops on a pin without an access point (DRT-1231) runs again with that pin's net rerouted. Endpoints under zero slack start a timing pass, and `ECO_VARIANT` and `ECO_SETUP_TRIGGER` or `ECO_HOLD_TRIGGER` run a trial in a variant of its own. Changed nets are routed in place among the other wires, and a pass that changes no wire leaves the routing alone |
 | `make eco_signoff ECO_VARIANT=NAME` | the sign-off of an ECO's database under `signoff/tile_compositor_eco.toml`: the block's limits with a frozen table of what the ECO may change, in `build/signoff/tile_compositor_NAME` |
