@@ -1,4 +1,4 @@
-// Tile IDs of the last eight failed tiles, each held until its expiry time.
+// Tile IDs of failed tiles, each held until its expiry time or until its owed contributions have come.
 module closed_id_list (
   input  logic        clk,
   input  logic        root_clk,       // ungated, for the entry gates
@@ -10,34 +10,65 @@ module closed_id_list (
   input  logic        insert,
   input  logic [15:0] insert_tile,
   input  logic [23:0] insert_expiry,
+  input  logic [2:0]  insert_remaining,   // contributions still owed, 0 for unknown
 
   input  logic [15:0] lookup_tile,
   output logic        lookup_hit,
+  input  logic        consume,            // the looked-up header is dropped as late
   output logic        live
 );
 
   localparam int ENTRIES = 8;
 
   logic [ENTRIES-1:0]        valid_q;
+  logic [ENTRIES-1:0][2:0]   remaining_q;
   logic [ENTRIES-1:0][15:0]  tile;
   logic [ENTRIES-1:0][23:0]  expiry;
-  logic [ENTRIES-1:0]        write_q;        // one-hot, oldest entry
+  logic [ENTRIES-1:0]        next_q;         // one-hot, the entry that a full list gives up next
+  logic [ENTRIES-1:0]        hit;
+  logic [ENTRIES-1:0]        free_entry;
+  logic [ENTRIES-1:0]        target;
 
-  // INSERTION, OVERWRITING THE OLDEST
+  // LOOKUP
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      hit[e] = valid_q[e] && tile[e] == lookup_tile;
+    end
+  end
+
+  assign lookup_hit = |hit;
+
+  // TARGET ENTRY
+  // A free entry is used first. A full list gives up its entries in turn.
+  always_comb begin
+    logic found;
+    found = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      free_entry[e] = !valid_q[e] && !found;
+      found = found || !valid_q[e];
+    end
+    target = found ? free_entry : next_q;
+  end
+
+  // INSERTION, RELEASE AND EXPIRY
   always_ff @(posedge clk) begin
     if (reset) begin
       valid_q <= '0;
-      write_q <= 8'b0000_0001;
+      next_q <= 8'b0000_0001;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        if (insert && write_q[e]) begin
+        if (insert && target[e]) begin
           valid_q[e] <= 1'b1;
+          remaining_q[e] <= insert_remaining;
         end else if (expiry[e] == now) begin
           valid_q[e] <= 1'b0;
+        end else if (consume && hit[e] && remaining_q[e] != '0) begin
+          valid_q[e] <= remaining_q[e] != 3'd1;
+          remaining_q[e] <= remaining_q[e] - 3'd1;
         end
       end
-      if (insert) begin
-        write_q <= {write_q[ENTRIES-2:0], write_q[ENTRIES-1]};
+      if (insert && valid_q == '1) begin
+        next_q <= {next_q[ENTRIES-2:0], next_q[ENTRIES-1]};
       end
     end
   end
@@ -47,7 +78,7 @@ module closed_id_list (
 
     clock_gate u_entry_gate (
       .clk(root_clk),
-      .enable(root_enable && insert && write_q[e]),
+      .enable(root_enable && insert && target[e]),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
@@ -62,14 +93,6 @@ module closed_id_list (
 
     assign tile[e] = tile_q;
     assign expiry[e] = expiry_q;
-  end
-
-  // LOOKUP
-  always_comb begin
-    lookup_hit = 1'b0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      lookup_hit = lookup_hit || (valid_q[e] && tile[e] == lookup_tile);
-    end
   end
 
   assign live = |valid_q;

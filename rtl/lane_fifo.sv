@@ -15,6 +15,9 @@ module lane_fifo
   output logic                  discard,
   output logic                  dropped_clear,
   input  logic [15:0]           dropped_gray,
+  input  logic                  lost_write,
+  input  logic [18:0]           lost_header,      // tile ID and count
+  output logic                  lost_full,
 
   // CORE SIDE
   output logic [5:0]            read_available,
@@ -22,8 +25,13 @@ module lane_fifo
   output logic [FIFO_WIDTH-1:0] read_word,
   output logic                  flush,
   output logic                  lane_ready,
-  output logic [15:0]           lane_dropped
+  output logic [15:0]           lane_dropped,
+  output logic                  lost_available,
+  output logic [18:0]           lost_read_header,
+  input  logic                  lost_read
 );
+
+  localparam int LOST_DEPTH = 4;
 
   // Lane side
   logic        stop_sync;
@@ -36,6 +44,12 @@ module lane_fifo
   logic [5:0]  write_gray_next;
   logic [5:0]  full_pattern;
   logic        write_clk;
+  logic [2:0]  lost_read_gray_sync;
+  logic [2:0]  lost_write_binary_q;
+  logic [2:0]  lost_write_gray_q;
+  logic [2:0]  lost_write_binary_next;
+  logic        lost_clk;
+  logic [LOST_DEPTH-1:0][18:0] lost_entry_q;
 
   // Core side
   logic        request_sync;
@@ -57,6 +71,11 @@ module lane_fifo
   logic        read_clear;
   logic        dropped_changed;
   logic        read_clk;
+  logic [2:0]  lost_write_gray_sync;
+  logic [2:0]  lost_read_binary_q;
+  logic [2:0]  lost_read_binary_next;
+  logic [2:0]  lost_read_gray_q;
+  logic        lost_accept;
 
   // SYNCHRONIZERS INTO THE LANE DOMAIN
   sync_bit u_stop_sync (
@@ -70,6 +89,14 @@ module lane_fifo
       .clk(rx_clk),
       .data_in(read_gray_q[i]),
       .data_out(read_gray_sync[i])
+    );
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_lost_read_sync
+    sync_bit u_sync (
+      .clk(rx_clk),
+      .data_in(lost_read_gray_q[i]),
+      .data_out(lost_read_gray_sync[i])
     );
   end
 
@@ -116,6 +143,37 @@ module lane_fifo
     end
   end
 
+  // LOST HEADER QUEUE
+  // Headers lost at a full FIFO cross on a path of their own, so that the core sees them while the
+  // FIFO is still blocked. The queue is cleared with the FIFO.
+  assign lost_write_binary_next = lost_write_binary_q + 3'd1;
+  assign lost_full = lost_write_gray_q == {~lost_read_gray_sync[2:1], lost_read_gray_sync[0]};
+
+  clock_gate u_lost_gate (
+    .clk(rx_clk),
+    .enable(lost_write || stop_sync),
+    .test_enable(scan_en),
+    .gated_clk(lost_clk)
+  );
+
+  always_ff @(posedge lost_clk) begin
+    if (stop_sync) begin
+      lost_write_binary_q <= 3'd0;
+      lost_write_gray_q <= 3'd0;
+    end else if (lost_write) begin
+      lost_write_binary_q <= lost_write_binary_next;
+      lost_write_gray_q <= lost_write_binary_next ^ (lost_write_binary_next >> 1);
+    end
+  end
+
+  always_ff @(posedge lost_clk) begin
+    for (int e = 0; e < LOST_DEPTH; e++) begin
+      if (lost_write && !stop_sync && lost_write_binary_q[1:0] == 2'(e)) begin
+        lost_entry_q[e] <= lost_header;
+      end
+    end
+  end
+
   // MEMORY
   mem_lane_fifo u_memory (
     .write_clk(write_clk),
@@ -154,6 +212,14 @@ module lane_fifo
       .clk(core_clk),
       .data_in(dropped_gray[i]),
       .data_out(dropped_gray_sync[i])
+    );
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_lost_write_sync
+    sync_bit u_sync (
+      .clk(core_clk),
+      .data_in(lost_write_gray_q[i]),
+      .data_out(lost_write_gray_sync[i])
     );
   end
 
@@ -196,7 +262,7 @@ module lane_fifo
   assign dropped_changed = dropped_gray_sync != (lane_dropped_q ^ (lane_dropped_q >> 1));
 
   always_ff @(posedge core_clk) begin
-    enable_q <= !ready_q || write_gray_sync != read_gray_q || dropped_changed;
+    enable_q <= !ready_q || write_gray_sync != read_gray_q || lost_write_gray_sync != lost_read_gray_q || dropped_changed;
   end
 
   clock_gate u_read_gate (
@@ -217,6 +283,22 @@ module lane_fifo
     end else if (read_accept) begin
       read_binary_q <= read_binary_next;
       read_gray_q <= read_binary_next ^ (read_binary_next >> 1);
+    end
+  end
+
+  // LOST HEADER READ SIDE
+  assign lost_available = ready_q && lost_write_gray_sync != lost_read_gray_q;
+  assign lost_accept = lost_read && lost_available;
+  assign lost_read_binary_next = lost_read_binary_q + 3'd1;
+  assign lost_read_header = lost_entry_q[lost_read_binary_q[1:0]];
+
+  always_ff @(posedge read_clk) begin
+    if (read_clear) begin
+      lost_read_binary_q <= 3'd0;
+      lost_read_gray_q <= 3'd0;
+    end else if (lost_accept) begin
+      lost_read_binary_q <= lost_read_binary_next;
+      lost_read_gray_q <= lost_read_binary_next ^ (lost_read_binary_next >> 1);
     end
   end
 
@@ -241,6 +323,9 @@ module lane_fifo
   assert property (@(posedge rx_clk) $past(dropped_clear) || $countones(dropped_gray ^ $past(dropped_gray)) <= 1);
   assert property (@(posedge rx_clk) !(write_enable && !stop_sync && write_gray_q == full_pattern));
   assert property (@(posedge core_clk) !(read_accept && available_q == 6'd0));
+  assert property (@(posedge rx_clk) !(lost_write && lost_full));
+  assert property (@(posedge rx_clk) $past(stop_sync) || $countones(lost_write_gray_q ^ $past(lost_write_gray_q)) <= 1);
+  assert property (@(posedge core_clk) $past(read_clear) || $countones(lost_read_gray_q ^ $past(lost_read_gray_q)) <= 1);
 
   // Clears happen only while the far side is stopped. These compare the two domains and hold
   // only when the resets meet their minimum lengths.

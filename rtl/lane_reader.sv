@@ -13,6 +13,9 @@ module lane_reader
   output logic              read_enable,
   input  logic [45:0]       read_word,
   input  logic              flush,
+  input  logic              lost_available,
+  input  logic [18:0]       lost_header,
+  output logic              lost_read,
 
   // WINDOW
   output logic [3:0]        pixel_valid,
@@ -42,7 +45,6 @@ module lane_reader
   localparam int PREFETCH = 3;
   localparam int CREDITS = WINDOW + PREFETCH;
   localparam logic [2:0] REASON_RESET = 3'b100;
-  localparam logic [2:0] REASON_LOST_WORDS = 3'b010;
 
   // CLOCK GATE
   logic enable_q;
@@ -76,7 +78,8 @@ module lane_reader
   logic                            header_valid_q;
   logic [15:0]                     header_tile_q;
   logic [2:0]                      header_count_q;
-  logic                            header_lost_q;      // the header's contribution was lost at the receiver
+  logic                            header_lost_q;      // a lost header from the queue is presented
+  logic [1:0]                      lost_pick_q;        // the presented header was lost, one and two cycles ago
   logic                            arrival_valid_q;
   logic [2:0]                      arrival_slot_q;
   logic [2:0]                      arrival_reason_q;
@@ -148,7 +151,7 @@ module lane_reader
   assign header_follows = head_close && head_word[CLOSE_HEADER_FOLLOWS];
   assign head_header = (|oldest) && (head_kind == KIND_HEADER || (head_kind == KIND_CLOSE && header_half_q));
   assign head_drop = (|oldest) && head_kind[1] && !joined_q;
-  assign head_leaves = (head_header && header_served) || (head_close && !header_follows) || head_drop;
+  assign head_leaves = (head_header && fifo_served) || (head_close && !header_follows) || head_drop;
   assign leave_early = oldest & {WINDOW{head_leaves}};
 
   // CONTRIBUTION
@@ -159,8 +162,7 @@ module lane_reader
   logic       joined_live;
   logic       close_arrival;
   logic       reset_arrival;
-  logic       record_served;
-  logic       record_arrival;
+  logic       fifo_served;
   logic       joined_next;
 
   // A header answer can arrive two cycles after the window was flushed. The contribution ends a
@@ -168,15 +170,15 @@ module lane_reader
   assign flushing = flush || flush_q || flush_late_q;
   assign flushed = flush_q || flush_late_q;
   assign last_granted = |(grant & last_word);
-  assign slot_next = (header_served && header_accepted) ? header_slot : slot_q;
-  assign joined_live = (header_served ? header_accepted : joined_q) && slot_open[slot_next];
+  // An answer belongs to the header presented two cycles before it. The scheduler counts a lost
+  // header's arrival itself, so the contribution at the FIFO head does not see it.
+  assign fifo_served = header_served && !lost_pick_q[1];
+  assign lost_read = header_served && lost_pick_q[1];
+  assign slot_next = (fifo_served && header_accepted) ? header_slot : slot_q;
+  assign joined_live = (fifo_served ? header_accepted : joined_q) && slot_open[slot_next];
   assign close_arrival = head_close && joined_live;
-
-  // A lost header joins its tile and ends at once, so no pixel follows it.
-  assign record_served = header_served && header_lost_q;
-  assign record_arrival = record_served && joined_live;
-  assign reset_arrival = flushed && joined_live && !head_close && !last_granted && !record_served;
-  assign joined_next = joined_live && !head_close && !last_granted && !flushed && !record_served;
+  assign reset_arrival = flushed && joined_live && !head_close && !last_granted;
+  assign joined_next = joined_live && !head_close && !last_granted && !flushed;
 
   // REFILL
   // One word a cycle moves from the prefetch stage into the lowest free entry.
@@ -245,10 +247,13 @@ module lane_reader
   assign valid_next = (window_valid_q & ~free_next) | refill;
 
   // NEXT HEADER
-  // The header is presented a cycle after it becomes the oldest word, from terms known early.
+  // The header is presented a cycle after it becomes the oldest word, from terms known early. A
+  // lost header goes first, ahead of a header that waits for a slot.
   logic header_next;
+  logic lost_next;
 
-  assign header_next = head_header && !header_served && !flush;
+  assign lost_next = lost_available && !header_served && !flush;
+  assign header_next = (head_header || lost_next) && !header_served && !flush;
 
   // PREFETCH BOOKKEEPING
   logic                prefetch_write;
@@ -304,9 +309,10 @@ module lane_reader
         end
       end
     end
-    header_tile_q <= head_word[27:12];
-    header_count_q <= head_word[11:9];
-    header_lost_q <= head_kind == KIND_CLOSE && head_word[CLOSE_LOST_HEADER];
+    header_tile_q <= lost_next ? lost_header[18:3] : head_word[27:12];
+    header_count_q <= lost_next ? lost_header[2:0] : head_word[11:9];
+    header_lost_q <= lost_next;
+    lost_pick_q <= {lost_pick_q[0], header_lost_q};
   end
 
   for (genvar e = 0; e < WINDOW; e++) begin : g_entry
@@ -372,12 +378,10 @@ module lane_reader
       read_pending_q <= read_enable;
       joined_q <= joined_next;
       slot_q <= slot_next;
-      arrival_valid_q <= close_arrival || last_granted || reset_arrival || record_arrival;
+      arrival_valid_q <= close_arrival || last_granted || reset_arrival;
       arrival_slot_q <= slot_next;
       if (head_close) begin
         arrival_reason_q <= head_word[2:0];
-      end else if (record_arrival) begin
-        arrival_reason_q <= REASON_LOST_WORDS;
       end else if (reset_arrival) begin
         arrival_reason_q <= REASON_RESET;
       end else begin
@@ -396,7 +400,7 @@ module lane_reader
     end else begin
       flush_q <= flush;
       flush_late_q <= flush_q;
-      enable_q <= flushing || held != '0 || read_available != '0 || (joined_q && !slot_open[slot_q]);
+      enable_q <= flushing || held != '0 || read_available != '0 || lost_available || (joined_q && !slot_open[slot_q]);
     end
   end
 

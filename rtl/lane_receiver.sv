@@ -12,7 +12,10 @@ module lane_receiver
   input  logic                  write_full,
   input  logic                  discard,
   input  logic                  dropped_clear,
-  output logic [15:0]           dropped_gray
+  output logic [15:0]           dropped_gray,
+  output logic                  lost_write,
+  output logic [18:0]           lost_header,
+  input  logic                  lost_full
 );
 
   localparam logic [2:0] REASON_LOST_LAST = 3'(1 << CLOSE_LOST_LAST);
@@ -31,10 +34,6 @@ module lane_receiver
   logic [FIFO_WIDTH-1:0] write_word_q;
   logic [15:0] dropped_count_q;
   logic [15:0] dropped_gray_q;
-  logic        first_q;               // a lost header is owed to the FIFO
-  logic        last_q;                // a second one, the latest
-  logic [18:0] first_header_q;        // tile ID and count
-  logic [18:0] last_header_q;
 
   logic        is_header;
   logic        is_pixel;
@@ -42,8 +41,6 @@ module lane_receiver
   logic        write_header;
   logic        write_pixel;
   logic        write_close;
-  logic        write_record;
-  logic        record_owed;
   logic        lose_header;
   logic        owe_close;
   logic        drop;
@@ -51,7 +48,6 @@ module lane_receiver
   logic [15:0] close_tag;
   logic [2:0]  close_reason;
   logic [27:0] close_payload;
-  logic [27:0] record_payload;
   logic [FIFO_WIDTH-1:0] word_next;
   logic [15:0] dropped_plus_one;
   logic [15:0] dropped_gray_plus_one;
@@ -72,11 +68,9 @@ module lane_receiver
   assign is_header = word_kind == KIND_HEADER;
   assign is_pixel = word_kind[1];
   assign space = !write_full && !discard;
-  assign record_owed = first_q || last_q;
-  assign write_record = record_owed && space;
-  assign write_header = is_header && space && !record_owed;
+  assign write_header = is_header && space;
   assign write_pixel = is_pixel && open_q && space;
-  assign write_close = pending_q && space && !is_header && !record_owed;
+  assign write_close = pending_q && space && !is_header;
   assign lose_header = is_header && !write_header && !discard && !reset;
   assign owe_close = open_q && (is_header || is_pixel) && write_full && !discard;
   assign drop = (is_header || is_pixel) && !write_header && !write_pixel && !reset;
@@ -106,40 +100,15 @@ module lane_receiver
     if (reset) begin
       write_enable_q <= 1'b0;
     end else begin
-      write_enable_q <= write_header || write_pixel || write_close || write_record;
+      write_enable_q <= write_header || write_pixel || write_close;
     end
   end
 
   // LOST HEADERS
-  // A header that finds no room still reaches the core, as a close word that names it and ends its
-  // contribution with lost words, so that its tile does not wait for the time-out. Two are kept:
-  // the first of an overflow and the latest, which a later loss replaces. Records go out first
-  // once there is room, and a header that arrives meanwhile joins them.
-  logic        head_free;
-
-  assign head_free = !first_q || (write_record && !last_q);
-
-  always_ff @(posedge rx_clk) begin
-    if (reset || discard) begin
-      first_q <= 1'b0;
-      last_q <= 1'b0;
-    end else begin
-      first_q <= (first_q && !write_record) || (write_record && last_q) || lose_header;
-      last_q <= (last_q && !write_record) || (lose_header && !head_free);
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (write_record && last_q) begin
-      first_header_q <= last_header_q;
-    end
-    if (lose_header && head_free) begin
-      first_header_q <= word_payload[27:9];
-    end
-    if (lose_header && !head_free) begin
-      last_header_q <= word_payload[27:9];
-    end
-  end
+  // A header that finds no room goes to the lost-header queue, which the core reads ahead of the
+  // FIFO. With the queue full as well, the header is only counted.
+  assign lost_write = lose_header && !lost_full;
+  assign lost_header = word_payload[27:9];
 
   // WORD TO THE FIFO
   // A header that follows an open contribution or an owed close goes out in the same word as that close.
@@ -147,12 +116,9 @@ module lane_receiver
   assign close_tag = pending_q ? pending_tag_q : tag_q;
   assign close_reason = pending_q ? pending_reason_q : REASON_LOST_LAST;
   assign close_payload = {is_header ? word_payload[27:9] : 19'd0, is_header, 5'd0, close_reason};
-  assign record_payload = {first_header_q, 1'b1, 4'd0, 1'b1, pending_q ? pending_reason_q : 3'b000};
 
   always_comb begin
-    if (write_record) begin
-      word_next = {KIND_CLOSE, close_tag, record_payload};
-    end else if (close_first) begin
+    if (close_first) begin
       word_next = {KIND_CLOSE, close_tag, close_payload};
     end else if (is_header) begin
       word_next = {KIND_HEADER, word_payload[27:12], word_payload};
@@ -168,7 +134,7 @@ module lane_receiver
 
   // GATED REGISTERS
   // Every load below happens with a word in the assembly register, an owed close or a count clear.
-  assign gate_enable = word_valid || pending_q || record_owed || dropped_clear;
+  assign gate_enable = word_valid || pending_q || dropped_clear;
 
   clock_gate u_clock_gate (
     .clk(rx_clk),
@@ -210,8 +176,6 @@ module lane_receiver
 
   // CHECKS
   assert property (@(posedge rx_clk) !(pending_q && open_q));
-  assert property (@(posedge rx_clk) !(record_owed && open_q));
-  assert property (@(posedge rx_clk) !last_q || first_q);
   assert property (@(posedge rx_clk) $past(dropped_clear) || $countones(dropped_gray_q ^ $past(dropped_gray_q)) <= 1);
 
 endmodule

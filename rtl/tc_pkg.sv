@@ -23,7 +23,6 @@ package tc_pkg;
   localparam int CLOSE_LOST_LAST = 0;
   localparam int CLOSE_LOST_WORDS = 1;
   localparam int CLOSE_RESET = 2;
-  localparam int CLOSE_LOST_HEADER = 3;       // the header that follows lost its contribution
   localparam int CLOSE_HEADER_FOLLOWS = 8;
 
   // BANK WORD

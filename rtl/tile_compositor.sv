@@ -127,6 +127,12 @@ module tile_compositor #(
     logic discard;
     logic dropped_clear;
     logic [15:0] dropped_gray;
+    logic lost_write;
+    logic [18:0] lost_header;
+    logic lost_full;
+    logic lost_available;
+    logic [18:0] lost_read_header;
+    logic lost_read;
 
     reset_sync u_reset (
       .clk(rx_clk[lane]),
@@ -146,7 +152,10 @@ module tile_compositor #(
       .write_full(write_full),
       .discard(discard),
       .dropped_clear(dropped_clear),
-      .dropped_gray(dropped_gray)
+      .dropped_gray(dropped_gray),
+      .lost_write(lost_write),
+      .lost_header(lost_header),
+      .lost_full(lost_full)
     );
 
     lane_fifo u_fifo (
@@ -166,7 +175,13 @@ module tile_compositor #(
       .read_word(read_word[lane]),
       .flush(flush[lane]),
       .lane_ready(lane_ready[lane]),
-      .lane_dropped(lane_dropped[lane])
+      .lane_dropped(lane_dropped[lane]),
+      .lost_write(lost_write),
+      .lost_header(lost_header),
+      .lost_full(lost_full),
+      .lost_available(lost_available),
+      .lost_read_header(lost_read_header),
+      .lost_read(lost_read)
     );
 
     lane_reader #(
@@ -179,6 +194,9 @@ module tile_compositor #(
       .read_enable(read_enable[lane]),
       .read_word(read_word[lane]),
       .flush(flush[lane]),
+      .lost_available(lost_available),
+      .lost_header(lost_read_header),
+      .lost_read(lost_read),
       .pixel_valid(pixel_valid[lane]),
       .pixel_slot(pixel_slot[lane]),
       .pixel_address(pixel_address[lane]),

@@ -246,6 +246,8 @@ module tile_scheduler
   logic             orphan;
   logic             orphan_q;
   logic [15:0]      orphan_tile_q;
+  logic [2:0]       orphan_remaining_q;
+  logic [SLOTS-1:0] lost_join_q;       // a lost header joined the slot in the previous cycle
   logic             served;
   logic [SLOTS-1:0] allocate;
   logic [SLOTS-1:0] mismatch_set;
@@ -272,7 +274,8 @@ module tile_scheduler
   assign accept_new = pick_valid_q && !pick_lost_q && !pick_malformed_q && !late && !(|gone_hit) && !(|join_hit) && (|clean);
 
   // A lost header opens no slot. When its tile holds none, the tile ID is remembered as failed, so
-  // that the tile's other contributions are dropped as late rather than wait for this one.
+  // that the tile's other contributions are dropped as late rather than wait for this one. A tile
+  // of one contribution has nothing left to drop and is not remembered.
   assign orphan = pick_valid_q && pick_lost_q && !pick_malformed_q && !late && !(|gone_hit) && !(|join_hit);
   assign served = reject_malformed || reject_late || reject_gone || accept_join || accept_new || orphan;
   assign allocate = {SLOTS{accept_new}} & free_slot;
@@ -296,6 +299,10 @@ module tile_scheduler
           reasons[s] = reasons[s] | arrival_reason[lane];
         end
       end
+      if (lost_join_q[s]) begin
+        total = total + 4'd1;
+        reasons[s][CLOSE_LOST_WORDS] = 1'b1;
+      end
       complete[s] = open_q[s] && total >= {1'b0, expected[s]};
       arrived_next[s] = complete[s] ? expected[s] : total[2:0];
       timed_out[s] = open_q[s] && armed[s] && expire[s] && !complete[s];
@@ -308,6 +315,8 @@ module tile_scheduler
   logic [SLOTS-1:0] remember_set;
   logic [SLOTS-1:0] insert_slot;
   logic [15:0]      insert_tile;
+  logic [2:0]       insert_remaining;
+  logic             orphan_hit;
   logic             list_live;
 
   always_comb begin
@@ -320,15 +329,24 @@ module tile_scheduler
   assign remember_set = leave & (timed_out | mismatched) & {SLOTS{late_window != '0}};
   assign insert_slot = orphan_q ? '0 : lowest(remember_q);
 
+  // An entry is released once the contributions that its tile still owes have come late. A tile
+  // that ended by mismatch owes an unknown number and is kept for the whole window (0).
+  assign orphan_hit = orphan_q && pick_valid_q && !pick_malformed_q && pick_tile_q == orphan_tile_q;
+
   always_comb begin
     insert_tile = '0;
+    insert_remaining = '0;
     for (int s = 0; s < SLOTS; s++) begin
       if (insert_slot[s]) begin
         insert_tile = insert_tile | tile[s];
+        if (!flags_q[s][MISMATCH]) begin
+          insert_remaining = insert_remaining | (expected[s] - arrived_q[s]);
+        end
       end
     end
     if (orphan_q) begin
       insert_tile = orphan_tile_q;
+      insert_remaining = orphan_remaining_q - 3'(orphan_hit);
     end
   end
 
@@ -339,11 +357,13 @@ module tile_scheduler
     .reset(reset),
     .scan_en(scan_en),
     .now(now_q),
-    .insert((orphan_q || (|insert_slot)) && late_window != '0),
+    .insert(((orphan_q && insert_remaining != '0) || (|insert_slot)) && late_window != '0),
     .insert_tile(insert_tile),
     .insert_expiry(expiry_deadline),
+    .insert_remaining(insert_remaining),
     .lookup_tile(pick_tile_q),
     .lookup_hit(list_hit),
+    .consume(reject_late && !(|failed_hit)),
     .live(list_live)
   );
 
@@ -532,6 +552,7 @@ module tile_scheduler
       event_malformed_q <= 1'b0;
       event_late_q <= 1'b0;
       orphan_q <= 1'b0;
+      lost_join_q <= '0;
       event_flags_q <= '0;
       drain_start_q <= 1'b0;
       slot_busy_q <= '0;
@@ -546,7 +567,8 @@ module tile_scheduler
       header_slot_q <= encode(accept_join ? join_hit : free_slot);
       event_malformed_q <= reject_malformed;
       event_late_q <= reject_late;
-      orphan_q <= orphan && late_window != '0;
+      orphan_q <= orphan && late_window != '0 && pick_count_q != 3'd1;
+      lost_join_q <= join_hit & {SLOTS{accept_join && pick_lost_q}};
       event_flags_q <= (transfer && !drain_clear_only_q) ? drain_flags_q : '0;
       drain_start_q <= drain_start_q ? !transfer : offer_valid;
       slot_busy_q <= (~clean & ~finished) | allocate;
@@ -557,6 +579,7 @@ module tile_scheduler
   always_ff @(posedge gated_clk) begin
     if (orphan) begin
       orphan_tile_q <= pick_tile_q;
+      orphan_remaining_q <= pick_count_q - 3'd1;
     end
   end
 

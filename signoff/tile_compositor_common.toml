@@ -60,8 +60,15 @@ reason = "every reset is asserted asynchronously at its pin and released through
 # appear as sources.
 [[crossing]]
 scheme = "synchroniser"
-from = ["lanes[*].u_fifo.write_gray_q", "lanes[*].u_fifo.write_binary_q", "lanes[*].u_fifo.read_gray_q", "lanes[*].u_fifo.read_binary_q", "lanes[*].u_fifo.request_q", "lanes[*].u_fifo.hold_q", "lanes[*].u_fifo.stop_q", "lanes[*].u_receiver.dropped_gray", "lanes[*].u_receiver.dropped_count_q"]
-reason = "Gray pointers, the Gray drop count and the lane reset handshake, each bit through a two-flop synchronizer"
+from = ["lanes[*].u_fifo.write_gray_q", "lanes[*].u_fifo.write_binary_q", "lanes[*].u_fifo.read_gray_q", "lanes[*].u_fifo.read_binary_q", "lanes[*].u_fifo.lost_write_gray_q", "lanes[*].u_fifo.lost_write_binary_q", "lanes[*].u_fifo.lost_read_gray_q", "lanes[*].u_fifo.lost_read_binary_q", "lanes[*].u_fifo.request_q", "lanes[*].u_fifo.hold_q", "lanes[*].u_fifo.stop_q", "lanes[*].u_receiver.dropped_gray", "lanes[*].u_receiver.dropped_count_q"]
+reason = "Gray pointers of the lane FIFO and of the lost-header queue, the Gray drop count and the lane reset handshake, each bit through a two-flop synchronizer"
+
+# A lost-header entry is written a lane cycle before its write pointer moves and is not written
+# again until the read pointer has passed it, so the core reads it only while it holds still.
+[[crossing]]
+scheme = "qualified"
+from = ["lanes[*].u_fifo.lost_entry_q"]
+reason = "lost-header queue entries, read in the core domain only behind the synchronized write pointer"
 
 # POWER
 [power]
