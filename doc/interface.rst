@@ -216,7 +216,7 @@ Lane rules
 
 The lane FIFO holds 32 words and the core reads it at up to one word per ``core_clk`` cycle, against 0.889 arriving.
 Words are never dropped at the full lane rate unless the core has no free slot for a new tile or the stream output is held off.
-This holds for the pixel orders of the reference workload (Specification, section Reference workload). No rate is promised for orders whose pixels pile onto one bank across the lanes.
+This holds for the reference workload (Specification, section Reference workload). Other traffic at the full lane rate, such as random orders of scattered pixel sets, can lose words, which are counted and flagged. No rate is promised for orders whose pixels pile onto one bank across the lanes.
 
 Tiles and slots
 ---------------

@@ -89,7 +89,7 @@ Units
 
 The budget adds up to about 48,000 cells with ``PIPES`` = 4.
 ``PIPES`` was set from the first synthesis to come nearest 48,000 cells, which gave 45,395 cells with four pipes and 47,893 with five, so ``PIPES`` is 5. The count per unit is in the run records.
-The lane rule of the interface (no word dropped at the full lane rate while a slot is free and the stream runs) holds with five pipes.
+The lane rule of the interface (no word dropped at the full lane rate while a slot is free and the stream runs) holds with five pipes on the reference workload.
 Four fall short: full tiles split into four contributions of 64 pixels on random addresses, one to each lane in turn, drop 26 to 76 words in 400 tiles with slots free and the stream running, where five drop none.
 
 Memories
@@ -279,7 +279,7 @@ The rate of 3.556 words per core cycle is stated for the reference workload, whi
 * Each contribution goes to one of the lanes with the fewest words queued, one lane per camera of a tile.
 * The lanes never idle until the run ends.
 
-The lane rule of the interface is stated for these pixel orders. An order that puts the pixels of all four lanes into one bank at once (every other pixel at row 7i mod 16, column (5 floor(i/16) + i) mod 16, for instance) drops about half of the words with slots free and the stream running, and no rate is promised for it.
+The lane rule of the interface is stated for this workload. An order that puts the pixels of all four lanes into one bank at once (every other pixel at row 7i mod 16, column (5 floor(i/16) + i) mod 16, for instance) drops about half of the words with slots free and the stream running, and no rate is promised for it.
 
 Back-pressure
 ~~~~~~~~~~~~~
