@@ -211,7 +211,8 @@ Lane rules
 * A header that arrives while the bit is set ends the open contribution as lost-last, and opens the new one.
 * When a word of an open contribution cannot be stored, because the lane FIFO is full, the word is dropped and counted, and the rest of the contribution up to its last pixel is discarded and counted. The contribution ends as lost-words.
 * A lane reset, or a core reset, ends the open contribution as reset, and the receiver discards words until the next header.
-* A header that cannot be stored, because the lane FIFO is full, is dropped and counted with its contribution, and the contribution ends as lost-words. Of the headers lost in one overflow the lane passes on the first and the latest once the FIFO has room. Such a header opens no slot: it joins its tile's open slot, and a tile that holds no slot is remembered as failed (Tiles and slots). A tile with an accepted contribution that lost another header of the same overflow waits for its time-out.
+* A header that cannot be stored, because the lane FIFO is full, is dropped and counted with its contribution, and the contribution ends as lost-words. The lane passes every such header to the scheduler ahead of the words waiting in its FIFO, however many one overflow loses. Such a header opens no slot. It joins its tile's open slot as an arrival, and a tile that holds no slot is remembered as failed (Tiles and slots), even when an earlier contribution of it still waits in the same lane FIFO.
+* The lane holds up to four lost headers on their way to the scheduler, which takes one every four ``core_clk`` cycles, so every lost header is passed on while the lane's lost contributions are four words or longer. A header lost while four are held is only counted, and its tile waits for its time-out.
 * A contribution that ends in any of these ways still counts as one arrival of its tile, and the tile's packet carries the reason as a flag.
 
 The lane FIFO holds 32 words and the core reads it at up to one word per ``core_clk`` cycle, against 0.889 arriving.
@@ -234,12 +235,13 @@ At most 8 tiles may be in progress, from a tile's first header until its last co
 * A slot times out ``TIMEOUT`` cycles of ``core_clk`` after its allocation, unless it completed before. The tile is then sent with the time-out flag, with the arrivals it has.
 * Once a slot is no longer open, words of its tile are dropped and counted, and so are the contributions whose headers arrive while the slot is complete or draining.
 * Every header of a tile must carry the tile's true contributor count. A tile whose first header gives too low a count leaves early with a clean packet, and a contribution that arrives after its slot has been cleared opens the tile again.
-* The IDs of the last eight tiles that ended by time-out or mismatch are remembered for ``LATE_WINDOW`` cycles of ``core_clk``. A header of such a tile within that time is treated as malformed but counted in ``LATE`` instead, and sets ``ERRORS`` bit 7, not bit 0, so no tile leaves twice. After that time the ID may open a new tile.
+* A tile that ends by time-out or mismatch is remembered as failed too. A failed tile ID is remembered for ``LATE_WINDOW`` cycles of ``core_clk``. A header of such a tile within that time is treated as malformed but counted in ``LATE`` instead, and sets ``ERRORS`` bit 7, not bit 0, so no tile leaves twice. After that time the ID may open a new tile.
 * Two lanes that present headers of one tile in the same cycle share one slot. The lane with the lower number is served first.
 * Tiles are sent in the order in which they complete. Tiles that complete in the same cycle are sent in the order of their slot numbers.
 * The same pixel address may be sent by several contributions, and its sums then add. The order in which the lanes' pixels are added is free, since the sums commute.
 * Lanes whose pixels need the same bank share it in turn, since the lane priority rotates. No rate is promised for a stream that sends every pixel to one bank.
-* Only eight failed tile IDs are remembered. A ninth failure pushes out the oldest, whose late contributions then open the tile again.
+* A tile remembered because of a lost header is released before ``LATE_WINDOW`` ends once its other contributions (its count less one) have come late, lost headers among them. A lost header of a tile of one contribution leaves nothing to remember.
+* Eight failed tile IDs are remembered at a time. A failure with eight remembered pushes out one of them in turn, whose late contributions then open the tile again.
 * A dropped contribution counts its pixels in ``CORE_DROPPED<k>``, not its header, which is counted in ``MALFORMED`` or ``LATE`` where it is one of those. Words that a lane or core reset discards from the lane FIFO are not counted.
 
 Normalization and the pyramid

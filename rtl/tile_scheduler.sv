@@ -329,8 +329,8 @@ module tile_scheduler
   assign remember_set = leave & (timed_out | mismatched) & {SLOTS{late_window != '0}};
   assign insert_slot = orphan_q ? '0 : lowest(remember_q);
 
-  // An entry is released once the contributions that its tile still owes have come late. A tile
-  // that ended by mismatch owes an unknown number and is kept for the whole window (0).
+  // A tile failed by a lost header is released once its other contributions have come late, and
+  // one that timed out or mismatched is kept for the whole window (0).
   assign orphan_hit = orphan_q && pick_valid_q && !pick_malformed_q && pick_tile_q == orphan_tile_q;
 
   always_comb begin
@@ -339,9 +339,6 @@ module tile_scheduler
     for (int s = 0; s < SLOTS; s++) begin
       if (insert_slot[s]) begin
         insert_tile = insert_tile | tile[s];
-        if (!flags_q[s][MISMATCH]) begin
-          insert_remaining = insert_remaining | (expected[s] - arrived_q[s]);
-        end
       end
     end
     if (orphan_q) begin
