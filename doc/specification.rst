@@ -44,7 +44,7 @@ Units
    * - lane FIFO (x4)
      - ``lane_fifo``
      - both
-     - FIFO macro, Gray pointers, reset handshake
+     - FIFO macro, lost-header queue, Gray pointers, reset handshake
      - with the receiver
    * - lane reader (x4)
      - ``lane_reader``
@@ -138,17 +138,27 @@ Idle words are never stored, so the fourth kind code is used for a close word.
    * - 43:28
      - tag, the tile ID of the contribution (a close carries the ID that it closes)
    * - 27:0
-     - payload as received; for a close, [27:12] the tile ID of a header that follows, [11:9] its count, [8] a header follows, [3] the header that follows lost its contribution, [2] reset, [1] lost words, [0] lost last
+     - payload as received; for a close, [27:12] the tile ID of a header that follows, [11:9] its count, [8] a header follows, [2] reset, [1] lost words, [0] lost last
 
 A close owed and a header arriving in the same ``rx_clk`` cycle are written as one combined word, because the FIFO takes one word a cycle and the lane cannot be stalled.
 The reader performs the close and then the header.
 
-A header that finds the FIFO full is kept as a lost header, and its contribution's words are dropped and counted.
-The receiver keeps the first lost header of an overflow and the latest, which a later loss replaces, and writes them as combined words with bit 3 set once the FIFO has room, ahead of any new word.
-A header that arrives while they are still owed becomes a lost header too, so the receiver needs no second write in a cycle.
-The reader presents a lost header like any header and ends it at once as an arrival with lost words.
-The scheduler never opens a slot for it. When its tile holds an open slot it joins that slot, and when its tile holds none, the tile ID goes into the failed-ID list, so that the tile's other contributions are dropped instead of waiting for it.
-A tile that lost a third header in one overflow, between the first and the latest, still waits for its time-out if another of its contributions was accepted.
+Lost headers
+~~~~~~~~~~~~
+
+A header that finds the FIFO full is dropped with its contribution's words, and all of them are counted.
+Its tile ID and count go into the lane's lost-header queue: four entries of flops beside the FIFO, with Gray pointers of their own through the same synchronizers, cleared by the same reset handshake.
+The reader presents the oldest queued lost header ahead of the header at its FIFO head, which may be waiting for a slot, so the lost header reaches the scheduler while the FIFO is still blocked.
+The scheduler answers a pick two cycles later, and the reader matches each answer to what it presented then, so the contribution at the FIFO head keeps its state.
+
+The scheduler never opens a slot for a lost header.
+When the tile holds an open slot, the lost header joins it, sets its lane's bit and counts as an arrival with lost words in the next cycle.
+When the tile holds none, its ID goes into the failed-ID list with its count less one as the contributions still owed, so that those are dropped as late instead of opening a slot that waits for this one. The entry is released when the last of them has come. A tile of one contribution owes nothing and is not entered.
+Since a lost header overtakes the FIFO, a tile whose earlier contribution still waits in the same FIFO holds no slot when its lost header arrives, and it fails. We accept that, because it happens only while the lane is dropping words, and holding lost headers in lane order would keep them behind a waiting header for as long as the stall lasts.
+
+A lane's presentation pauses for one cycle after each answer, so the scheduler takes at most one lost header every four ``core_clk`` cycles (3.56 ns) from each lane, also with all four lanes losing headers at once.
+A lost contribution of four words or more lasts at least 4 ns on the lane, so its queue never fills.
+Shorter contributions in a row can fill it, and a header lost then is only counted.
 
 Bank word and bank map
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -231,7 +241,7 @@ A slot is dirty, clean, open, complete or draining.
 * The drain takes slots from the queue in order. A slot is clean from the cycle after the drain's last request, before its zero writes have landed. A pixel of the next tile is picked at least three cycles after that request, and the forwarding of drain writes (Accumulate pipeline) gives it the zero.
 * The drain reads row r in four requests. Request n takes bank pair k = n XOR r[2:1] (banks 2k and 2k+1), which gives columns 2n, 2n+1, 2n+8 and 2n+9 of the row, so the reducer's row buffer fills in column order and is never overwritten early at a tile boundary.
 * The normalizer computes floor((A + floor(W/2)) / W) as q + [2r >= W], where q and r are the quotient and remainder of A / W, with one restoring step per stage (13 stages). The value saturates when A[21:12] >= W.
-* The IDs of the last eight tiles that ended by time-out or mismatch are kept for ``LATE_WINDOW`` cycles, and late contributions to them are dropped. The entry expires so that a later exposure can use the ID again. ``LATE_WINDOW`` must be longer than the greatest lateness of a contribution and shorter than the shortest reuse interval of a tile ID, which is about 4.2 ms of full-rate traffic for 65,536 IDs at one tile every 64 ns.
+* The failed-ID list keeps eight IDs of tiles that ended by time-out or mismatch, or lost a header with no slot, for ``LATE_WINDOW`` cycles, and late contributions to them are dropped. The entry expires so that a later exposure can use the ID again. An entry of a lost header also counts the contributions still owed and is released after the last of them (section Lost headers). A new failure takes a free entry, and with none free the entry after the one written last. ``LATE_WINDOW`` must be longer than the greatest lateness of a contribution and shorter than the shortest reuse interval of a tile ID, which is about 4.2 ms of full-rate traffic for 65,536 IDs at one tile every 64 ns.
 
 Throughput and margins
 ----------------------
@@ -293,7 +303,7 @@ A stall during those drains pushes all of them back, and the last lane's header 
 The bench run ``stall`` checks 48 cycles at 24 phases of a tile. Run by hand with other lengths and phases, it lost no word with 48 cycles at every word of a tile or with 50 cycles at its 24 phases, and lost words at one phase with 51, so we state 48 cycles at any phase.
 With the lanes' tile boundaries staggered by 64 words the other slots' slack adds to this. In the same run with the lanes staggered, no word was lost for stalls of 225 cycles at every seventh word of a tile, and 250 cycles lost words at every phase tried, so we state 200 cycles.
 
-After a longer stall the slots and FIFOs drain at the tile service rate. The lost headers that reach the scheduler (Lane FIFO word) end their tiles' waits, so the loss ends with the backlog.
+After a longer stall the slots and FIFOs drain at the tile service rate. Every lost header of a contribution of four words or more reaches the scheduler (section Lost headers) and ends its tile's wait, so the loss ends with the backlog, also when stalls repeat.
 In the bench run ``recovery`` (reference traffic, a stall of 1,500 cycles, ``TIMEOUT`` at its reset value) no word is dropped from 1,000 cycles after the stall on.
 A storage neighbour that needs more than 48 cycles must be told that words are then lost and flagged.
 
@@ -339,6 +349,7 @@ Crossings
 
 * The lane crossing is the FIFO macro plus Gray pointers through two-flop synchronizers. Each pointer path is bounded by ``set_max_delay`` of one ``core_clk`` period with the clock latencies ignored.
 * Drop counts cross as Gray counts through the same kind of synchronizer.
+* Lost headers cross in a queue of four flop entries with Gray pointers. An entry is written at the lane edge that moves the write pointer, the core reads it only after that pointer has passed its synchronizer, and it is not written again until the read pointer has passed back, so it is stable whenever it is read. Its path to the core is bounded like the pointer paths.
 * ``cfg_clk`` and ``core_clk`` are synchronous, so their paths are timed and need no synchronizer. A one-cycle ``cfg_clk`` pulse is seen by the core in two consecutive cycles, and every action it starts is idempotent.
 
 Resets
@@ -448,5 +459,5 @@ Beat 0 of every packet carries the lanes whose headers allocated or joined the t
 * Each slot keeps four lane bits (``lanes_q`` in the scheduler, on the slot table's gated clock).
 * One cycle after a lookup, ``header_accepted`` and ``header_slot_q`` give the lanes that were served and their slot. Those lanes' bits are set in that slot.
 * A clean slot holds no bits, so an allocation starts from none and a tile that opens again reports only the lanes of its new slot. A dropped header is never accepted, so it sets nothing. A header that waits for a free slot is accepted, and sets its bit, when it is served.
-* A lost header (Lane FIFO word) that joins its tile's slot is accepted, so it sets its lane's bit as well.
+* A lost header (section Lost headers) that joins its tile's slot is accepted, so it sets its lane's bit as well.
 * The drain takes the lane bits of ``drain_slot`` together with the flags, and the packer loads them with the rest of the header and ORs them onto bits 33:30 of beat 0.

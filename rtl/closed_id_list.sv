@@ -24,7 +24,7 @@ module closed_id_list (
   logic [ENTRIES-1:0][2:0]   remaining_q;
   logic [ENTRIES-1:0][15:0]  tile;
   logic [ENTRIES-1:0][23:0]  expiry;
-  logic [ENTRIES-1:0]        next_q;         // one-hot, the entry that a full list gives up next
+  logic [ENTRIES-1:0]        next_q;         // one-hot, after the entry written last
   logic [ENTRIES-1:0]        hit;
   logic [ENTRIES-1:0]        free_entry;
   logic [ENTRIES-1:0]        target;
@@ -39,7 +39,7 @@ module closed_id_list (
   assign lookup_hit = |hit;
 
   // TARGET ENTRY
-  // A free entry is used first. A full list gives up its entries in turn.
+  // A free entry is used first. A full list gives up the entry after the one written last.
   always_comb begin
     logic found;
     found = 1'b0;
@@ -67,8 +67,8 @@ module closed_id_list (
           remaining_q[e] <= remaining_q[e] - 3'd1;
         end
       end
-      if (insert && valid_q == '1) begin
-        next_q <= {next_q[ENTRIES-2:0], next_q[ENTRIES-1]};
+      if (insert) begin
+        next_q <= {target[ENTRIES-2:0], target[ENTRIES-1]};
       end
     end
   end

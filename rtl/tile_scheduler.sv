@@ -141,7 +141,8 @@ module tile_scheduler
   end
 
   // HEADER PICK
-  // Round robin among lanes, except that of several lanes with one tile the lowest goes first.
+  // Round robin among lanes, except that of several lanes with one tile the lowest goes first. A
+  // lost header goes after a stored one of its tile, which can open the slot that it joins.
   logic [LANES-1:0]            header_served_q;
   logic                        pick_valid_q;
   logic [LANES-1:0]            pick_lane_q;
@@ -202,8 +203,10 @@ module tile_scheduler
       for (int w = 0; w < LANES; w++) begin
         in_group = in_group || (winner[w] && same_tile[j][w]);
       end
-      for (int i = 0; i < j; i++) begin
-        lower_in_group = lower_in_group || (candidate[i] && same_tile[i][j]);
+      for (int i = 0; i < LANES; i++) begin
+        if (i != j) begin
+          lower_in_group = lower_in_group || (candidate[i] && same_tile[i][j] && (header_lost[j] && !header_lost[i] || header_lost[j] == header_lost[i] && i < j));
+        end
       end
       serve[j] = candidate[j] && in_group && !lower_in_group;
       if (serve[j]) begin
@@ -476,6 +479,11 @@ module tile_scheduler
             flags_q[s][LOST_WORDS] <= flags_q[s][LOST_WORDS] || reasons[s][CLOSE_LOST_WORDS];
             flags_q[s][LANE_RESET] <= flags_q[s][LANE_RESET] || reasons[s][CLOSE_RESET];
             flags_q[s][LOST_LAST] <= flags_q[s][LOST_LAST] || reasons[s][CLOSE_LOST_LAST];
+          end
+          // A lost header looked up as its slot timed out still counts.
+          if (closed_q[s] && flags_q[s][TIMED_OUT] && lost_join_q[s]) begin
+            arrived_q[s] <= arrived_q[s] + 3'd1;
+            flags_q[s][LOST_WORDS] <= 1'b1;
           end
           flags_q[s][TIMED_OUT] <= flags_q[s][TIMED_OUT] || timed_out[s];
           flags_q[s][MISMATCH] <= flags_q[s][MISMATCH] || mismatch_set[s];
