@@ -115,7 +115,8 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=stall",
       "+test=recovery",
-      "+test=reset_outputs"
+      "+test=reset_outputs",
+      "+test=lost_headers"
     ]
   },
   "spec": "doc/specification.rst",

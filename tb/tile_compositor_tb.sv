@@ -3016,12 +3016,11 @@ module tile_compositor_tb;
   // Three tiles of two contributions are open with one contribution in, and five complete tiles hold
   // the other slots while the stream is held off. On the lane under test a header then waits for a
   // slot, its pixels fill the FIFO behind it, and the second contributions of the three open tiles
-  // come while the FIFO is full. The lane passes on the first and the latest of these lost headers,
-  // which complete their tiles with lost words; the tile between them waits for its time-out. The
-  // waiting tile's pixels have distinct addresses and nonzero values, so those that reached its
-  // packet can be counted from it.
-  // The first and the latest tile complete about 300 cycles after their slots open, well inside
-  // this short time-out, which lets the middle one leave soon after.
+  // come while the FIFO is full. Each lost header reaches the scheduler ahead of the waiting header and
+  // joins its tile as the second arrival, with lost words and its lane's bit, so all three complete
+  // before the stream runs again. The waiting tile's pixels have distinct addresses and nonzero values,
+  // so those that reached its packet can be counted from it.
+  // The short time-out turns a lost header that never reaches its tile into a flagged packet soon after.
   localparam int LOST_TIMEOUT = 600;
   localparam int LOST_FILL_PIXELS = 48;
   localparam int LOST_PIXELS = 3;
@@ -3057,13 +3056,25 @@ module tile_compositor_tb;
                  LOST_FILL_PIXELS - reached + lost * (1 + LOST_PIXELS));
   endtask
 
+  task automatic wait_all_slots(input string check);
+    int          polls;
+    logic [31:0] status;
+    status = '0;
+    polls = 0;
+    while (status[7:0] !== 8'hFF) begin
+      read_register(REG_STATUS, status);
+      polls++;
+      if (polls > 200) begin
+        abort_run(check, $sformatf("STATUS 0x%08h, the slots never all fill", status));
+      end
+    end
+  endtask
+
   task automatic lost_headers_on_lane(input int lane);
     int          opened [3];
     int          fill [5];
     int          waiting;
-    int          polls;
     int          first_packet;
-    logic [31:0] status;
     logic [31:0] lane_before;
     logic [31:0] core_before;
     logic [31:0] core_after;
@@ -3080,15 +3091,7 @@ module tile_compositor_tb;
       push_contribution((lane + 2 + slot % 2) % 4, fill[slot], 1, 4, ORDER_RASTER, 1'b1);
     end
     wait_lanes_sent();
-    status = '0;
-    polls = 0;
-    while (status[7:0] !== 8'hFF) begin
-      read_register(REG_STATUS, status);
-      polls++;
-      if (polls > 200) begin
-        abort_run("lost headers slot fill", $sformatf("STATUS 0x%08h, the slots never all fill", status));
-      end
-    end
+    wait_all_slots("lost headers slot fill");
     repeat (20) @(posedge core_clk);
     read_register(REG_LANE_DROPPED + 12'(4 * lane), lane_before);
     read_register(REG_CORE_DROPPED + 12'(4 * lane), core_before);
@@ -3102,21 +3105,17 @@ module tile_compositor_tb;
     wait_lanes_sent();
     repeat (20) @(posedge core_clk);
     set_ready(1'b1);
-
-    // The middle tile leaves last, at its time-out.
     wait_packets(first_packet + 9, 3 * LOST_TIMEOUT);
     wait_quiet(100);
 
-    // Expected packets
+    // Every lost header is an arrival with lost words, and its header sets its lane.
     for (int slot = 0; slot < 5; slot++) begin
       check_exact($sformatf("lost headers on lane %0d fill", lane), fill[slot]);
     end
-    for (int tile = 0; tile < 3; tile += 2) begin
+    for (int tile = 0; tile < 3; tile++) begin
       record_arrivals[opened[tile]] = 2;
       record_flags[opened[tile]][FLAG_LOST_WORDS] = 1'b1;
     end
-    record_lanes[opened[1]][lane] = 1'b0;
-    record_flags[opened[1]][FLAG_TIMEOUT] = 1'b1;
     check_exact($sformatf("first lost header on lane %0d", lane), opened[0]);
     check_exact($sformatf("middle lost header on lane %0d", lane), opened[1]);
     check_exact($sformatf("latest lost header on lane %0d", lane), opened[2]);
@@ -3127,21 +3126,20 @@ module tile_compositor_tb;
 
   // LOST HEADERS OF TILES WITH NO SLOT
   // Every slot holds a complete tile while the stream is held off, and every lane overflows behind a
-  // waiting header. Then each lane loses two headers of tiles that hold no slot. The lane passes on
-  // both, they open no slot and their tiles are remembered as failed, so that later contributions of
-  // those tiles are dropped and counted in LATE; eight failed IDs fill the list exactly.
-  // The latest lost header waits in the receiver until its FIFO has room, for a number of lane cycles
-  // that the core sets, and a fault in the register that holds it can show for one parity of that
-  // wait only. Each pass puts one more idle word before the latest header, and the lanes' FIFOs get
-  // room in another order, so that the passes vary the wait on every lane.
+  // waiting header. Then each lane loses the header of a tile of two contributions and that of a tile of
+  // one, neither of which holds a slot. The tile of two is remembered as failed, so its second
+  // contribution is dropped as late and counted in LATE and CORE_DROPPED. That was its last one, so its
+  // ID is released and a third header opens it again. The tile of one is not remembered, and a later
+  // header of it opens a new tile. Each pass puts one more idle word between the two lost headers, so
+  // that the second loss falls at another point of the lane's lost-header service.
   localparam int NO_SLOT_PASSES = 4;
 
   task automatic lost_headers_without_slot(input int pass);
     int          fill [8];
     int          waiting [4];
-    int          first [4];
-    int          latest [4];
-    int          late;
+    int          failed [4];
+    int          single [4];
+    int          again;
     logic [31:0] late_before;
     logic [31:0] lane_before [4];
     logic [31:0] core_before [4];
@@ -3157,12 +3155,12 @@ module tile_compositor_tb;
     end
     for (int lane = 0; lane < 4; lane++) begin
       waiting[lane] = new_tile(1);
-      first[lane] = new_tile(1);
-      latest[lane] = new_tile(1);
+      failed[lane] = new_tile(2);
+      single[lane] = new_tile(1);
       push_overflow(lane, waiting[lane]);
-      push_lost(lane, first[lane], 1);
+      push_lost(lane, failed[lane], 2);
       lane_idle(lane, pass);
-      push_lost(lane, latest[lane], 1);
+      push_lost(lane, single[lane], 1);
     end
     wait_lanes_sent();
     repeat (20) @(posedge core_clk);
@@ -3176,26 +3174,36 @@ module tile_compositor_tb;
     for (int lane = 0; lane < 4; lane++) begin
       check_overflow_drops($sformatf("no-slot headers pass %0d waiting header on lane %0d", pass, lane), lane,
                            waiting[lane], 2, lane_before[lane]);
-      check_absent($sformatf("no-slot headers pass %0d first on lane %0d", pass, lane), first[lane]);
-      check_absent($sformatf("no-slot headers pass %0d latest on lane %0d", pass, lane), latest[lane]);
+      check_absent($sformatf("no-slot headers pass %0d two-contributor tile on lane %0d", pass, lane), failed[lane]);
+      check_absent($sformatf("no-slot headers pass %0d single tile on lane %0d", pass, lane), single[lane]);
     end
 
-    // Late contributions of the failed tiles, all dropped
+    // The failed tile's second contribution is late; the single tile opens again.
     for (int lane = 0; lane < 4; lane++) begin
-      late = new_record(record_tile[first[lane]], 1);
-      push_contribution(lane, late, 1, 4, ORDER_RASTER, 1'b1);
-      late = new_record(record_tile[latest[lane]], 1);
-      push_contribution(lane, late, 1, 4, ORDER_RASTER, 1'b1);
+      again = new_record(record_tile[failed[lane]], 2);
+      push_contribution(lane, again, 2, 4, ORDER_RASTER, 1'b1);
+      single[lane] = new_record(record_tile[single[lane]], 1);
+      push_contribution(lane, single[lane], 1, 4, ORDER_RASTER, 1'b1);
     end
     wait_quiet(100);
     for (int lane = 0; lane < 4; lane++) begin
-      check_absent($sformatf("no-slot headers pass %0d late first on lane %0d", pass, lane), first[lane]);
-      check_absent($sformatf("no-slot headers pass %0d late latest on lane %0d", pass, lane), latest[lane]);
+      check_absent($sformatf("no-slot headers pass %0d late contribution on lane %0d", pass, lane), failed[lane]);
+      check_exact($sformatf("no-slot headers pass %0d single tile again on lane %0d", pass, lane), single[lane]);
       read_register(REG_CORE_DROPPED + 12'(4 * lane), core_after);
       expect_equal($sformatf("no-slot headers pass %0d lane %0d CORE_DROPPED", pass, lane),
-                   32'(core_after - core_before[lane]), 8);
+                   32'(core_after - core_before[lane]), 4);
     end
-    check_register($sformatf("no-slot headers pass %0d LATE", pass), REG_LATE, late_before + 32'd8);
+    check_register($sformatf("no-slot headers pass %0d LATE", pass), REG_LATE, late_before + 32'd4);
+
+    // Released IDs open new tiles.
+    for (int lane = 0; lane < 4; lane++) begin
+      failed[lane] = new_record(record_tile[failed[lane]], 1);
+      push_contribution(lane, failed[lane], 1, 4, ORDER_RASTER, 1'b1);
+    end
+    wait_quiet(100);
+    for (int lane = 0; lane < 4; lane++) begin
+      check_exact($sformatf("no-slot headers pass %0d released ID on lane %0d", pass, lane), failed[lane]);
+    end
   endtask
 
   task automatic lost_headers();
@@ -3210,6 +3218,157 @@ module tile_compositor_tb;
     check_register("no slot held after lost headers", REG_STATUS, STATUS_READY);
     check_packet_counters("lost headers counters");
     group_done("lost headers");
+  endtask
+
+  // LOST HEADERS OF OPEN TILES
+  // Eight tiles of two contributions hold every slot with their first contribution in, three from the
+  // next lane and five from the two after it. The lane under test then sends, at the full rate, a header
+  // of a new tile that waits for a slot and enough pixels to overflow its FIFO, followed by the second
+  // contributions of the three tiles. Their headers are lost one after another, and each one reaches
+  // the scheduler ahead of the waiting header and completes its tile at once, with lost words and both
+  // lanes. The other five complete when their second contributions come, and the waiting tile then
+  // takes a freed slot with the pixels that reached its FIFO, in lane order.
+  localparam int JOIN_TIMEOUT = 6000;
+  localparam int JOIN_PIXELS = 32;
+  localparam int JOIN_WAITING_PIXELS = 112;
+  localparam int JOIN_PAUSE_CYCLES = 100;
+  localparam int JOIN_GAP_CYCLES = 50;
+
+  // Each of the three packets must begin within this many cycles of its header's loss at the pins. At
+  // most two packets of 64 cycles are ahead of it, and a packet on an idle link begins about 30 cycles
+  // after its tile completes.
+  localparam int JOIN_LEAVE_CYCLES = 300;
+
+  task automatic lost_headers_joining(input int lane);
+    int          joined [3];
+    int          others [5];
+    int          waiting;
+    int          prefix;
+    int          first_packet;
+    int          index;
+    int          previous;
+    int          reached;
+    int          position [3];
+    int          intensity [JOIN_WAITING_PIXELS];
+    int          weight [JOIN_WAITING_PIXELS];
+    longint      lost_cycle [3];
+    longint      latency;
+    logic [31:0] lane_before;
+    logic [31:0] lane_after;
+    logic [31:0] core_before;
+    logic [31:0] core_after;
+
+    // First contributions, one slot each
+    first_packet = packet_count;
+    for (int tile = 0; tile < 3; tile++) begin
+      joined[tile] = new_tile(2);
+      push_contribution((lane + 1) % 4, joined[tile], 2, JOIN_PIXELS, ORDER_RASTER, 1'b1);
+    end
+    for (int tile = 0; tile < 5; tile++) begin
+      others[tile] = new_tile(2);
+      push_contribution((lane + 2 + tile % 2) % 4, others[tile], 2, JOIN_PIXELS, ORDER_RANDOM, 1'b1);
+    end
+    wait_lanes_sent();
+    wait_all_slots($sformatf("lost headers joining on lane %0d set-up", lane));
+    read_register(REG_LANE_DROPPED + 12'(4 * lane), lane_before);
+    read_register(REG_CORE_DROPPED + 12'(4 * lane), core_before);
+    repeat (JOIN_PAUSE_CYCLES) @(posedge core_clk);
+
+    // Waiting header, its overflow and the three second contributions, with no idle word
+    waiting = new_tile(1);
+    push_header(lane, waiting, 1);
+    for (int pixel = 0; pixel < JOIN_WAITING_PIXELS; pixel++) begin
+      intensity[pixel] = $urandom_range(4095, 1);
+      weight[pixel] = $urandom_range(255, 1);
+      push_pixel(lane, waiting, intensity[pixel], weight[pixel], pixel, pixel == JOIN_WAITING_PIXELS - 1, 1'b0);
+    end
+    for (int tile = 0; tile < 3; tile++) begin
+      position[tile] = lane_write[lane];
+      push_header(lane, joined[tile], 2);
+      for (int pixel = 0; pixel < JOIN_PIXELS; pixel++) begin
+        push_pixel(lane, joined[tile], $urandom_range(4095, 1), $urandom_range(255, 1), JOIN_PIXELS + pixel,
+                   pixel == JOIN_PIXELS - 1, 1'b0);
+      end
+    end
+    for (int tile = 0; tile < 3; tile++) begin
+      wait_lane_position(lane, position[tile]);
+      lost_cycle[tile] = core_cycle;
+    end
+    wait_lane_position(lane, lane_write[lane] - 1);
+    repeat (JOIN_GAP_CYCLES) @(posedge core_clk);
+
+    // Second contributions of the other five
+    for (int tile = 0; tile < 5; tile++) begin
+      push_contribution((lane + 3 - tile % 2) % 4, others[tile], 2, JOIN_PIXELS, ORDER_RANDOM, 1'b1);
+    end
+    wait_packets(first_packet + 9, 2 * JOIN_TIMEOUT);
+    wait_quiet(100);
+
+    // Each lost header is the second arrival of its tile, with lost words, and sets its lane.
+    previous = -1;
+    for (int tile = 0; tile < 3; tile++) begin
+      record_arrivals[joined[tile]] = 2;
+      record_flags[joined[tile]][FLAG_LOST_WORDS] = 1'b1;
+      check_exact($sformatf("lost header joins its tile on lane %0d", lane), joined[tile]);
+      index = find_packet(record_tile[joined[tile]], 0);
+      if (index >= 0) begin
+        latency = packet_start_cycle[index] - lost_cycle[tile];
+        if (latency > JOIN_LEAVE_CYCLES) begin
+          fail($sformatf("lost header joins at once on lane %0d", lane),
+               $sformatf("tile %04h began to leave %0d cycles after its header was lost", record_tile[joined[tile]],
+                         latency));
+        end
+        if (index < previous) begin
+          fail($sformatf("lost headers in order on lane %0d", lane),
+               $sformatf("tile %04h left before the tile whose header was lost ahead of it",
+                         record_tile[joined[tile]]));
+        end
+        previous = index;
+      end
+    end
+    for (int tile = 0; tile < 5; tile++) begin
+      check_exact($sformatf("tiles beside lost headers on lane %0d", lane), others[tile]);
+    end
+
+    // The waiting tile holds the pixels that reached the FIFO before it filled.
+    index = find_packet(record_tile[waiting], 0);
+    reached = index >= 0 ? covered_pixels(index) : 0;
+    if (reached >= JOIN_WAITING_PIXELS) begin
+      fail($sformatf("lost headers joining on lane %0d set-up", lane), "the waiting tile lost no pixel");
+    end
+    prefix = new_record(record_tile[waiting], 1);
+    record_lanes[prefix][lane] = 1'b1;
+    record_arrivals[prefix] = 1;
+    record_flags[prefix][FLAG_LOST_WORDS] = 1'b1;
+    for (int pixel = 0; pixel < reached; pixel++) begin
+      accumulate(prefix, intensity[pixel], weight[pixel], pixel);
+    end
+    check_exact($sformatf("waiting header beside lost headers on lane %0d", lane), prefix);
+
+    read_register(REG_LANE_DROPPED + 12'(4 * lane), lane_after);
+    expect_equal($sformatf("lost headers joining on lane %0d LANE_DROPPED", lane), 16'(lane_after - lane_before),
+                 JOIN_WAITING_PIXELS - reached + 3 * (1 + JOIN_PIXELS));
+    read_register(REG_CORE_DROPPED + 12'(4 * lane), core_after);
+    expect_equal($sformatf("lost headers joining on lane %0d CORE_DROPPED", lane), 32'(core_after - core_before), 0);
+    check_register($sformatf("no slot held after lost headers on lane %0d", lane), REG_STATUS, STATUS_READY);
+    group_done($sformatf("lost headers joining open tiles on lane %0d", lane));
+  endtask
+
+  task automatic run_lost_headers();
+    logic [31:0] data;
+    write_register(REG_TIMEOUT, 32'(JOIN_TIMEOUT));
+    check_register("lost headers LATE_WINDOW", REG_LATE_WINDOW, LATE_WINDOW_RESET);
+    for (int lane = 0; lane < 4; lane++) begin
+      lost_headers_joining(lane);
+    end
+    read_register(REG_ERRORS, data);
+    if (data[ERROR_TIMEOUT] !== 1'b0 || data[ERROR_LOST_WORDS] !== 1'b1 || data[ERROR_LANE_DROP] !== 1'b1) begin
+      fail("lost headers ERRORS", $sformatf("ERRORS 0x%08h, expected lost words and lane drops without a time-out",
+                                            data));
+    end
+    check_register("lost headers LATE", REG_LATE, 32'h0);
+    check_packet_counters("lost headers counters");
+    group_done("lost headers of open tiles");
   endtask
 
   // STALLS WITH THE LANES IN STEP
@@ -4023,6 +4182,7 @@ module tile_compositor_tb;
       "stall": run_stall();
       "recovery": run_recovery();
       "reset_outputs": run_reset_outputs();
+      "lost_headers": run_lost_headers();
       default: abort_run("plusargs", $sformatf("unknown test %s", test_name));
     endcase
     finish_run();
