@@ -116,7 +116,8 @@
       "+test=stall",
       "+test=recovery",
       "+test=reset_outputs",
-      "+test=lost_headers"
+      "+test=lost_headers",
+      "+test=repeated_stalls"
     ]
   },
   "spec": "doc/specification.rst",

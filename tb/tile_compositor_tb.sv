@@ -62,11 +62,11 @@ module tile_compositor_tb;
   // A reset held from time 0 acts at its first clock edge, since its clear sees no falling edge.
   localparam int POWER_UP_EDGES = 1;
 
-  localparam int RECORDS = 512;
-  localparam int PACKETS = 512;
-  localparam int LANE_BUFFER = 16384;
-  localparam int WORKLOAD_ROWS = 16384;
-  localparam int WORKLOAD_BEATS = 32768;
+  localparam int RECORDS = 1024;
+  localparam int PACKETS = 1024;
+  localparam int LANE_BUFFER = 65536;
+  localparam int WORKLOAD_ROWS = 65536;
+  localparam int WORKLOAD_BEATS = 65536;
   localparam int SCENE_ROWS = 8192;
   localparam int SCENE_BEATS = 2048;
   localparam string CASES = "tests/cases";
@@ -3570,6 +3570,277 @@ module tile_compositor_tb;
     group_done("recovery after a long stall");
   endtask
 
+  // REPEATED STALLS
+  // The reference workload at the full lane rate, with TIMEOUT at its reset value, and six long stalls
+  // with the stream running for 8,000 to 12,000 cycles between them. Words may be lost during a stall
+  // and the allowance after it, and then none until the next stall starts. The case file gives each
+  // stall's start and length, in core cycles from the first lane word, and the allowance. After a
+  // stall the slots hold eight tiles still to be sent and every lane waits for a slot behind a full
+  // FIFO, about twelve packets in all, which the stream works off in the time it has to spare from the
+  // traffic. The generator derives the allowance from that and keeps the case only if its stall model
+  // drops nothing after it. The drop counters are read over and over while the traffic runs, so that
+  // each window is judged from reads that lie wholly inside it.
+  localparam int STALLS_MAX = 8;
+  localparam int DROP_READS = 8192;
+  localparam int REPEATED_TILES_CHECKED = 200;
+
+  logic [31:0] stall_plan [2 + 2 * STALLS_MAX];
+  longint      drop_read_start [DROP_READS];
+  longint      drop_read_end [DROP_READS];
+  longint      drop_read_total [DROP_READS];
+  int          drop_reads = 0;
+  bit          drop_watch = 1'b0;
+
+  task automatic read_drops_once();
+    longint start;
+    longint total;
+    start = core_cycle;
+    read_dropped(total);
+    if (drop_reads >= DROP_READS) begin
+      abort_run("repeated stalls reads", "too many reads of the drop counters");
+    end
+    drop_read_start[drop_reads] = start;
+    drop_read_end[drop_reads] = core_cycle;
+    drop_read_total[drop_reads] = total;
+    drop_reads++;
+  endtask
+
+  task automatic watch_drops();
+    while (drop_watch) begin
+      read_drops_once();
+    end
+  endtask
+
+  // Words dropped between the first read that starts at or after `from` and the last that ends at or
+  // before `to`, with the cycles of the first and the last read that saw a new drop.
+  task automatic drops_between(input longint from, input longint to, output longint dropped, output longint first,
+                               output longint last);
+    int low;
+    int high;
+    low = 0;
+    while (low < drop_reads && drop_read_start[low] < from) begin
+      low++;
+    end
+    high = drop_reads - 1;
+    while (high >= 0 && drop_read_end[high] > to) begin
+      high--;
+    end
+    dropped = 0;
+    first = -1;
+    last = -1;
+    for (int index = low + 1; index <= high; index++) begin
+      if (drop_read_total[index] != drop_read_total[index - 1]) begin
+        first = first < 0 ? drop_read_end[index] : first;
+        last = drop_read_end[index];
+      end
+    end
+    if (low < high) begin
+      dropped = drop_read_total[high] - drop_read_total[low];
+    end
+  endtask
+
+  task automatic run_repeated_stalls();
+    int          rows;
+    int          tiles;
+    int          stalls;
+    int          allowance;
+    int          tile_id;
+    int          index;
+    int          window;
+    int          checked;
+    int          latency;
+    int          slowest;
+    int          first_row [65536];
+    int          last_row [65536];
+    int          base [4];
+    int          lane_tile [4];
+    int          boundary [STALLS_MAX + 1];
+    int          limit [STALLS_MAX + 1];
+    longint      limit_cycle [STALLS_MAX + 1];
+    realtime     limit_time [STALLS_MAX + 1];
+    longint      stall_start [STALLS_MAX];
+    longint      stall_end [STALLS_MAX];
+    longint      start_cycle;
+    longint      dropped;
+    longint      first;
+    longint      last;
+    logic [63:0] header;
+    logic [63:0] model_header;
+    logic [31:0] data;
+
+    load_case("repeated_stalls", rows, tiles);
+    stall_plan[0] = '0;
+    $readmemh({CASES, "/repeated_stalls_stalls.hex"}, stall_plan);
+    stalls = int'(stall_plan[0]);
+    allowance = int'(stall_plan[1]);
+    if (stalls <= 0 || stalls > STALLS_MAX || allowance <= 0) begin
+      abort_run("repeated stalls cases", $sformatf("case file gives %0d stalls and an allowance of %0d", stalls,
+                                                   allowance));
+    end
+    check_register("repeated stalls TIMEOUT", REG_TIMEOUT, TIMEOUT_RESET);
+    lane_tile = '{0, 0, 0, 0};
+    for (int row = 1; row <= rows; row++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [29:0] word;
+        word = workload_rows[row][30 * lane +: 30];
+        if (word[29:28] == KIND_HEADER) begin
+          lane_tile[lane] = int'(word[27:12]);
+          first_row[lane_tile[lane]] = first_row[lane_tile[lane]] == 0 ? row : first_row[lane_tile[lane]];
+        end
+        if (word[29:28] != KIND_IDLE) begin
+          last_row[lane_tile[lane]] = row;
+        end
+      end
+    end
+
+    // Traffic with the stalls, and the drop counters read throughout
+    for (int lane = 0; lane < 4; lane++) begin
+      base[lane] = lane_write[lane];
+    end
+    for (int row = 1; row <= rows; row++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_push(lane, workload_rows[row][30 * lane +: 30]);
+      end
+    end
+    start_cycle = core_cycle;
+    drop_watch = 1'b1;
+    boundary[0] = 0;
+    fork
+      watch_drops();
+      begin
+        for (int number = 0; number < stalls; number++) begin
+          stall_start[number] = start_cycle + stall_plan[2 + 2 * number];
+          stall_end[number] = stall_start[number] + stall_plan[3 + 2 * number];
+          while (core_cycle < stall_start[number]) begin
+            @(posedge core_clk);
+          end
+          limit[number] = rows;
+          for (int lane = 0; lane < 4; lane++) begin
+            limit[number] = lane_read[lane] - base[lane] < limit[number] ? lane_read[lane] - base[lane] : limit[number];
+          end
+          limit_cycle[number] = core_cycle;
+          limit_time[number] = $realtime;
+          stall(stall_plan[3 + 2 * number]);
+          while (core_cycle < stall_end[number] + allowance) begin
+            @(posedge core_clk);
+          end
+          boundary[number + 1] = 0;
+          for (int lane = 0; lane < 4; lane++) begin
+            boundary[number + 1] = lane_read[lane] - base[lane] > boundary[number + 1] ? lane_read[lane] - base[lane]
+                                                                                      : boundary[number + 1];
+          end
+        end
+        wait_lanes_sent();
+        wait_quiet(300);
+        drop_watch = 1'b0;
+      end
+    join
+    read_drops_once();
+    limit[stalls] = rows;
+    limit_cycle[stalls] = core_cycle;
+    limit_time[stalls] = $realtime;
+
+    // Drops in each window: none before the first stall, some in each stall and its allowance, and
+    // none from the end of the allowance to the next stall
+    drops_between(start_cycle, limit_cycle[0], dropped, first, last);
+    if (drop_read_total[0] != 0 || dropped != 0) begin
+      fail("repeated stalls drops", $sformatf("%0d words dropped before the first stall",
+                                              dropped + drop_read_total[0]));
+    end
+    for (int number = 0; number < stalls; number++) begin
+      drops_between(stall_start[number], stall_end[number] + allowance, dropped, first, last);
+      $display("repeated stalls: stall %0d of %0d cycles drops %0d words, the last seen %0d cycles after it ends",
+               number, stall_end[number] - stall_start[number], dropped, last < 0 ? 0 : last - stall_end[number]);
+      if (dropped == 0) begin
+        fail("repeated stalls set-up", $sformatf("stall %0d dropped no word", number));
+      end
+      drops_between(stall_end[number] + allowance, limit_cycle[number + 1], dropped, first, last);
+      if (dropped != 0) begin
+        fail("repeated stalls drops", $sformatf("%0d words dropped from %0d to %0d cycles after stall %0d ended",
+                                                dropped, first - stall_end[number], last - stall_end[number], number));
+      end
+    end
+
+    // Packets: those of tiles sent wholly inside a window against the model and on time, the others
+    // clean and equal to the model, flagged with lost words only, or absent
+    checked = 0;
+    slowest = 0;
+    for (int tile = 0; tile < tiles; tile++) begin
+      tile_id = int'(workload_beats[1 + 64 * tile][15:0]);
+      model_header = workload_beats[1 + 64 * tile];
+      index = find_packet(tile_id, 0);
+      window = -1;
+      for (int gap = 0; gap <= stalls; gap++) begin
+        if (first_row[tile_id] > boundary[gap] && last_row[tile_id] <= limit[gap]) begin
+          window = gap;
+        end
+      end
+      if (packets_of(tile_id) > 1) begin
+        fail("repeated stalls packet", $sformatf("tile %04h left %0d times", tile_id, packets_of(tile_id)));
+        continue;
+      end
+      if (index < 0) begin
+        if (window >= 0) begin
+          fail("repeated stalls packet", $sformatf("tile %04h, sent between stalls, never left", tile_id));
+        end
+        continue;
+      end
+      header = packet_beats[index][0];
+      if (header[24 + FLAG_TIMEOUT]) begin
+        fail("repeated stalls time-out", $sformatf("tile %04h left by time-out, header %016h", tile_id, header));
+      end
+      if (window >= 0 || header[29:24] == '0) begin
+        for (int beat = 0; beat < 64; beat++) begin
+          if (packet_beats[index][beat] !== workload_beats[1 + 64 * tile + beat]) begin
+            fail("repeated stalls packet", $sformatf("tile %04h beat %0d is %016h, expected %016h", tile_id, beat,
+                                                     packet_beats[index][beat], workload_beats[1 + 64 * tile + beat]));
+            break;
+          end
+        end
+      end else if (header[29:24] != 6'(1 << FLAG_LOST_WORDS) || header[21:19] != model_header[18:16]
+                   || header[18:0] != model_header[18:0] || header[33:30] != model_header[33:30]) begin
+        fail("repeated stalls packet", $sformatf("tile %04h header %016h, expected lost words, %0d arrivals, lanes %04b",
+                                                 tile_id, header, model_header[18:16], model_header[33:30]));
+      end
+      // A stall holds back the tiles that complete shortly before it, so only those done well ahead of
+      // the next stall are timed.
+      if (window >= 0) begin
+        checked++;
+        latency = int'((packet_start_time[index] - tile_done_time[tile_id]) / core_period_ns);
+        if (window == stalls || tile_done_time[tile_id] < limit_time[window] - RECOVERY_LATENCY * core_period_ns) begin
+          slowest = latency > slowest ? latency : slowest;
+          if (latency > RECOVERY_LATENCY) begin
+            fail("repeated stalls packet rate", $sformatf("tile %04h began to leave %0d cycles after its last word",
+                                                          tile_id, latency));
+          end
+        end
+      end
+    end
+    for (int packet = 0; packet < packet_count; packet++) begin
+      if (case_record[packet_beats[packet][0][15:0]] < 0) begin
+        fail("repeated stalls packet", $sformatf("packet %0d has tile %04h, which the lanes never send", packet,
+                                                 packet_beats[packet][0][15:0]));
+      end
+    end
+    $display("repeated stalls: %0d tiles sent between the stalls, the slowest left %0d cycles after its last word",
+             checked, slowest);
+    if (checked < REPEATED_TILES_CHECKED) begin
+      fail("repeated stalls set-up", $sformatf("only %0d tiles are sent between the stalls", checked));
+    end
+    if (packets_cut != 0) begin
+      fail("repeated stalls packets", "a packet was cut short");
+    end
+
+    // Every tile has ended, so no slot stays held.
+    read_register(REG_ERRORS, data);
+    if (data[ERROR_TIMEOUT] !== 1'b0) begin
+      fail("repeated stalls ERRORS", $sformatf("ERRORS 0x%08h has the time-out bit", data));
+    end
+    check_register("repeated stalls slots after the traffic", REG_STATUS, STATUS_READY);
+    check_packet_counters("repeated stalls counters");
+    group_done("repeated stalls");
+  endtask
+
   // HAZARDS
   task automatic run_hazards();
     logic [3:0]  pairs [6] = '{4'b0011, 4'b1100, 4'b0110, 4'b1001, 4'b0101, 4'b1010};
@@ -4183,6 +4454,7 @@ module tile_compositor_tb;
       "recovery": run_recovery();
       "reset_outputs": run_reset_outputs();
       "lost_headers": run_lost_headers();
+      "repeated_stalls": run_repeated_stalls();
       default: abort_run("plusargs", $sformatf("unknown test %s", test_name));
     endcase
     finish_run();
