@@ -151,8 +151,44 @@ These cases were found on the released design and are repaired in it.
      - serious
      - A lost header reaches the scheduler as a record that ends its contribution with lost words. The receiver keeps the first and the latest of an overflow. A record joins its tile's open slot, opens none, and marks a tile that holds no slot as failed.
      - ``recovery`` (1,500-cycle stall at the reset ``TIMEOUT``, no word dropped after the catch-up)
+   * - P3
+     - One overflow on lane 0 loses the headers of three tiles whose first contributions came on lane 1. The receiver passes on only the first and the latest, so the middle tile leaves by its time-out with one arrival of two. Under reference traffic with six stalls of 700 to 2,000 cycles such tiles pile up in the slots, and words are dropped thousands of cycles after a stall.
+     - serious
+     - Every lost header goes into a four-entry lost-header queue that the reader presents ahead of its FIFO (Specification, section Lost headers). A failed-ID entry of a lost header is released once the tile's other contributions have come, so the list keeps only tiles that can still send words.
+     - ``backpressure`` (three lost headers of one overflow on every lane), ``lost_headers`` (the case above), ``repeated_stalls`` (six stalls, no word dropped once each backlog has drained)
    * - P2
      - A packet held on the stream, or an AXI4-Lite response held, when its reset is asserted. The retimed reset reaches the output registers three edges after the assertion, so ``m_axis_tvalid`` and the AXI4-Lite valids and readies stay high for three edges.
      - moderate
      - Those ports are ANDed with the reset synchronizer's second stage, which the assertion clears at once.
      - ``reset_outputs`` (each case, the ports checked at every edge while the reset is asserted)
+
+Review of the lost-header queue
+-------------------------------
+
+The queue changes the order in which the scheduler sees a lane's headers, so it was reviewed in the same way, from the requirements, the plan and the change. These cases were found before its first layout and are repaired in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - A lost header is looked up in the cycle in which its tile's slot times out. It is accepted as a join, so its lane bit is set, but its arrival comes a cycle later, when the slot is closed, and is thrown away. The packet shows the lane without an arrival or the lost-words flag.
+     - moderate
+     - A lost join that reaches a slot that has just timed out is still counted, with the lost-words flag.
+     - ``timeout`` (the lost header swept across the time-out cycle)
+   * - Q2
+     - A lost header on lane 0 and a stored header of the same tile on lane 1 meet in one pick while the tile holds no slot. The lower lane goes first, the lost header fails the tile, and the stored header is then dropped as late, so a tile that could have left is lost.
+     - moderate
+     - Within a group of one tile a stored header is served before a lost one.
+     - ``timeout`` (the two headers swept across the same pick)
+   * - Q3
+     - Eight failures fill the failed-ID list, a late header releases one entry and a new failure fills it. The pointer to the entry given up next still points there, so a later failure can push out the ID just written, whose late contribution then opens its tile again.
+     - low
+     - The pointer follows the entry written last, and a free entry is used first.
+     - ``errors`` (releases and replacements checked with late headers)
+
