@@ -14,64 +14,93 @@ The target fails when Rumur, gcc or ``timeout`` is missing, when a verifier repo
      - rules fired
      - run time
    * - ``model/slot_protocol.m``
-     - 26,471,541
-     - 140,233,497
-     - 282 s
+     - 29,133,131
+     - 159,986,539
+     - 235 to 238 s
    * - ``model/accumulate_pipeline.m``
      - 195,445
      - 1,530,744
-     - 28 to 31 s
+     - 21 to 22 s
 
-Run times are for four threads on the shared build machine and vary with its load.
+The figures were measured with four threads on the build machine, and the run times vary with its load.
 Each model has a few constants named after plan rules. They stay at their given values, and a changed value only replays the case that the rule prevents (see the last section).
 
 Slot protocol
 -------------
 
 The model has two lanes, two slots and two tile IDs.
-Each lane is a camera, a receiver with its open bit, tag, owed close word and owed lost headers (the first and the latest of an overflow), a lane FIFO of one word, and a lane reader whose contribution is idle, active on a slot, or rejected.
+Each lane is a camera, a receiver with its open bit, tag and owed close word, a lane FIFO of one word, a lost-header queue of one entry, and a lane reader whose contribution is idle, active on a slot, or rejected.
+The reader serves its lost-header queue ahead of every word in its FIFO.
 The scheduler keeps each slot as dirty, clearing, clean, open, complete or draining, with its expected and arrived counts, a flag, the mismatch bit, the registered open bit as the readers see it, and whether its allocation has reached the slot table.
-There is one drain, a completion queue, the failed-ID list and the slot time-out.
+There is one drain, a completion queue, the failed-ID list with the number of late headers that still release each entry, and the slot time-out.
 Every rule is one event, and events interleave freely, so the model covers every order between the lanes and the core, not only those that the clocks allow.
 
 Each tile ID goes through exposures of one or two contributions, and a contribution is a header and its last pixel.
 The cameras may lose a header or a last pixel, send a malformed header (count 0) or a count one too high, and reset a lane or the core.
 At most one such fault happens between two points at which every lane and slot is idle.
-A full FIFO needs no fault. With one word of FIFO, any delay of the reader drops words, so drops, owed close words and combined close-and-header words are common.
+A full FIFO needs no fault. With one word of FIFO, any delay of the reader drops words, so drops, owed close words, combined close-and-header words and lost headers are common.
+
+A header that finds the FIFO full goes into the lost-header queue as its tile ID and count.
+One entry is enough, because the reader may serve the entry at any moment, so every order of lost headers and FIFO words that a deeper queue allows is reached.
+A deeper queue only delays the point at which it fills.
+The queue does fill in the model, since contributions are two words long and the reader has no rate, and a header lost while it is full is dropped unnamed.
+
+The model has two start states, one for each mode, and one run explores both.
+The timed mode has the faults above, and its time-out and late window may act at any moment.
+The untimed mode has no faults, its time-out and late window act only for a tile that lost a header to a full queue, and its cameras stop only between exposures.
 
 The model checks:
 
 * Ownership. No two slots hold one tile, and an active contribution points at an open or complete slot that holds its tile.
 * Data. A pixel is dispatched only to a slot that still takes words and only to the tile its camera meant (a ghost tile ID travels with every word). A tile that leaves without a flag has every contribution of its exposure and no stray pixel.
 * Order. A tile leaves at most once per exposure, and the completion queue holds only complete slots.
-* Messages. The reader must expect every word it reads, a header only between contributions and a last pixel or close word only inside one, with the same tag. Any other word is an error.
-* Deadlock. The cameras may stop at any point, and from there every state must lead to one in which every lane, slot and the drain are idle and every failed tile ID has been released. A state with no way on is an error.
-* Covers. A combined close-and-header word, a close owed while a header arrives, a header lost behind an owed lost header, a lost header that joins its tile and one that marks its tile failed, a header that joins an allocation still being written, a late header, a core reset that cuts a contribution in the receiver and a released failed ID must each be reached.
+* Messages. The reader must expect every FIFO word it reads, a header only between contributions and a last pixel or close word only inside one, with the same tag. Any other word is an error.
+* Release. When its last late header releases a failed ID, every contribution of the exposure has started and no header of the tile waits in a FIFO or a lost-header queue.
+* Deadlock. The cameras may stop at any point, and from there every state must lead to one in which every lane, slot and the drain are idle and every failed tile ID has been released. A state with no way on is an error. In the untimed mode this shows that a header lost at a full FIFO never leaves its tile waiting for the time-out, or its failed ID waiting for the end of the late window, unless a header of that tile met a full lost-header queue.
+* Covers. Each of these must be reached:
+
+  - a combined close-and-header word, and a close owed while a header arrives
+  - a lost header that overtakes a header waiting for a slot, and one that fails a tile whose own header waits behind it in the FIFO
+  - a lost header that joins its tile, one that completes its tile, one that marks its tile failed, and one of a tile of count 1 that leaves no entry
+  - a lost header dropped at a full queue
+  - a header that joins an allocation still being written, and a late header
+  - a core reset that cuts a contribution in the receiver
+  - a failed ID released by its last late header, and one released at the end of the late window
 
 It leaves out:
 
 * The four-word window, pixel overtaking and plain pixels. A plain pixel takes the paths of a last pixel without the arrival.
 * FIFOs deeper than one word, more than two lanes, slots or tile IDs, and counts above 3.
+* Exposures of more than two contributions. With two, at most one header is still to come after a time-out, so a release count one lower than expected less arrived is not caught. The untimed mode alone with exposures of up to three contributions passes (12.8 million states in 102 s), and with the release count of a lost header set one lower it finds an early release, but it does not fit in the time limit beside the timed mode.
 * Faults that overlap, such as a lane reset during the handshake of a core reset. A lost last pixel followed directly by a lost header is never generated, because no framing can see it.
-* Time. The time-out and the end of the late window happen at any moment, except that a failed ID is released only once no header of its tile is still on its way, and a tile ID starts a new exposure only after its old tile has left and its ID has been released. These are the two bounds on ``LATE_WINDOW`` in the specification.
+* Faults and lost headers together in the untimed mode, which is therefore a check of overflow alone.
+* Time. The time-out and the end of the late window happen at any moment in the timed mode, except that the late window ends only once no header of its tile is still on its way, and a tile ID starts a new exposure only after its old tile has left and its ID has been released. These are the two bounds on ``LATE_WINDOW`` in the specification.
+* The rate of the lost-header queue, and any delay between the queue and the FIFO, so a FIFO word written after a lost header is never read ahead of it. A run in which the reader serves the queue and the FIFO in any order also passes (38.3 million states in 321 s), so neither such a delay nor another order breaks a check.
+* What the queue's priority gains. The gain is time, which the model does not see, and with two slots and two tile IDs a header that waits for a slot never needs a lost header behind it to free one.
 * Writes in flight. A drain starts only after the readers see its slot closed, and the quiet period before the drain is left to the pipeline model.
 * The pointer handshake of a reset, which is one step on each side, the Gray pointers and their synchronizers.
 * The individual flags and counters, the stream output, and the eviction of failed IDs, since the model's list holds every ID.
 
 The first version, with two FIFO words, a plain pixel in each contribution and faults at any time, did not finish in ten minutes (more than 49 million states).
 The one-word FIFO, the contributions without plain pixels and the rule of one fault between idle points cut it to the size above.
+The untimed mode takes fewer than a million of the states.
 
 Decisions that the specification must state:
 
-* A header that finds the lane FIFO full is dropped with its contribution and kept as a lost header. The receiver keeps the first and the latest of an overflow and writes them once there is room, ahead of any new word, the first in the combined word when a close is owed. A lost header joins its tile's open slot as an arrival with lost words, opens no slot, and marks a tile that holds none as failed.
-* After a dropped word the receiver writes the close word in the first cycle with FIFO room and drops the rest of the contribution like words outside one. A header that arrives while a close is owed goes out as the combined word if there is room, and is kept as a lost header otherwise, with the close still owed.
+* A header that finds the lane FIFO full is dropped with its contribution, and its tile ID and count go into the lane's lost-header queue. The reader presents the queue to the scheduler ahead of every word in the FIFO, a header that waits for a slot included.
+* A lost header opens no slot. It joins its tile's open slot as an arrival with lost words and can complete the tile. A lost header of a tile that holds no slot marks the tile failed, with its count less one as the late headers still to come, and a lost header of count 1 leaves no entry.
+* A lost header can overtake an earlier header of its own tile in the same FIFO, for instance one that waits for a slot. The tile then fails, the earlier contribution is dropped as late, and no packet is sent, where the tile could otherwise have left with the lost-words flag.
+* A header lost while the lost-header queue is full is only counted, and its tile waits for its time-out.
+* A failed ID is released by its late headers, lost headers of the tile included, once their number reaches count less one after a lost header or expected less arrived after a time-out, or else at the end of the late window. A tile that ended by mismatch is released only by the late window.
+* The count after a time-out includes contributions that joined the slot but had not ended when it timed out. Their headers never come again, so such an ID waits for the end of the late window. The release is still never early, because the expected count is that of the first header, which must carry the real count. A tile that times out after a mismatch is counted in the same way.
+* After a dropped word the receiver writes the close word in the first cycle with FIFO room and drops the rest of the contribution like words outside one. A header that arrives while a close is owed goes out as the combined word if there is room. Otherwise it goes into the lost-header queue with the close still owed, and reaches the scheduler before the close.
 * A malformed header, and a header of a failed tile, open the receiver like any header. The scheduler rejects them and the reader drops the contribution up to its last pixel or close word.
-* The lookup matches a tile in any slot that is not free. A header whose tile sits in a complete or draining slot is dropped with its contribution.
+* The lookup matches a tile in any slot that is not free. A header whose tile sits in a complete or draining slot is dropped with its contribution, and so is a lost header.
 * The lane reader keeps the slot of its contribution from the header on. In the first cycle in which that slot shows closed, the reader marks the contribution rejected and drops the rest of it (case M2).
 * The readers see a slot close one cycle late. A pixel dispatched in that cycle still belongs to the tile, the drain waits for it, and an arrival in that cycle is dropped.
 * A slot enters the completion queue in the cycle in which it leaves the open state, and the drain waits at the head of the queue for the slot's quiet period. Queueing at the end of the quiet period instead can send a tile that timed out one cycle before another tile completed after it.
-* On a lane reset the lane reader closes its own contribution when the flush reaches it, after the words that it read before the flush. The receiver writes nothing for the reset.
-* The handshake of a core reset clears the receiver's open bit and any owed close word (review finding S2).
+* On a lane reset the lane reader closes its own contribution when the flush reaches it, after the words that it read before the flush. The flush empties the lost-header queue with the FIFO, and the receiver writes nothing for the reset.
+* The handshake of a core reset clears the receiver's open bit and any owed close word (review finding S2), and empties the lost-header queue with the FIFO.
 * A core reset clears the failed-ID list, so a contribution that comes late across a core reset can open its tile again. A tile leaves at most once between core resets.
 * Every header of a tile must carry the tile's real count. The block flags a mismatch only for a header that joins an open slot, so a first header with too low a count lets the tile leave early without a flag (case M1).
 * With ``TIMEOUT`` at 0, nothing frees a slot whose tile has lost a contribution (case M3). The value is for test only.
@@ -173,6 +202,8 @@ With one plan rule changed, each model finds the failure that the rule prevents.
      - two lanes present headers of one tile and it gets two slots (R4)
    * - core reset leaves the receiver's open bit
      - the last pixel of a contribution cut by a core reset reaches a reader with no contribution (S2)
+   * - lost headers reach no scheduler
+     - in the untimed mode, a tile whose second header was lost at a full FIFO holds its slot until a time-out
    * - reader keeps its slot after the slot closes
      - case M2
    * - ``TIMEOUT`` of 0

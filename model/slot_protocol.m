@@ -1,5 +1,6 @@
 const
   FIFO_DEPTH : 1;
+  LOST_DEPTH : 1;                       -- lost-header queue entries
   MAX_FAULTS : 1;                       -- faults between two idle points
 
   -- Plan rules. Each is changed only to replay the case it prevents.
@@ -25,8 +26,12 @@ type
     tag : tile_t;                       -- header: its tile, close: the tile it closes
     next_tile : tile_t;                 -- header half of a combined word
     count : count_t;
-    lost : boolean;                     -- the header lost its contribution at a full FIFO
     g_tile : tile_t;
+  end;
+
+  lost_t : record
+    tile : tile_t;
+    count : count_t;
   end;
 
   sender_t : record
@@ -41,12 +46,6 @@ type
     tag : tile_t;
     in_reset : boolean;                 -- lane reset until the core has flushed
     core_flush : boolean;               -- core reset handshake pending
-    first : boolean;                    -- first lost header of an overflow, still owed
-    first_tile : tile_t;
-    first_count : count_t;
-    latest : boolean;                   -- latest lost header after it, replaced by a later loss
-    latest_tile : tile_t;
-    latest_count : count_t;
   end;
 
   reader_state_t : enum { IDLE, ACTIVE, REJECTED };
@@ -82,6 +81,8 @@ var
   receiver : array [lane_t] of receiver_t;
   fifo : array [lane_t] of array [0..FIFO_DEPTH - 1] of word_t;
   fill : array [lane_t] of fill_t;
+  lost : array [lane_t] of array [0..LOST_DEPTH - 1] of lost_t;
+  lost_fill : array [lane_t] of 0..LOST_DEPTH;
   reader : array [lane_t] of reader_t;
   slot : array [slot_t] of slot_rec_t;
   queue : array [0..1] of slot_t;
@@ -89,9 +90,12 @@ var
   drain_busy : boolean;
   drain_slot : slot_t;
   late : array [tile_t] of boolean;
+  late_due : array [tile_t] of count_t; -- late headers that release the ID, 0 for the late window only
   exposure : array [tile_t] of exposure_t;
   faults : 0..MAX_FAULTS;
   stopped : boolean;                    -- cameras start no new contribution
+  untimed : boolean;                    -- no faults, and no timer unless a header was lost unnamed
+  g_unnamed : array [tile_t] of boolean; -- a header of the tile met a full lost-header queue
 
 -- FUNCTIONS
 
@@ -110,20 +114,40 @@ begin
   return exists s : slot_t do holds(s, t) end;
 end;
 
+-- A header of the tile waits in a lane FIFO or a lost-header queue.
+function header_queued(t : tile_t) : boolean;
+begin
+  return exists k : lane_t do
+      (exists i : 0..LOST_DEPTH - 1 do i < lost_fill[k] & lost[k][i].tile = t end)
+    | (exists i : 0..FIFO_DEPTH - 1 do
+         i < fill[k]
+         & (fifo[k][i].kind = HEADER & fifo[k][i].tag = t
+            | fifo[k][i].kind = CLOSE_HEADER & fifo[k][i].next_tile = t)
+       end)
+  end;
+end;
+
 -- No header of the tile is still on its way, and no reader adds to it.
 function tile_quiet(t : tile_t) : boolean;
 begin
-  return forall k : lane_t do
-      !(sender[k].active & sender[k].tile = t)
-    & !(reader[k].state = ACTIVE & reader[k].tag = t)
-    & !(receiver[k].first & receiver[k].first_tile = t)
-    & !(receiver[k].latest & receiver[k].latest_tile = t)
-    & forall i : 0..FIFO_DEPTH - 1 do
-        i >= fill[k]
-        | !(fifo[k][i].kind = HEADER & fifo[k][i].tag = t)
-          & !(fifo[k][i].kind = CLOSE_HEADER & fifo[k][i].next_tile = t)
-      end
-  end;
+  return !header_queued(t)
+    & forall k : lane_t do
+        !(sender[k].active & sender[k].tile = t)
+      & !(reader[k].state = ACTIVE & reader[k].tag = t)
+    end;
+end;
+
+-- The head of the lane FIFO is a header that no slot can take yet.
+function header_waits(k : lane_t) : boolean;
+begin
+  return fill[k] > 0 & fifo[k][0].kind = HEADER
+    & !late[fifo[k][0].tag] & fifo[k][0].count != 0 & !held(fifo[k][0].tag)
+    & forall s : slot_t do slot[s].state != CLEAN end;
+end;
+
+function fault_allowed() : boolean;
+begin
+  return !stopped & !untimed & faults < MAX_FAULTS;
 end;
 
 function expected_word(k : lane_t) : boolean;
@@ -142,8 +166,7 @@ begin
     & forall s : slot_t do slot[s].state = CLEAN end
     & forall k : lane_t do
         !sender[k].active & !receiver[k].owed & !receiver[k].in_reset
-        & !receiver[k].first & !receiver[k].latest
-        & !receiver[k].core_flush & fill[k] = 0
+        & !receiver[k].core_flush & fill[k] = 0 & lost_fill[k] = 0
         & (reader[k].state = IDLE & !receiver[k].open
            | reader[k].state = REJECTED & receiver[k].open)
       end;
@@ -168,20 +191,25 @@ begin
   fill[k] := fill[k] - 1;
 end;
 
-procedure flush_fifo(k : lane_t);
+procedure pop_lost(k : lane_t);
+begin
+  for i : 0..LOST_DEPTH - 1 do
+    if i + 1 < lost_fill[k] then
+      lost[k][i] := lost[k][i + 1];
+    else
+      undefine lost[k][i];
+    end;
+  end;
+  lost_fill[k] := lost_fill[k] - 1;
+end;
+
+-- The lost-header queue crosses beside the FIFO and is emptied with it.
+procedure flush_lane(k : lane_t);
 begin
   undefine fifo[k];
   fill[k] := 0;
-end;
-
-procedure clear_lost(k : lane_t);
-begin
-  receiver[k].first := false;
-  undefine receiver[k].first_tile;
-  undefine receiver[k].first_count;
-  receiver[k].latest := false;
-  undefine receiver[k].latest_tile;
-  undefine receiver[k].latest_count;
+  undefine lost[k];
+  lost_fill[k] := 0;
 end;
 
 procedure clear_receiver(k : lane_t);
@@ -189,7 +217,6 @@ begin
   receiver[k].open := false;
   receiver[k].owed := false;
   undefine receiver[k].tag;
-  clear_lost(k);
   sender[k].framed := true;
 end;
 
@@ -203,10 +230,18 @@ end;
 
 procedure lose_header(k : lane_t; w : word_t);
 begin
-  if LOST_HEADER_RECORDS then
-    receiver[k].first := true;
-    receiver[k].first_tile := w.tag;
-    receiver[k].first_count := w.count;
+  if !LOST_HEADER_RECORDS then
+    return;
+  end;
+  if lost_fill[k] < LOST_DEPTH then
+    lost[k][lost_fill[k]].tile := w.tag;
+    lost[k][lost_fill[k]].count := w.count;
+    lost_fill[k] := lost_fill[k] + 1;
+  else
+    cover "lost header dropped at a full queue" true;
+    if untimed then
+      g_unnamed[w.tag] := true;
+    end;
   end;
 end;
 
@@ -223,22 +258,13 @@ begin
 
   switch w.kind
   case HEADER:
-    if receiver[k].first then
-      -- Owed lost headers go first, so this one is lost too.
-      if LOST_HEADER_RECORDS then
-        cover "header lost behind a lost header" true;
-        receiver[k].latest := true;
-        receiver[k].latest_tile := w.tag;
-        receiver[k].latest_count := w.count;
-      end;
-    elsif receiver[k].open | receiver[k].owed then
+    if receiver[k].open | receiver[k].owed then
       if room then
         undefine combined;
         combined.kind := CLOSE_HEADER;
         combined.tag := receiver[k].tag;
         combined.next_tile := w.tag;
         combined.count := w.count;
-        combined.lost := false;
         cover "close owed and a header together" receiver[k].owed;
         push(k, combined);
         receiver[k].open := true;
@@ -275,13 +301,36 @@ end;
 
 -- TILE-SLOT SCHEDULER
 
-procedure close_slot(s : slot_t; failed : boolean);
+procedure close_slot(s : slot_t);
 begin
   slot[s].state := COMPLETE;
   queue[queue_fill] := s;
   queue_fill := queue_fill + 1;
-  if failed then
-    late[slot[s].tile] := true;
+end;
+
+procedure fail(t : tile_t; due : count_t);
+begin
+  late[t] := true;
+  late_due[t] := due;
+end;
+
+procedure release(t : tile_t);
+begin
+  late[t] := false;
+  late_due[t] := 0;
+end;
+
+procedure late_header(t : tile_t);
+begin
+  cover "late header dropped" true;
+  if late_due[t] > 0 then
+    late_due[t] := late_due[t] - 1;
+    if late_due[t] = 0 then
+      cover "failed ID released by its last late header" true;
+      assert exposure[t].started = exposure[t].count & !header_queued(t)
+        "failed ID released while a header of its tile is on its way";
+      release(t);
+    end;
   end;
 end;
 
@@ -294,7 +343,10 @@ begin
       slot[s].flagged := true;
     end;
     if slot[s].arrived = slot[s].expected then
-      close_slot(s, slot[s].mismatch);
+      close_slot(s);
+      if slot[s].mismatch then
+        fail(slot[s].tile, 0);
+      end;
     end;
   end;
 end;
@@ -321,34 +373,37 @@ end;
 
 -- START
 
-startstate
-  for k : lane_t do
-    undefine sender[k];
-    sender[k].active := false;
-    sender[k].framed := true;
-    undefine receiver[k];
-    receiver[k].open := false;
-    receiver[k].owed := false;
-    receiver[k].in_reset := false;
-    receiver[k].core_flush := false;
-    clear_lost(k);
-    flush_fifo(k);
-    idle_reader(k);
-  end;
-  for s : slot_t do
-    make_dirty(s);
-  end;
-  undefine queue;
-  queue_fill := 0;
-  drain_busy := false;
-  undefine drain_slot;
-  faults := 0;
-  stopped := false;
-  for t : tile_t do
-    late[t] := false;
-    exposure[t].count := 0;
-    exposure[t].started := 0;
-    exposure[t].left := false;
+ruleset untimed_mode : boolean do
+  startstate
+    for k : lane_t do
+      undefine sender[k];
+      sender[k].active := false;
+      sender[k].framed := true;
+      undefine receiver[k];
+      receiver[k].open := false;
+      receiver[k].owed := false;
+      receiver[k].in_reset := false;
+      receiver[k].core_flush := false;
+      flush_lane(k);
+      idle_reader(k);
+    end;
+    for s : slot_t do
+      make_dirty(s);
+    end;
+    undefine queue;
+    queue_fill := 0;
+    drain_busy := false;
+    undefine drain_slot;
+    faults := 0;
+    stopped := false;
+    untimed := untimed_mode;
+    for t : tile_t do
+      release(t);
+      exposure[t].count := 0;
+      exposure[t].started := 0;
+      exposure[t].left := false;
+      g_unnamed[t] := false;
+    end;
   end;
 end;
 
@@ -363,6 +418,7 @@ ruleset t : tile_t; c : 1..2 do
     exposure[t].count := c;
     exposure[t].started := 0;
     exposure[t].left := false;
+    g_unnamed[t] := false;
   end;
 end;
 
@@ -370,7 +426,7 @@ ruleset k : lane_t; t : tile_t; c : count_t do
   rule "header"
     !stopped & !sender[k].active & exposure[t].started < exposure[t].count
     & (c = exposure[t].count
-       | faults < MAX_FAULTS
+       | fault_allowed()
          & (c = 0 | c = exposure[t].count + 1 | UNDERSTATED_COUNTS & c > 0 & c < exposure[t].count))
   ==>
   var w : word_t;
@@ -386,14 +442,13 @@ ruleset k : lane_t; t : tile_t; c : count_t do
     w.kind := HEADER;
     w.tag := t;
     w.count := c;
-    w.lost := false;
     receive(k, w);
   end;
 end;
 
 ruleset k : lane_t; t : tile_t do
   rule "header lost"
-    !stopped & faults < MAX_FAULTS
+    fault_allowed()
     & !sender[k].active & sender[k].framed & exposure[t].started < exposure[t].count
   ==>
   begin
@@ -420,7 +475,7 @@ ruleset k : lane_t do
   end;
 
   rule "last pixel lost"
-    !stopped & faults < MAX_FAULTS & sender[k].active
+    fault_allowed() & sender[k].active
   ==>
   begin
     faults := faults + 1;
@@ -432,7 +487,7 @@ ruleset k : lane_t do
 -- LANE RECEIVER
 
   rule "owed close written"
-    receiver[k].owed & !receiver[k].first & fill[k] < FIFO_DEPTH & !receiver[k].in_reset
+    receiver[k].owed & fill[k] < FIFO_DEPTH & !receiver[k].in_reset
   ==>
   var w : word_t;
   begin
@@ -442,39 +497,6 @@ ruleset k : lane_t do
     push(k, w);
     receiver[k].owed := false;
     undefine receiver[k].tag;
-  end;
-
-  -- With a close owed the lost header rides in the combined word, else it goes alone.
-  rule "lost header written"
-    receiver[k].first & fill[k] < FIFO_DEPTH & !receiver[k].in_reset
-  ==>
-  var w : word_t;
-  begin
-    undefine w;
-    w.lost := true;
-    w.count := receiver[k].first_count;
-    if receiver[k].owed then
-      w.kind := CLOSE_HEADER;
-      w.tag := receiver[k].tag;
-      w.next_tile := receiver[k].first_tile;
-      receiver[k].owed := false;
-      undefine receiver[k].tag;
-    else
-      w.kind := HEADER;
-      w.tag := receiver[k].first_tile;
-    end;
-    push(k, w);
-    if receiver[k].latest then
-      receiver[k].first_tile := receiver[k].latest_tile;
-      receiver[k].first_count := receiver[k].latest_count;
-    else
-      undefine receiver[k].first_tile;
-      undefine receiver[k].first_count;
-    end;
-    receiver[k].first := receiver[k].latest;
-    receiver[k].latest := false;
-    undefine receiver[k].latest_tile;
-    undefine receiver[k].latest_count;
   end;
 
 -- LANE READER
@@ -487,60 +509,79 @@ ruleset k : lane_t do
   end;
 
   rule "header served"
-    fill[k] > 0 & !receiver[k].core_flush & fifo[k][0].kind = HEADER & !fifo[k][0].lost & expected_word(k)
+    fill[k] > 0 & lost_fill[k] = 0 & !receiver[k].core_flush & fifo[k][0].kind = HEADER & expected_word(k)
     & (late[fifo[k][0].tag] | fifo[k][0].count = 0 | held(fifo[k][0].tag))
   ==>
-  var t : tile_t;
+  var
+    t : tile_t;
+    c : count_t;
   begin
     t := fifo[k][0].tag;
+    c := fifo[k][0].count;
+    pop(k);
     reader[k].tag := t;
     reader[k].state := REJECTED;
     if late[t] then
-      cover "late header dropped" true;
-    elsif fifo[k][0].count != 0 then
+      late_header(t);
+    elsif c != 0 then
       for s : slot_t do
         if holds(s, t) & slot[s].state = OPEN then
           cover "header joins an allocation still being written" !slot[s].written;
           reader[k].state := ACTIVE;
           reader[k].slot := s;
-          if fifo[k][0].count != slot[s].expected then
+          if c != slot[s].expected then
             slot[s].flagged := true;
             slot[s].mismatch := true;
           end;
         end;
       end;
     end;
-    pop(k);
   end;
 
-  -- A lost header opens no slot and leaves its reader idle, since no word of its contribution follows.
+  -- A lost header goes ahead of every FIFO word. It leaves the reader as it is, since no word of its contribution follows.
   rule "lost header served"
-    fill[k] > 0 & !receiver[k].core_flush & fifo[k][0].kind = HEADER & fifo[k][0].lost & expected_word(k)
+    lost_fill[k] > 0 & !receiver[k].core_flush
   ==>
-  var t : tile_t;
+  var
+    t : tile_t;
+    c : count_t;
+    behind : boolean;
   begin
-    t := fifo[k][0].tag;
-    if !late[t] & fifo[k][0].count != 0 then
+    t := lost[k][0].tile;
+    c := lost[k][0].count;
+    pop_lost(k);
+    cover "lost header overtakes a header waiting for a slot" header_waits(k);
+    behind := fill[k] > 0
+      & (fifo[k][0].kind = HEADER & fifo[k][0].tag = t
+         | fifo[k][0].kind = CLOSE_HEADER & fifo[k][0].next_tile = t);
+
+    if late[t] then
+      late_header(t);
+    elsif c != 0 then
       if held(t) then
         for s : slot_t do
-          if holds(s, t) & slot[s].state = OPEN & slot[s].open_seen then
+          if holds(s, t) & slot[s].state = OPEN then
             cover "lost header joins its tile" true;
-            if fifo[k][0].count != slot[s].expected then
+            if c != slot[s].expected then
               slot[s].mismatch := true;
             end;
             arrival(s, true);
+            cover "lost header completes its tile" slot[s].state = COMPLETE;
           end;
         end;
+      elsif c = 1 then
+        -- Nothing of the tile can follow, so its ID stays free.
+        cover "lost header of a single contribution forgotten" true;
       else
         cover "lost header marks its tile failed" true;
-        late[t] := true;
+        cover "lost header fails a tile whose header waits behind it" behind;
+        fail(t, c - 1);
       end;
     end;
-    pop(k);
   end;
 
   rule "last pixel read"
-    fill[k] > 0 & !receiver[k].core_flush & fifo[k][0].kind = LAST & expected_word(k)
+    fill[k] > 0 & lost_fill[k] = 0 & !receiver[k].core_flush & fifo[k][0].kind = LAST & expected_word(k)
   ==>
   begin
     if reader[k].state = ACTIVE then
@@ -554,7 +595,7 @@ ruleset k : lane_t do
   end;
 
   rule "close read"
-    fill[k] > 0 & !receiver[k].core_flush & expected_word(k)
+    fill[k] > 0 & lost_fill[k] = 0 & !receiver[k].core_flush & expected_word(k)
     & (fifo[k][0].kind = CLOSE | fifo[k][0].kind = CLOSE_HEADER)
   ==>
   begin
@@ -577,7 +618,7 @@ ruleset k : lane_t do
 -- RESETS
 
   rule "lane reset"
-    !stopped & faults < MAX_FAULTS & !receiver[k].in_reset
+    fault_allowed() & !receiver[k].in_reset
   ==>
   begin
     faults := faults + 1;
@@ -595,7 +636,7 @@ ruleset k : lane_t do
       end;
     end;
     idle_reader(k);
-    flush_fifo(k);
+    flush_lane(k);
     receiver[k].in_reset := false;
   end;
 
@@ -609,14 +650,14 @@ ruleset k : lane_t do
     else
       receiver[k].owed := false;
     end;
-    flush_fifo(k);
+    flush_lane(k);
     receiver[k].core_flush := false;
   end;
 end;
 
 ruleset k : lane_t; s : slot_t do
   rule "header allocates"
-    fill[k] > 0 & !receiver[k].core_flush & fifo[k][0].kind = HEADER & !fifo[k][0].lost & expected_word(k)
+    fill[k] > 0 & lost_fill[k] = 0 & !receiver[k].core_flush & fifo[k][0].kind = HEADER & expected_word(k)
     & !late[fifo[k][0].tag] & fifo[k][0].count != 0 & !held(fifo[k][0].tag)
     & slot[s].state = CLEAN
   ==>
@@ -649,11 +690,12 @@ ruleset s : slot_t do
   end;
 
   rule "time-out"
-    TIMEOUT_ENABLED & slot[s].state = OPEN & slot[s].written
+    TIMEOUT_ENABLED & slot[s].state = OPEN & slot[s].written & (!untimed | g_unnamed[slot[s].tile])
   ==>
   begin
     slot[s].flagged := true;
-    close_slot(s, true);
+    close_slot(s);
+    fail(slot[s].tile, slot[s].expected - slot[s].arrived);
   end;
 
   rule "readers see the slot closed"
@@ -719,16 +761,16 @@ end;
 
 ruleset t : tile_t do
   rule "late window expires"
-    late[t] & exposure[t].started = exposure[t].count & tile_quiet(t)
+    late[t] & exposure[t].started = exposure[t].count & tile_quiet(t) & (!untimed | g_unnamed[t])
   ==>
   begin
-    cover "failed tile ID released" true;
-    late[t] := false;
+    cover "failed ID released by the late window" true;
+    release(t);
   end;
 end;
 
 rule "core reset"
-  !stopped & faults < MAX_FAULTS
+  fault_allowed()
 ==>
 begin
   faults := faults + 1;
@@ -744,7 +786,7 @@ begin
     receiver[k].core_flush := true;
   end;
   for t : tile_t do
-    late[t] := false;
+    release(t);
     exposure[t].left := false;
   end;
 end;
@@ -758,8 +800,9 @@ begin
   faults := 0;
 end;
 
+-- The untimed mode stops only between exposures, because an abandoned exposure holds its slot until a time-out.
 rule "cameras stop"
-  !stopped
+  !stopped & (!untimed | forall t : tile_t do exposure[t].started = exposure[t].count end)
 ==>
 begin
   stopped := true;
