@@ -14,13 +14,13 @@ The target fails when Rumur, gcc or ``timeout`` is missing, when a verifier repo
      - rules fired
      - run time
    * - ``model/slot_protocol.m``
-     - 29,133,131
-     - 159,986,539
-     - 235 to 238 s
+     - 24,475,279
+     - 134,990,141
+     - 196 s
    * - ``model/accumulate_pipeline.m``
      - 195,445
      - 1,530,744
-     - 21 to 22 s
+     - 21 s
 
 The figures were measured with four threads on the build machine, and the run times vary with its load.
 Each model has a few constants named after plan rules. They stay at their given values, and a changed value only replays the case that the rule prevents (see the last section).
@@ -71,7 +71,7 @@ It leaves out:
 
 * The four-word window, pixel overtaking and plain pixels. A plain pixel takes the paths of a last pixel without the arrival.
 * FIFOs deeper than one word, more than two lanes, slots or tile IDs, and counts above 3.
-* Exposures of more than two contributions. With two, at most one header is still to come after a time-out, so a release count one lower than expected less arrived is not caught. The untimed mode alone with exposures of up to three contributions passes (12.8 million states in 102 s), and with the release count of a lost header set one lower it finds an early release, but it does not fit in the time limit beside the timed mode.
+* Exposures of more than two contributions. The untimed mode alone with exposures of up to three contributions passes (12.8 million states in 102 s), and with the release count of a lost header set one lower it finds an early release, but it does not fit in the time limit beside the timed mode.
 * Faults that overlap, such as a lane reset during the handshake of a core reset. A lost last pixel followed directly by a lost header is never generated, because no framing can see it.
 * Faults and lost headers together in the untimed mode, which is therefore a check of overflow alone.
 * Time. The time-out and the end of the late window happen at any moment in the timed mode, except that the late window ends only once no header of its tile is still on its way, and a tile ID starts a new exposure only after its old tile has left and its ID has been released. These are the two bounds on ``LATE_WINDOW`` in the specification.
@@ -91,8 +91,8 @@ Decisions that the specification must state:
 * A lost header opens no slot. It joins its tile's open slot as an arrival with lost words and can complete the tile. A lost header of a tile that holds no slot marks the tile failed, with its count less one as the late headers still to come, and a lost header of count 1 leaves no entry.
 * A lost header can overtake an earlier header of its own tile in the same FIFO, for instance one that waits for a slot. The tile then fails, the earlier contribution is dropped as late, and no packet is sent, where the tile could otherwise have left with the lost-words flag.
 * A header lost while the lost-header queue is full is only counted, and its tile waits for its time-out.
-* A failed ID is released by its late headers, lost headers of the tile included, once their number reaches count less one after a lost header or expected less arrived after a time-out, or else at the end of the late window. A tile that ended by mismatch is released only by the late window.
-* The count after a time-out includes contributions that joined the slot but had not ended when it timed out. Their headers never come again, so such an ID waits for the end of the late window. The release is still never early, because the expected count is that of the first header, which must carry the real count. A tile that times out after a mismatch is counted in the same way.
+* A failed ID of a lost header is released by the tile's late headers, lost headers included, once their number reaches the count less one, or else at the end of the late window.
+* A tile that timed out or ended by mismatch is released only by the late window. After a time-out, contributions that had joined the slot but not ended are owed too, and their headers never come again, so counting late headers could not release such an ID.
 * After a dropped word the receiver writes the close word in the first cycle with FIFO room and drops the rest of the contribution like words outside one. A header that arrives while a close is owed goes out as the combined word if there is room. Otherwise it goes into the lost-header queue with the close still owed, and reaches the scheduler before the close.
 * A malformed header, and a header of a failed tile, open the receiver like any header. The scheduler rejects them and the reader drops the contribution up to its last pixel or close word.
 * The lookup matches a tile in any slot that is not free. A header whose tile sits in a complete or draining slot is dropped with its contribution, and so is a lost header.

@@ -695,7 +695,7 @@ ruleset s : slot_t do
   begin
     slot[s].flagged := true;
     close_slot(s);
-    fail(slot[s].tile, slot[s].expected - slot[s].arrived);
+    fail(slot[s].tile, 0);
   end;
 
   rule "readers see the slot closed"
