@@ -115,9 +115,7 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=stall",
       "+test=recovery",
-      "+test=reset_outputs",
-      "+test=lost_headers",
-      "+test=repeated_stalls"
+      "+test=reset_outputs"
     ]
   },
   "spec": "doc/specification.rst",

@@ -155,7 +155,7 @@ These cases were found on the released design and are repaired in it.
      - One overflow on lane 0 loses the headers of three tiles whose first contributions came on lane 1. The receiver passes on only the first and the latest, so the middle tile leaves by its time-out with one arrival of two. Under reference traffic with six stalls of 700 to 2,000 cycles such tiles pile up in the slots, and words are dropped thousands of cycles after a stall.
      - serious
      - Every lost header goes into a four-entry lost-header queue that the reader presents ahead of its FIFO (Specification, section Lost headers). A failed-ID entry of a lost header is released once the tile's other contributions have come, so the list keeps only tiles that can still send words.
-     - ``backpressure`` (three lost headers of one overflow on every lane), ``lost_headers`` (the case above), ``repeated_stalls`` (six stalls, no word dropped once each backlog has drained)
+     - ``backpressure`` (three lost headers of one overflow on every lane, and then the case above on every lane), ``recovery`` (after its own stall, the reference workload with six stalls, no word dropped once each backlog has drained); ``+test=lost_headers`` and ``+test=repeated_stalls`` run those second parts alone
    * - P2
      - A packet held on the stream, or an AXI4-Lite response held, when its reset is asserted. The retimed reset reaches the output registers three edges after the assertion, so ``m_axis_tvalid`` and the AXI4-Lite valids and readies stay high for three edges.
      - moderate

@@ -170,7 +170,7 @@ def tile_id_of(index):
 
 
 # WORKLOAD
-def build_workload(rng, lane_words=LANE_WORDS):
+def build_workload(rng, lane_words=LANE_WORDS, first_tile=0):
     scene = Scene(rng)
     lanes = [[], [], [], []]
     index = 0
@@ -180,7 +180,8 @@ def build_workload(rng, lane_words=LANE_WORDS):
         for lane in range(4):
             orders = [rng.choice(("raster", "column", "random"))]
             camera = layout("single_full", rng, orders)[0]
-            lanes[lane] += contribution(tile_id_of(index), 1, camera, (index % 40, index // 40), scene, rng)
+            tile_id = tile_id_of(first_tile + index)
+            lanes[lane] += contribution(tile_id, 1, camera, (index % 40, index // 40), scene, rng)
             index += 1
 
     # Overlapping cameras, each contribution on the least loaded lanes.
@@ -193,8 +194,9 @@ def build_workload(rng, lane_words=LANE_WORDS):
         orders = [rng.choices(("raster", "column", "random"), (0.4, 0.3, 0.3))[0] for _ in range(count)]
         cameras = layout(kind, rng, orders)
         chosen = sorted(range(4), key=lambda lane: (len(lanes[lane]), rng.random()))[:count]
+        tile_id = tile_id_of(first_tile + index)
         for lane, camera in zip(chosen, cameras):
-            lanes[lane] += contribution(tile_id_of(index), count, camera, (index % 40, index // 40), scene, rng)
+            lanes[lane] += contribution(tile_id, count, camera, (index % 40, index // 40), scene, rng)
         index += 1
 
     length = max(len(words) for words in lanes)
@@ -236,6 +238,8 @@ def build_recovery(rng):
 # that waits for a slot, so about twelve packets are owed to the stream. It sends one packet per 64
 # cycles and spares the share 1 - 64 / T of its time for them, T being the cycles of lane traffic per
 # tile, so the allowance for the backlog is 12 x 64 / (1 - 64 / T) cycles, rounded up to 100.
+# The bench's recovery run sends this case right after the recovery case, so its tile IDs carry on the
+# series after the recovery case's, and no packet of one case can pass for one of the other.
 REPEATED_SEED = SEED + 2
 REPEATED_STALLS = ((3000, 815), (12002, 873), (21614, 1046), (31291, 1215), (40940, 1942), (50955, 1890))
 REPEATED_TAIL_CYCLES = 12000
@@ -619,7 +623,8 @@ class StallModel:
 def check_stalls(name, lanes, stalls, allowance):
     """Runs the stall model and keeps the case only if every stall drops words and, from the allowance
     after each stall on, no word is dropped until the next one starts, no slot times out and no failed
-    ID is pushed out of the list while its tile still has contributions on the way."""
+    ID is pushed out of the list while its tile still has contributions on the way. The list must end
+    empty, since the bench starts the repeated stalls case on the state that the recovery case leaves."""
     model = StallModel(lanes, stalls).run(10 ** 6)
     windows = [(0, stalls[0][0])]
     for index, (start, length) in enumerate(stalls):
@@ -628,11 +633,12 @@ def check_stalls(name, lanes, stalls, allowance):
     late_drops = [cycle for cycle in model.drops if any(low <= cycle < high for low, high in windows)]
     quiet_stalls = [index for index, (start, length) in enumerate(stalls)
                     if not any(start <= cycle < start + length + allowance for cycle in model.drops)]
-    if late_drops or quiet_stalls or model.timeouts or model.pushed or model.busy():
+    if late_drops or quiet_stalls or model.timeouts or model.pushed or model.failed or model.busy():
         raise SystemExit(f"make_cases: the {name} case drops {len(late_drops)} words after the allowance of "
                          f"{allowance} cycles (the first at cycle {late_drops[0] if late_drops else None}), "
                          f"stalls {quiet_stalls} drop nothing, {len(model.timeouts)} slots time out, "
-                         f"{len(model.pushed)} failed IDs are pushed out, and the model ends at cycle {model.cycle}")
+                         f"{len(model.pushed)} failed IDs are pushed out and {len(model.failed)} are left, and the "
+                         f"model ends at cycle {model.cycle}")
     last = []
     for start, length in stalls:
         end = start + length
@@ -710,9 +716,12 @@ def main():
 
     stall_end = REPEATED_STALLS[-1][0] + REPEATED_STALLS[-1][1]
     repeated = build_workload(random.Random(REPEATED_SEED),
-                              math.ceil((stall_end + REPEATED_TAIL_CYCLES) * CORE_PERIOD_NS / LANE_PERIODS_NS[0]))
+                              math.ceil((stall_end + REPEATED_TAIL_CYCLES) * CORE_PERIOD_NS / LANE_PERIODS_NS[0]),
+                              len(expected.packets))
     reference = tile_model.run(repeated)
     check_reference("repeated stalls case", reference)
+    if {packet.tile_id for packet in reference.packets} & {packet.tile_id for packet in expected.packets}:
+        raise SystemExit("make_cases: the repeated stalls case uses a tile ID of the recovery case")
     repeated_average, _, _ = check_bound(reference.packets)
     repeated_backlog, _, _ = check_occupancy(repeated)
     allowance = repeated_allowance(repeated, reference.packets)

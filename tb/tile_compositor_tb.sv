@@ -722,10 +722,11 @@ module tile_compositor_tb;
     end
   end
 
-  function automatic int packets_of(input int tile);
+  // Packets of a tile from packet `first` on
+  function automatic int packets_of(input int tile, input int first = 0);
     int count;
     count = 0;
-    for (int index = 0; index < packet_count; index++) begin
+    for (int index = first; index < packet_count; index++) begin
       if (int'(packet_beats[index][0][15:0]) == tile) begin
         count++;
       end
@@ -733,10 +734,10 @@ module tile_compositor_tb;
     return count;
   endfunction
 
-  function automatic int find_packet(input int tile, input int occurrence);
+  function automatic int find_packet(input int tile, input int occurrence, input int first = 0);
     int seen;
     seen = 0;
-    for (int index = 0; index < packet_count; index++) begin
+    for (int index = first; index < packet_count; index++) begin
       if (int'(packet_beats[index][0][15:0]) == tile) begin
         if (seen == occurrence) begin
           return index;
@@ -1199,6 +1200,18 @@ module tile_compositor_tb;
   task automatic check_packet_counters(input string check);
     check_register({check, " TILES_SENT"}, REG_TILES_SENT, 32'(sent_since_clear));
     check_register({check, " TILES_FLAGGED"}, REG_TILES_FLAGGED, 32'(flagged_since_clear));
+  endtask
+
+  // Clears ERRORS and the counters that CONTROL clears, for a group that checks them whole. Call it only
+  // while the stream is quiet, since the bench zeroes its own packet counts after the write is answered.
+  task automatic clear_errors_and_counters(input string check);
+    write_register(REG_ERRORS, 32'h3FF);
+    write_register(REG_CONTROL, 32'h1);
+    sent_since_clear = 0;
+    flagged_since_clear = 0;
+    check_register({check, " ERRORS cleared"}, REG_ERRORS, 32'h0);
+    check_register({check, " LATE cleared"}, REG_LATE, 32'h0);
+    check_packet_counters({check, " cleared"});
   endtask
 
   // RESETS
@@ -3356,6 +3369,8 @@ module tile_compositor_tb;
 
   task automatic run_lost_headers();
     logic [31:0] data;
+    clear_errors_and_counters("lost headers");
+    check_register("lost headers slots before the first lane", REG_STATUS, STATUS_READY);
     write_register(REG_TIMEOUT, 32'(JOIN_TIMEOUT));
     check_register("lost headers LATE_WINDOW", REG_LATE_WINDOW, LATE_WINDOW_RESET);
     for (int lane = 0; lane < 4; lane++) begin
@@ -3579,7 +3594,8 @@ module tile_compositor_tb;
   // FIFO, about twelve packets in all, which the stream works off in the time it has to spare from the
   // traffic. The generator derives the allowance from that and keeps the case only if its stall model
   // drops nothing after it. The drop counters are read over and over while the traffic runs, so that
-  // each window is judged from reads that lie wholly inside it.
+  // each window is judged from reads that lie wholly inside it. The recovery run goes on with this
+  // traffic, so the case has tile IDs of its own, and only packets and drops after its start are judged.
   localparam int STALLS_MAX = 8;
   localparam int DROP_READS = 8192;
   localparam int REPEATED_TILES_CHECKED = 200;
@@ -3644,6 +3660,7 @@ module tile_compositor_tb;
     int          tiles;
     int          stalls;
     int          allowance;
+    int          first_packet;
     int          tile_id;
     int          index;
     int          window;
@@ -3661,6 +3678,7 @@ module tile_compositor_tb;
     longint      stall_start [STALLS_MAX];
     longint      stall_end [STALLS_MAX];
     longint      start_cycle;
+    longint      dropped_before;
     longint      dropped;
     longint      first;
     longint      last;
@@ -3678,6 +3696,8 @@ module tile_compositor_tb;
                                                    allowance));
     end
     check_register("repeated stalls TIMEOUT", REG_TIMEOUT, TIMEOUT_RESET);
+    check_register("repeated stalls slots before the traffic", REG_STATUS, STATUS_READY);
+    clear_errors_and_counters("repeated stalls");
     lane_tile = '{0, 0, 0, 0};
     for (int row = 1; row <= rows; row++) begin
       for (int lane = 0; lane < 4; lane++) begin
@@ -3694,6 +3714,9 @@ module tile_compositor_tb;
     end
 
     // Traffic with the stalls, and the drop counters read throughout
+    first_packet = packet_count;
+    drop_reads = 0;
+    read_dropped(dropped_before);
     for (int lane = 0; lane < 4; lane++) begin
       base[lane] = lane_write[lane];
     end
@@ -3743,9 +3766,9 @@ module tile_compositor_tb;
     // Drops in each window: none before the first stall, some in each stall and its allowance, and
     // none from the end of the allowance to the next stall
     drops_between(start_cycle, limit_cycle[0], dropped, first, last);
-    if (drop_read_total[0] != 0 || dropped != 0) begin
+    if (drop_read_total[0] != dropped_before || dropped != 0) begin
       fail("repeated stalls drops", $sformatf("%0d words dropped before the first stall",
-                                              dropped + drop_read_total[0]));
+                                              dropped + drop_read_total[0] - dropped_before));
     end
     for (int number = 0; number < stalls; number++) begin
       drops_between(stall_start[number], stall_end[number] + allowance, dropped, first, last);
@@ -3768,15 +3791,16 @@ module tile_compositor_tb;
     for (int tile = 0; tile < tiles; tile++) begin
       tile_id = int'(workload_beats[1 + 64 * tile][15:0]);
       model_header = workload_beats[1 + 64 * tile];
-      index = find_packet(tile_id, 0);
+      index = find_packet(tile_id, 0, first_packet);
       window = -1;
       for (int gap = 0; gap <= stalls; gap++) begin
         if (first_row[tile_id] > boundary[gap] && last_row[tile_id] <= limit[gap]) begin
           window = gap;
         end
       end
-      if (packets_of(tile_id) > 1) begin
-        fail("repeated stalls packet", $sformatf("tile %04h left %0d times", tile_id, packets_of(tile_id)));
+      if (packets_of(tile_id, first_packet) > 1) begin
+        fail("repeated stalls packet", $sformatf("tile %04h left %0d times", tile_id,
+                                                 packets_of(tile_id, first_packet)));
         continue;
       end
       if (index < 0) begin
@@ -3816,7 +3840,7 @@ module tile_compositor_tb;
         end
       end
     end
-    for (int packet = 0; packet < packet_count; packet++) begin
+    for (int packet = first_packet; packet < packet_count; packet++) begin
       if (case_record[packet_beats[packet][0][15:0]] < 0) begin
         fail("repeated stalls packet", $sformatf("packet %0d has tile %04h, which the lanes never send", packet,
                                                  packet_beats[packet][0][15:0]));
@@ -4445,13 +4469,19 @@ module tile_compositor_tb;
       "workload": run_workload();
       "idle": run_idle();
       "resets": run_resets();
-      "backpressure": run_backpressure();
+      "backpressure": begin
+        run_backpressure();
+        run_lost_headers();
+      end
       "timeout": run_timeout();
       "errors": run_errors();
       "registers": run_registers();
       "hazards": run_hazards();
       "stall": run_stall();
-      "recovery": run_recovery();
+      "recovery": begin
+        run_recovery();
+        run_repeated_stalls();
+      end
       "reset_outputs": run_reset_outputs();
       "lost_headers": run_lost_headers();
       "repeated_stalls": run_repeated_stalls();
