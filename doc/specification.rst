@@ -305,6 +305,7 @@ With the lanes' tile boundaries staggered by 64 words the other slots' slack add
 
 After a longer stall the slots and FIFOs drain at the tile service rate. Every lost header of a contribution of four words or more reaches the scheduler (section Lost headers) and ends its tile's wait, so the loss ends with the backlog, also when stalls repeat.
 In the bench run ``recovery`` (reference traffic, a stall of 1,500 cycles, ``TIMEOUT`` at its reset value) no word is dropped from 1,000 cycles after the stall on.
+Its second part sends reference traffic with six stalls of 815 to 1,942 cycles, 8,073 to 8,739 cycles apart. Each stall's drops end 309 to 638 cycles after it, no word is dropped between the stalls, and no tile times out.
 A storage neighbour that needs more than 48 cycles must be told that words are then lost and flagged.
 
 Clocks
