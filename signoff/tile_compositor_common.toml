@@ -56,15 +56,16 @@ reason = "every reset is asserted asynchronously at its pin and released through
 
 # The FIFO pointers travel in Gray code, the drop count too, and the lane reset handshake is
 # level based. Each bit crosses through a two-flop synchronizer. Synthesis merges the top bit
-# of each binary pointer and of the binary drop count with its Gray twin, so the binary registers
+# of a binary pointer or of the binary drop count with its Gray twin, so some binary registers
 # appear as sources.
 [[crossing]]
 scheme = "synchroniser"
-from = ["lanes[*].u_fifo.write_gray_q", "lanes[*].u_fifo.write_binary_q", "lanes[*].u_fifo.read_gray_q", "lanes[*].u_fifo.read_binary_q", "lanes[*].u_fifo.lost_write_gray_q", "lanes[*].u_fifo.lost_write_binary_q", "lanes[*].u_fifo.lost_read_gray_q", "lanes[*].u_fifo.lost_read_binary_q", "lanes[*].u_fifo.request_q", "lanes[*].u_fifo.hold_q", "lanes[*].u_fifo.stop_q", "lanes[*].u_receiver.dropped_gray", "lanes[*].u_receiver.dropped_count_q"]
+from = ["lanes[*].u_fifo.write_gray_q", "lanes[*].u_fifo.write_binary_q", "lanes[*].u_fifo.read_gray_q", "lanes[*].u_fifo.read_binary_q", "lanes[*].u_fifo.lost_write_gray_q", "lanes[*].u_fifo.lost_write_binary_q", "lanes[*].u_fifo.lost_read_gray_q", "lanes[*].u_fifo.request_q", "lanes[*].u_fifo.hold_q", "lanes[*].u_fifo.stop_q", "lanes[*].u_receiver.dropped_gray", "lanes[*].u_receiver.dropped_count_q"]
 reason = "Gray pointers of the lane FIFO and of the lost-header queue, the Gray drop count and the lane reset handshake, each bit through a two-flop synchronizer"
 
-# A lost-header entry is written a lane cycle before its write pointer moves and is not written
-# again until the read pointer has passed it, so the core reads it only while it holds still.
+# A lost-header entry is written at the lane edge that moves its write pointer, read by the core
+# only after that pointer has passed its synchronizer, and not written again until the read
+# pointer has passed back, so it holds still while it is read.
 [[crossing]]
 scheme = "qualified"
 from = ["lanes[*].u_fifo.lost_entry_q"]
