@@ -57,6 +57,7 @@ eco:
 	done
 	$(MAKE) --no-print-directory eco_shift
 	$(MAKE) --no-print-directory eco_power
+	$(MAKE) --no-print-directory eco_rails
 
 # The clock repair moves clock wires that the timing repair sees only as estimates, and on run
 # fourth_route the extracted result missed hold by 10.9 ps on scan inputs that the estimate had
@@ -101,6 +102,19 @@ eco_power:
 	grep -E 'FLW-01(7[4-9]|8[0-9])' $(ECO_POWER_LOG)
 	cp $(ECO_RESULTS)/6_0_flow.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(MAKE) --no-print-directory eco_finish
+
+# Clock buffers in the rows along the macros' row halos, whose outer rails are fed only from
+# their ends, move two rows away from the macro (flow/eco_rails.tcl), as the last pass.
+ECO_RAILS_LOG := $(WORK_HOME)/logs/asap7/tile_compositor/$(ECO_VARIANT)/6_0_eco_rails.log
+
+.PHONY: eco_rails
+
+eco_rails:
+	$(call eco_pass,ECO_START=$(ECO_RESULTS)/6_final.odb ECO_SLOW_SPEF=$(ECO_RESULTS)/6_final.spef ECO_FAST_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  ECO_SETUP_TRIGGER=0 ECO_HOLD_TRIGGER=0 ECO_CLOCK_REPAIR=0 ECO_RAIL_MOVES=1 \
+	  $(ECO_ORFS) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN),6_0_eco_rails,$(ECO_RAILS_LOG))
+	grep -E 'FLW-019[01]' $(ECO_RAILS_LOG) || true
+	grep -q 'FLW-0132' $(ECO_RAILS_LOG) || $(MAKE) --no-print-directory eco_finish
 
 # The variant has no routing stage of its own, so its final constraints are the ECO's.
 eco_finish:

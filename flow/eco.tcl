@@ -50,6 +50,13 @@ if {$clock_repair} {
   set moved_nets $clock_nets
 }
 
+# The rail pass moves clock buffers off the rails along macro edges and repairs nothing.
+set rail_moves [expr {[info exists ::env(ECO_RAIL_MOVES)] && $::env(ECO_RAIL_MOVES)}]
+if {$rail_moves} {
+  source flow/eco_rails.tcl
+  lappend moved_nets {*}$rail_nets
+}
+
 proc read_parasitics {} {
   estimate_parasitics -placement
   dict for {corner file} $::spef_files {
@@ -150,11 +157,11 @@ set ::env(SETUP_SLACK_MARGIN) [expr {max($::env(SETUP_SLACK_MARGIN), $::env(ECO_
 set ::env(HOLD_SLACK_MARGIN) [expr {max($::env(HOLD_SLACK_MARGIN), $::env(ECO_HOLD_TRIGGER))}]
 set ::env(SKIP_BUFFER_REMOVAL) 1
 set design_repair [expr {![info exists ::env(ECO_DESIGN_REPAIR)] || $::env(ECO_DESIGN_REPAIR)}]
-if {$design_repair} {
+if {$design_repair && !$rail_moves} {
   repair_design
   repair_timing_helper
   repair_design
-} else {
+} elseif {!$rail_moves} {
   # In the shift pass the driver of each scan enable pin that misses hold takes the next slower
   # threshold flavour of its footprint, swapped in the database so that its wires stay (the
   # resizer's replace_cell unroutes the cell's nets). A buffer there made the router
@@ -252,6 +259,12 @@ foreach inst $locked {
 }
 check_placement -verbose
 set after [cell_state]
+if {$rail_moves} {
+  foreach inst $rail_insts {
+    lassign [$inst getLocation] x y
+    utl::info FLW 191 "[$inst getName] placed at ([expr {$x / 1000.0}], [expr {$y / 1000.0}])"
+  }
+}
 
 # CHANGED CELLS AND NETS
 # A net is rerouted when it gained or lost a pin or when one of its cells moved or changed.
