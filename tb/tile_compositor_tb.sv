@@ -2055,6 +2055,7 @@ module tile_compositor_tb;
     timeout_slot_reuse();
     timeout_same_cycle();
     timeout_held_slot();
+    lost_header_at_time_out();
   endtask
 
   // A first header with too low a count lets its tile leave early and clean. A contribution that comes
@@ -2273,6 +2274,106 @@ module tile_compositor_tb;
     wait_quiet(150);
     check_absent("held slot after a core reset", held);
     group_done("slot held with no time-out");
+  endtask
+
+  // LOST HEADER AT A TIME-OUT
+  // Seven open tiles and a tile that lane 1 opens hold every slot, so a header waits on lane 0 and its
+  // pixels fill the FIFO. Lane 0 then loses a header of the open tile, which reaches the scheduler
+  // close to the tile's time-out. TIMEOUT moves by one cycle a trial, down after the lost header joined
+  // and up after it came late, so the trials keep crossing the cycle in which the slot times out. A
+  // lost header that sets its lane's bit must also count as an arrival with lost words.
+  localparam int RACE_TRIALS = 20;
+  localparam int RACE_TIMEOUT = 105;
+  localparam int RACE_GAP = 40;               // idle words on lane 0 between the overflow and the lost header
+
+  task automatic lost_header_at_time_out();
+    int          holders [7];
+    int          open_tile;
+    int          waiting;
+    int          timeout;
+    int          joined;
+    int          late;
+    logic [31:0] late_before;
+    logic [31:0] late_after;
+    logic [31:0] status;
+
+    // Seven open tiles
+    write_register(REG_TIMEOUT, 32'd100000);
+    for (int tile = 0; tile < 7; tile++) begin
+      holders[tile] = new_tile(2);
+      push_contribution(3, holders[tile], 2, 4, ORDER_RASTER, 1'b1);
+    end
+    wait_quiet(20);
+    read_register(REG_STATUS, status);
+    if ($countones(status[7:0]) != 7) begin
+      fail("lost header at a time-out set-up", $sformatf("STATUS 0x%08h with seven tiles open", status));
+    end
+
+    timeout = RACE_TIMEOUT;
+    joined = 0;
+    late = 0;
+    for (int trial = 0; trial < RACE_TRIALS; trial++) begin
+      write_register(REG_TIMEOUT, 32'(timeout));
+      read_register(REG_LATE, late_before);
+
+      // Open tile, then the waiting header, its overflow and the lost header. The pause moves the
+      // lanes' phases against the core, since the lost header's delay otherwise repeats with the trials.
+      repeat ($urandom_range(7, 0)) @(posedge core_clk);
+      open_tile = new_tile(2);
+      push_header(1, open_tile, 2);
+      for (int pixel = 0; pixel < 3; pixel++) begin
+        push_pixel(1, open_tile, $urandom_range(4095, 1), $urandom_range(255, 1), pixel, 1'b0, 1'b1);
+      end
+      lane_idle(0, 8);
+      waiting = new_tile(1);
+      push_header(0, waiting, 1);
+      for (int pixel = 0; pixel < 48; pixel++) begin
+        push_pixel(0, waiting, $urandom_range(4095, 1), $urandom_range(255, 1), pixel, pixel == 47, 1'b0);
+      end
+      lane_idle(0, RACE_GAP);
+      push_header(0, open_tile, 2);
+      for (int pixel = 0; pixel < 3; pixel++) begin
+        push_pixel(0, open_tile, 4095, 255, 255 - pixel, pixel == 2, 1'b0);
+      end
+      wait_packets(packet_count + 2, 2000);
+
+      // Lane 1's last pixel comes after the time-out and is dropped.
+      push_pixel(1, open_tile, 4095, 255, 3, 1'b1, 1'b0);
+      wait_quiet(30);
+
+      // A lost header that joined leaves LATE as it was.
+      read_register(REG_LATE, late_after);
+      record_flags[open_tile][FLAG_TIMEOUT] = 1'b1;
+      if (late_after == late_before) begin
+        joined++;
+        record_arrivals[open_tile] = 1;
+        record_flags[open_tile][FLAG_LOST_WORDS] = 1'b1;
+      end else begin
+        late++;
+        record_lanes[open_tile][0] = 1'b0;
+        expect_equal("lost header after a time-out LATE", late_after - late_before, 1);
+      end
+      check_exact($sformatf("lost header at a time-out, TIMEOUT %0d", timeout), open_tile);
+      check_header("lost header at a time-out waiting tile", waiting, 1, 6'(1 << FLAG_LOST_WORDS));
+      timeout = late_after == late_before ? timeout - 1 : timeout + 1;
+    end
+    $display("lost header at a time-out: joined %0d times, late %0d times", joined, late);
+    if (joined == 0 || late == 0) begin
+      fail("lost header at a time-out set-up", "the trials never crossed the cycle in which the slot times out");
+    end
+
+    // Open tiles complete
+    write_register(REG_TIMEOUT, 32'd100000);
+    for (int tile = 0; tile < 7; tile++) begin
+      push_contribution(3, holders[tile], 2, 4, ORDER_COLUMN, 1'b1);
+    end
+    wait_quiet(150);
+    for (int tile = 0; tile < 7; tile++) begin
+      check_exact("lost header at a time-out holders", holders[tile]);
+    end
+    write_register(REG_TIMEOUT, TIMEOUT_RESET);
+    check_packet_counters("lost header at a time-out counters");
+    group_done("lost header at a time-out");
   endtask
 
   // ERRORS
