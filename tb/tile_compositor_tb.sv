@@ -2056,6 +2056,7 @@ module tile_compositor_tb;
     timeout_same_cycle();
     timeout_held_slot();
     lost_header_at_time_out();
+    failed_id_replacement();
   endtask
 
   // A first header with too low a count lets its tile leave early and clean. A contribution that comes
@@ -2374,6 +2375,112 @@ module tile_compositor_tb;
     write_register(REG_TIMEOUT, TIMEOUT_RESET);
     check_packet_counters("lost header at a time-out counters");
     group_done("lost header at a time-out");
+  endtask
+
+  // REPLACEMENT IN THE FAILED-ID LIST
+  // Eleven tiles fail after a core reset has emptied the list. The second loses its header at a full
+  // FIFO while every slot is held, and the others fail by mismatch. The ninth failure pushes out the
+  // first, the owed contribution of the second then releases its entry, and the tenth takes that free
+  // entry. The eleventh must push out one of the older IDs and keep the tenth, the ID written last.
+  // A late contribution of each ID then shows which ones are still remembered.
+  task automatic fail_by_mismatch(input int record);
+    push_contribution(0, record, 2, 6, ORDER_RASTER, 1'b1);
+    lane_idle(1, 12);
+    push_contribution(1, record, 3, 6, ORDER_COLUMN, 1'b1);
+    record_flags[record][FLAG_MISMATCH] = 1'b1;
+  endtask
+
+  task automatic failed_id_replacement();
+    int          failed [11];
+    int          again [11];
+    int          fill [8];
+    int          waiting;
+    int          owed;
+    int          reopened;
+    logic [31:0] late_before;
+
+    wait_quiet(50);
+    pulse_core_reset(CORE_RESET_CYCLES);
+    wait_ready("failed-ID replacement reset");
+    write_register(REG_LATE_WINDOW, 32'd100000);
+    for (int index = 0; index < 11; index++) begin
+      failed[index] = new_tile(2);
+    end
+
+    // First failure, then a lost header of a tile with no slot
+    fail_by_mismatch(failed[0]);
+    wait_quiet(30);
+    hold_all_slots(fill);
+    waiting = new_tile(1);
+    push_header(0, waiting, 1);
+    for (int pixel = 0; pixel < 48; pixel++) begin
+      push_pixel(0, waiting, $urandom_range(4095, 1), $urandom_range(255, 1), pixel, pixel == 47, 1'b0);
+    end
+    push_header(0, failed[1], 2);
+    for (int pixel = 0; pixel < 3; pixel++) begin
+      push_pixel(0, failed[1], 4095, 255, 255 - pixel, pixel == 2, 1'b0);
+    end
+    wait_lanes_sent();
+    repeat (20) @(posedge core_clk);
+    set_ready(1'b1);
+    wait_quiet(100);
+    for (int slot = 0; slot < 8; slot++) begin
+      check_exact("failed-ID replacement fill", fill[slot]);
+    end
+    check_header("failed-ID replacement waiting tile", waiting, 1, 6'(1 << FLAG_LOST_WORDS));
+    check_absent("failed-ID replacement lost header", failed[1]);
+
+    // Seven more failures fill the list and push out the first.
+    for (int index = 2; index < 9; index++) begin
+      fail_by_mismatch(failed[index]);
+    end
+    wait_quiet(100);
+
+    // The owed contribution releases the second, and the tenth and eleventh fail.
+    read_register(REG_LATE, late_before);
+    owed = new_record(record_tile[failed[1]], 2);
+    push_contribution(2, owed, 2, 4, ORDER_RASTER, 1'b1);
+    wait_quiet(30);
+    check_register("failed-ID replacement release LATE", REG_LATE, late_before + 32'd1);
+    fail_by_mismatch(failed[9]);
+    wait_quiet(30);
+    fail_by_mismatch(failed[10]);
+    wait_quiet(100);
+    for (int index = 0; index < 11; index++) begin
+      if (index != 1) begin
+        check_exact("failed-ID replacement mismatch", failed[index]);
+      end
+    end
+
+    // Late contributions of every ID
+    read_register(REG_LATE, late_before);
+    for (int index = 0; index < 11; index++) begin
+      again[index] = new_record(record_tile[failed[index]], 1);
+      push_contribution(2 + index % 2, again[index], 1, 4, ORDER_RANDOM, 1'b1);
+    end
+    wait_quiet(150);
+    check_exact_at("failed ID pushed out by the ninth failure", again[0], 1, 2);
+    check_exact("released failed ID opens its tile again", again[1]);
+    reopened = 0;
+    for (int index = 2; index < 9; index++) begin
+      if (packets_of(record_tile[failed[index]]) > 1) begin
+        reopened++;
+        check_exact_at("failed ID pushed out by the eleventh failure", again[index], 1, 2);
+      end
+    end
+    if (reopened != 1) begin
+      fail("failed-ID replacement", $sformatf("the eleventh failure pushed out %0d of the seven older IDs", reopened));
+    end
+    for (int index = 9; index < 11; index++) begin
+      if (packets_of(record_tile[failed[index]]) != 1) begin
+        fail(index == 9 ? "failed ID written last" : "failed ID of the eleventh failure",
+             $sformatf("tile %04h left %0d times", record_tile[failed[index]], packets_of(record_tile[failed[index]])));
+      end
+    end
+    check_register("failed-ID replacement LATE", REG_LATE, late_before + 32'd8);
+    write_register(REG_LATE_WINDOW, LATE_WINDOW_RESET);
+    check_packet_counters("failed-ID replacement counters");
+    group_done("replacement in the failed-ID list");
   endtask
 
   // ERRORS
