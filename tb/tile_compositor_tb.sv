@@ -2886,6 +2886,7 @@ module tile_compositor_tb;
     group_done("FIFO overflow and next header");
 
     run_scenes();
+    lost_and_stored_headers();
   endtask
 
   // A tile completes behind another packet. A header of it comes while it waits for the drain, and
@@ -2938,6 +2939,151 @@ module tile_compositor_tb;
     end
     check_packet_counters("finished tile counters");
     group_done("headers of a finished tile");
+  endtask
+
+  // LOST AND STORED HEADER IN ONE PICK
+  // Seven open tiles and a complete one held by the stream fill the slots, so a header waits on the
+  // losing lane and its FIFO overflows. That lane then loses headers of tiles of one contribution
+  // while the other lane sends malformed headers with one pixel each. The scheduler takes a lost
+  // header every four cycles and a malformed header with its pixel every five, so the losing lane
+  // catches up and the two lanes then present a header in the same cycle, round after round. The last
+  // round is a lost and a stored header of one tile, which finds the slot that the complete tile has
+  // left meanwhile. The lost headers keep the waiting header from being presented, so only the stored
+  // header can take that slot.
+  localparam int PICK_ROUNDS = 16;
+  localparam int PICK_FIRST_LEAD = 4;
+  localparam int PICK_LAST_LEAD = 10;
+  localparam int PICK_RELEASE = 4;           // words of the losing lane's rounds sent before the stream runs
+
+  // The stored lane starts `lead` words ahead of the losing lane's first lost header. The result is set
+  // when the tile left with both contributions.
+  task automatic lost_and_stored_trial(input int lost_lane, input int stored_lane, input int lead, output bit opened);
+    int          complete;
+    int          waiting;
+    int          pair;
+    int          filler;
+    int          malformed;
+    int          position;
+    string       check;
+    logic [31:0] late_before;
+    logic [31:0] late_after;
+    logic [31:0] malformed_before;
+
+    check = $sformatf("lost header on lane %0d and stored header in one pick, lead %0d", lost_lane, lead);
+    read_register(REG_LATE, late_before);
+    read_register(REG_MALFORMED, malformed_before);
+
+    // Eighth slot and the waiting header
+    set_ready(1'b0);
+    complete = new_tile(1);
+    push_contribution(2, complete, 1, 4, ORDER_RASTER, 1'b1);
+    wait_lanes_sent();
+    repeat (20) @(posedge core_clk);
+    waiting = new_tile(1);
+    push_header(lost_lane, waiting, 1);
+    for (int pixel = 0; pixel < 48; pixel++) begin
+      push_pixel(lost_lane, waiting, $urandom_range(4095, 1), $urandom_range(255, 1), pixel, pixel == 47, 1'b0);
+    end
+
+    // Rounds, then the pair. The lost fillers and the malformed headers send no packet, so each kind
+    // keeps one tile ID.
+    filler = new_tile(1);
+    malformed = new_tile(0);
+    lane_idle(stored_lane, 49 - lead);
+    position = lane_write[lost_lane];
+    for (int round = 0; round < PICK_ROUNDS; round++) begin
+      lane_push(lost_lane, header_word(record_tile[filler], 1));
+      for (int pixel = 0; pixel < 3; pixel++) begin
+        lane_push(lost_lane, pixel_word(2000, 100, pixel, pixel == 2));
+      end
+      lane_push(stored_lane, header_word(record_tile[malformed], 0));
+      lane_push(stored_lane, pixel_word(2000, 100, 0, 1'b1));
+    end
+    pair = new_tile(2);
+    push_header(lost_lane, pair, 2);
+    for (int pixel = 0; pixel < 3; pixel++) begin
+      push_pixel(lost_lane, pair, 4095, 255, 255 - pixel, pixel == 2, 1'b0);
+    end
+    push_contribution(stored_lane, pair, 2, 6, ORDER_RANDOM, 1'b1);
+    wait_lane_position(lost_lane, position + PICK_RELEASE);
+    set_ready(1'b1);
+    wait_quiet(100);
+
+    // Either the pair left whole, or its tile failed and the stored header came late.
+    read_register(REG_LATE, late_after);
+    opened = packets_of(record_tile[pair]) != 0;
+    if (opened) begin
+      record_arrivals[pair] = 2;
+      record_flags[pair][FLAG_LOST_WORDS] = 1'b1;
+      check_exact(check, pair);
+      expect_equal({check, " LATE"}, late_after - late_before, 0);
+    end else begin
+      expect_equal({check, " LATE"}, late_after - late_before, 1);
+    end
+    check_exact({check, " eighth slot"}, complete);
+    check_header({check, " waiting tile"}, waiting, 1, 6'(1 << FLAG_LOST_WORDS));
+    check_register({check, " MALFORMED"}, REG_MALFORMED, malformed_before + 32'(PICK_ROUNDS));
+  endtask
+
+  // Each lead is tried with the lost header on lane 1 and then on lane 0. With it on lane 1, a pick of
+  // both headers serves the stored one first by lane order too, so the tile leaves exactly when the
+  // stored header came no later than the lost one. With it on lane 0 the stored header must still go
+  // first. The first lead at which the tile leaves with the lost header on lane 1 is not compared,
+  // because the lanes' clocks differ a little and the two lanes can meet a lead apart.
+  task automatic lost_and_stored_headers();
+    int    holders [7];
+    bit    opened_high [PICK_LAST_LEAD + 1];   // lost header on lane 1
+    bit    opened_low [PICK_LAST_LEAD + 1];    // lost header on lane 0
+    string outcomes;
+
+    // Seven open tiles
+    write_register(REG_TIMEOUT, 32'd100000);
+    for (int tile = 0; tile < 7; tile++) begin
+      holders[tile] = new_tile(2);
+      push_contribution(3, holders[tile], 2, 4, ORDER_RASTER, 1'b1);
+    end
+    wait_quiet(20);
+
+    // Trials by lead, lane 1 first
+    outcomes = "";
+    for (int trial = 0; trial < 2 * (PICK_LAST_LEAD - PICK_FIRST_LEAD + 1); trial++) begin
+      int lead;
+      bit opened;
+      lead = PICK_FIRST_LEAD + trial / 2;
+      lost_and_stored_trial(1 - trial % 2, trial % 2, lead, opened);
+      if (trial % 2 == 0) begin
+        opened_high[lead] = opened;
+      end else begin
+        string high;
+        string low;
+        opened_low[lead] = opened;
+        high = opened_high[lead] ? "left" : "failed";
+        low = opened ? "left" : "failed";
+        outcomes = {outcomes, $sformatf("%s %0d %s/%s", lead == PICK_FIRST_LEAD ? ":" : ",", lead, high, low)};
+      end
+    end
+    $display("lost and stored header in one pick, tile with the lost header on lane 1/lane 0 by lead%s", outcomes);
+    if (opened_high[PICK_FIRST_LEAD] || !opened_high[PICK_LAST_LEAD]) begin
+      fail("lost and stored header in one pick set-up", "the leads do not cross the point where both headers meet");
+    end
+    for (int lead = PICK_FIRST_LEAD + 1; lead <= PICK_LAST_LEAD; lead++) begin
+      if (opened_high[lead - 1] && opened_high[lead] && !opened_low[lead]) begin
+        fail("lost and stored header in one pick", $sformatf(
+             "lead %0d: the tile failed with the lost header on lane 0 but left whole with it on lane 1", lead));
+      end
+    end
+
+    // Open tiles complete
+    for (int tile = 0; tile < 7; tile++) begin
+      push_contribution(3, holders[tile], 2, 4, ORDER_COLUMN, 1'b1);
+    end
+    wait_quiet(150);
+    for (int tile = 0; tile < 7; tile++) begin
+      check_exact("lost and stored header in one pick holders", holders[tile]);
+    end
+    write_register(REG_TIMEOUT, TIMEOUT_RESET);
+    check_packet_counters("lost and stored header in one pick counters");
+    group_done("lost and stored header in one pick");
   endtask
 
   // CONTRIBUTORS SCENES
