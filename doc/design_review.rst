@@ -165,7 +165,7 @@ These cases were found on the released design and are repaired in it.
 Review of the lost-header queue
 -------------------------------
 
-The queue changes the order in which the scheduler sees a lane's headers, so it was reviewed in the same way, from the requirements, the plan and the change. These cases were found before its first layout and are repaired in it.
+The queue changes the order in which the scheduler sees a lane's headers, so it was reviewed in the same way, from the requirements, the plan and the change. These cases were found on the RTL before its layout, and the layout has the repairs.
 
 .. list-table::
    :header-rows: 1
@@ -180,15 +180,15 @@ The queue changes the order in which the scheduler sees a lane's headers, so it 
      - A lost header is looked up in the cycle in which its tile's slot times out. It is accepted as a join, so its lane bit is set, but its arrival comes a cycle later, when the slot is closed, and is thrown away. The packet shows the lane without an arrival or the lost-words flag.
      - moderate
      - A lost join that reaches a slot that has just timed out is still counted, with the lost-words flag.
-     - ``timeout`` (the lost header swept across the time-out cycle)
+     - ``timeout``, group "lost header at a time-out" (the time-out moved a cycle at a time across the lost header's lookup)
    * - Q2
      - A lost header on lane 0 and a stored header of the same tile on lane 1 meet in one pick while the tile holds no slot. The lower lane goes first, the lost header fails the tile, and the stored header is then dropped as late, so a tile that could have left is lost.
      - moderate
      - Within a group of one tile a stored header is served before a lost one.
-     - ``timeout`` (the two headers swept across the same pick)
+     - ``errors``, group "lost and stored header in one pick" (seven leads, the lost header on either lane)
    * - Q3
      - Eight failures fill the failed-ID list, a late header releases one entry and a new failure fills it. The pointer to the entry given up next still points there, so a later failure can push out the ID just written, whose late contribution then opens its tile again.
      - low
      - The pointer follows the entry written last, and a free entry is used first.
-     - ``errors`` (releases and replacements checked with late headers)
+     - ``timeout``, group "replacement in the failed-ID list" (which IDs stay remembered, read with late headers)
 
