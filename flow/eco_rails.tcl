@@ -2,8 +2,9 @@
 # Rows stop at the macros' row halo, and the last row's outer rail runs along the halo, where no
 # strap comes down, so that rail is fed only from its ends. On run fifth_route the VSS
 # rail under banks 5 and 6 dropped 18.1 mV at x 88.5 um, against at most 8 mV on the rails below
-# it, with three clock buffers of about 20 uW each on it. Clock buffers in such a row move two rows
-# away from the macro, which keeps their orientation and moves their pins by half a micron.
+# it, with three clock buffers of about 20 uW each on it. Clock buffers in such a row are set two
+# rows away from the macro and legalized with every other cell locked. The placer puts one back
+# on its old site when no site is free nearer, so the moves that stand are reported after it.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * [$block getDbUnitsPerMicron])}]
 set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * [$block getDbUnitsPerMicron])}]
@@ -49,7 +50,7 @@ foreach inst [$block getInsts] {
     }
     lassign [$inst getLocation] x y
     $inst setLocation $x [expr {$y + $step}]
-    utl::info FLW 190 "[$inst getName] moves [expr {$step / 1000.0}] um off the row along a macro edge"
+    utl::info FLW 190 "[$inst getName] is set [expr {$step / 1000.0}] um off the row along a macro edge"
     lappend rail_insts $inst
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
