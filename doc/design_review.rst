@@ -190,5 +190,5 @@ The queue changes the order in which the scheduler sees a lane's headers, so it 
      - Eight failures fill the failed-ID list, a late header releases one entry and a new failure fills it. The pointer to the entry given up next still points there, so a later failure can push out the ID just written, whose late contribution then opens its tile again.
      - low
      - The pointer follows the entry written last, and a free entry is used first.
-     - ``timeout``, group "replacement in the failed-ID list" (which IDs stay remembered, read with late headers)
+     - ``timeout``, group "replacement in the failed-ID list" (which IDs stay remembered, read with late headers after the eighth, tenth and eleventh failures; the freed entry, the fifth or the eighth, is not the one given up next)
 

@@ -2378,11 +2378,15 @@ module tile_compositor_tb;
   endtask
 
   // REPLACEMENT IN THE FAILED-ID LIST
-  // Eleven tiles fail after a core reset has emptied the list. The second loses its header at a full
-  // FIFO while every slot is held, and the others fail by mismatch. The ninth failure pushes out the
-  // first, the owed contribution of the second then releases its entry, and the tenth takes that free
-  // entry. The eleventh must push out one of the older IDs and keep the tenth, the ID written last.
-  // A late contribution of each ID then shows which ones are still remembered.
+  // Eleven tiles fail after a core reset has emptied the list, so the list fills in order. One of the
+  // first eight loses its header at a full FIFO while every slot is held, and the others fail by
+  // mismatch. The eight must all be remembered. The ninth failure pushes out the first, and the owed
+  // contributions of the lost header then release its entry, which is not the one the list gives up
+  // next. The tenth must take that free entry and push out no ID, and the eleventh must push out one of
+  // the older IDs and keep the tenth, the ID written last. Late contributions after the eighth and the
+  // tenth failure, and of every ID at the end, show which IDs are still remembered. One round loses the
+  // fifth header with a count of 2, the other the eighth with a count of 3, so that its entry must
+  // outlast the first owed contribution.
   task automatic fail_by_mismatch(input int record);
     push_contribution(0, record, 2, 6, ORDER_RASTER, 1'b1);
     lane_idle(1, 12);
@@ -2391,24 +2395,35 @@ module tile_compositor_tb;
   endtask
 
   task automatic failed_id_replacement();
+    failed_id_replacement_round(4, 2);
+    failed_id_replacement_round(7, 3);
+    group_done("replacement in the failed-ID list");
+  endtask
+
+  task automatic failed_id_replacement_round(input int lost, input int lost_count);
     int          failed [11];
+    int          probe [11];
     int          again [11];
     int          fill [8];
     int          waiting;
     int          owed;
     int          reopened;
+    string       round;
     logic [31:0] late_before;
 
+    round = $sformatf(", failure %0d lost with count %0d", lost + 1, lost_count);
     wait_quiet(50);
     pulse_core_reset(CORE_RESET_CYCLES);
-    wait_ready("failed-ID replacement reset");
+    wait_ready({"failed-ID replacement reset", round});
     write_register(REG_LATE_WINDOW, 32'd100000);
     for (int index = 0; index < 11; index++) begin
-      failed[index] = new_tile(2);
+      failed[index] = new_tile(index == lost ? lost_count : 2);
     end
 
-    // First failure, then a lost header of a tile with no slot
-    fail_by_mismatch(failed[0]);
+    // Failures ahead of a lost header of a tile with no slot
+    for (int index = 0; index < lost; index++) begin
+      fail_by_mismatch(failed[index]);
+    end
     wait_quiet(30);
     hold_all_slots(fill);
     waiting = new_tile(1);
@@ -2416,39 +2431,81 @@ module tile_compositor_tb;
     for (int pixel = 0; pixel < 48; pixel++) begin
       push_pixel(0, waiting, $urandom_range(4095, 1), $urandom_range(255, 1), pixel, pixel == 47, 1'b0);
     end
-    push_header(0, failed[1], 2);
+    push_header(0, failed[lost], lost_count);
     for (int pixel = 0; pixel < 3; pixel++) begin
-      push_pixel(0, failed[1], 4095, 255, 255 - pixel, pixel == 2, 1'b0);
+      push_pixel(0, failed[lost], 4095, 255, 255 - pixel, pixel == 2, 1'b0);
     end
     wait_lanes_sent();
     repeat (20) @(posedge core_clk);
     set_ready(1'b1);
     wait_quiet(100);
     for (int slot = 0; slot < 8; slot++) begin
-      check_exact("failed-ID replacement fill", fill[slot]);
+      check_exact({"failed-ID replacement fill", round}, fill[slot]);
     end
-    check_header("failed-ID replacement waiting tile", waiting, 1, 6'(1 << FLAG_LOST_WORDS));
-    check_absent("failed-ID replacement lost header", failed[1]);
+    check_header({"failed-ID replacement waiting tile", round}, waiting, 1, 6'(1 << FLAG_LOST_WORDS));
+    check_absent({"failed-ID replacement lost header", round}, failed[lost]);
 
-    // Seven more failures fill the list and push out the first.
-    for (int index = 2; index < 9; index++) begin
+    // More failures fill the list.
+    for (int index = lost + 1; index < 8; index++) begin
       fail_by_mismatch(failed[index]);
     end
     wait_quiet(100);
 
-    // The owed contribution releases the second, and the tenth and eleventh fail.
+    // Every ID of the full list
     read_register(REG_LATE, late_before);
-    owed = new_record(record_tile[failed[1]], 2);
-    push_contribution(2, owed, 2, 4, ORDER_RASTER, 1'b1);
+    for (int index = 0; index < 8; index++) begin
+      if (index != lost) begin
+        probe[index] = new_record(record_tile[failed[index]], 1);
+        push_contribution(2 + index % 2, probe[index], 1, 4, ORDER_RANDOM, 1'b1);
+      end
+    end
+    wait_quiet(150);
+    for (int index = 0; index < 8; index++) begin
+      if (index != lost && packets_of(record_tile[failed[index]]) != 1) begin
+        fail({"failed ID pushed out of a list not yet full", round},
+             $sformatf("tile %04h left %0d times", record_tile[failed[index]], packets_of(record_tile[failed[index]])));
+      end
+    end
+    check_register({"failed-ID replacement full list LATE", round}, REG_LATE, late_before + 32'd7);
+
+    // The ninth failure pushes out the first.
+    fail_by_mismatch(failed[8]);
+    wait_quiet(100);
+
+    // The owed contributions release the lost header, and the tenth fails.
+    read_register(REG_LATE, late_before);
+    for (int contribution = 1; contribution < lost_count; contribution++) begin
+      owed = new_record(record_tile[failed[lost]], lost_count);
+      push_contribution(2, owed, lost_count, 4, ORDER_RASTER, 1'b1);
+    end
     wait_quiet(30);
-    check_register("failed-ID replacement release LATE", REG_LATE, late_before + 32'd1);
+    check_register({"failed-ID replacement release LATE", round}, REG_LATE, late_before + 32'(lost_count - 1));
     fail_by_mismatch(failed[9]);
-    wait_quiet(30);
+    wait_quiet(100);
+
+    // Older IDs while the tenth holds the free entry
+    read_register(REG_LATE, late_before);
+    for (int index = 1; index < 9; index++) begin
+      if (index != lost) begin
+        probe[index] = new_record(record_tile[failed[index]], 1);
+        push_contribution(2 + index % 2, probe[index], 1, 4, ORDER_RANDOM, 1'b1);
+      end
+    end
+    wait_quiet(150);
+    for (int index = 1; index < 9; index++) begin
+      if (index != lost && packets_of(record_tile[failed[index]]) != 1) begin
+        fail({"failed ID pushed out while an entry was free", round},
+             $sformatf("tile %04h left %0d times", record_tile[failed[index]], packets_of(record_tile[failed[index]])));
+      end
+    end
+    check_register({"failed-ID replacement free entry LATE", round}, REG_LATE, late_before + 32'd7);
+
+    // The eleventh fails.
     fail_by_mismatch(failed[10]);
     wait_quiet(100);
     for (int index = 0; index < 11; index++) begin
-      if (index != 1) begin
-        check_exact("failed-ID replacement mismatch", failed[index]);
+      if (index != lost) begin
+        check_exact({"failed-ID replacement mismatch", round}, failed[index]);
       end
     end
 
@@ -2459,28 +2516,28 @@ module tile_compositor_tb;
       push_contribution(2 + index % 2, again[index], 1, 4, ORDER_RANDOM, 1'b1);
     end
     wait_quiet(150);
-    check_exact_at("failed ID pushed out by the ninth failure", again[0], 1, 2);
-    check_exact("released failed ID opens its tile again", again[1]);
+    check_exact_at({"failed ID pushed out by the ninth failure", round}, again[0], 1, 2);
+    check_exact({"released failed ID opens its tile again", round}, again[lost]);
     reopened = 0;
-    for (int index = 2; index < 9; index++) begin
-      if (packets_of(record_tile[failed[index]]) > 1) begin
+    for (int index = 1; index < 9; index++) begin
+      if (index != lost && packets_of(record_tile[failed[index]]) > 1) begin
         reopened++;
-        check_exact_at("failed ID pushed out by the eleventh failure", again[index], 1, 2);
+        check_exact_at({"failed ID pushed out by the eleventh failure", round}, again[index], 1, 2);
       end
     end
     if (reopened != 1) begin
-      fail("failed-ID replacement", $sformatf("the eleventh failure pushed out %0d of the seven older IDs", reopened));
+      fail({"failed-ID replacement", round},
+           $sformatf("the eleventh failure pushed out %0d of the seven older IDs", reopened));
     end
     for (int index = 9; index < 11; index++) begin
       if (packets_of(record_tile[failed[index]]) != 1) begin
-        fail(index == 9 ? "failed ID written last" : "failed ID of the eleventh failure",
+        fail({index == 9 ? "failed ID written last" : "failed ID of the eleventh failure", round},
              $sformatf("tile %04h left %0d times", record_tile[failed[index]], packets_of(record_tile[failed[index]])));
       end
     end
-    check_register("failed-ID replacement LATE", REG_LATE, late_before + 32'd8);
+    check_register({"failed-ID replacement LATE", round}, REG_LATE, late_before + 32'd8);
     write_register(REG_LATE_WINDOW, LATE_WINDOW_RESET);
-    check_packet_counters("failed-ID replacement counters");
-    group_done("replacement in the failed-ID list");
+    check_packet_counters({"failed-ID replacement counters", round});
   endtask
 
   // ERRORS
