@@ -149,7 +149,7 @@ These cases were found on the released design and are repaired in it.
    * - P1
      - Reference traffic with one output stall of 700 to 2,000 cycles. Headers that find a full FIFO are dropped unseen, tiles with their other contributions accepted hold slots until the time-out, every FIFO overflows behind headers that wait for a slot, and the block goes on dropping nearly every word after the stall.
      - serious
-     - A lost header reaches the scheduler as a record that ends its contribution with lost words. The receiver keeps the first and the latest of an overflow. A record joins its tile's open slot, opens none, and marks a tile that holds no slot as failed.
+     - A lost header reaches the scheduler and ends its contribution with lost words, every one through the lane's lost-header queue (case P3). It joins its tile's open slot, opens none, and marks a tile that holds no slot as failed.
      - ``recovery`` (1,500-cycle stall at the reset ``TIMEOUT``, no word dropped after the catch-up)
    * - P3
      - One overflow on lane 0 loses the headers of three tiles whose first contributions came on lane 1. The receiver passes on only the first and the latest, so the middle tile leaves by its time-out with one arrival of two. Under reference traffic with six stalls of 700 to 2,000 cycles such tiles pile up in the slots, and words are dropped thousands of cycles after a stall.

@@ -405,7 +405,7 @@ Each enable comes straight from a flop one cycle ahead, because a gate near the 
 Gates of finer grain (reader window entries, scheduler slots, closed-ID entries and the reducer's row buffers) also take the ungated clock, with their unit's enable ANDed into their own.
 No gate is fed by another gate's output, so every gated register sits behind exactly one gate and the tree has one gate level to balance.
 
-At SS and 100 C an SLVT cell leaks about six times as much as its LVT twin, which leaks about six times as much as RVT. The ECO's last pass therefore gives every logic cell and data buffer with 100 ps of setup slack at both corners the LVT flavour, and then every one with 200 ps the RVT flavour, in the database, so that no wire changes. A cell goes back to its old flavour when a path through it or beside it ends under 10 ps of setup, under the hold margin, or over a slew or capacitance limit. Clock buffers, clock gates, registers and cells on clock nets keep their flavour, since ``core_clk`` insertion is close to its limit.
+At SS and 100 C an SLVT cell leaks about six times as much as its LVT twin, which leaks about six times as much as RVT. The ECO's leakage pass therefore gives every logic cell and data buffer with 100 ps of setup slack at both corners the LVT flavour, and then every one with 200 ps the RVT flavour, in the database, so that no wire changes. A cell goes back to its old flavour when a path through it or beside it ends under 10 ps of setup, under the hold margin, or over a slew or capacitance limit. Clock buffers, clock gates, registers and cells on clock nets keep their flavour, since ``core_clk`` insertion is close to its limit.
 
 Modes
 -----
@@ -431,6 +431,7 @@ M7 strap pairs (0.544 um) stand every 2.7 um. M8 and M9 straps are 1.6 um wide, 
 Supply is fed at modelled bumps, each as points along the M9 strap under its pad, with VDD and VSS pads in a checkerboard over the strap crossings.
 The macros draw 2.0 mW per bank and 0.6 mW per FIFO (18.4 mW together), about 2.8 W/mm\ :sup:`2` over the bank field.
 The limit is 2.5% of the supply per rail.
+Rows stop at the macros' row halo of 1.08 um, and the outer rail of the last row, which runs along the halo, is fed from its ends only. On run ``fifth_route`` such a rail under banks 5 and 6 dropped 18.1 mV against at most 8 mV on the rails below it, so clock buffers, the heaviest steady loads, are kept off it: the ECO's last pass sets each one in such a row two rows away from the macro, and it stays there where a site is free.
 At the floorplan, ``make floorplan_ir`` solves the grid with these memory figures and the standard cells' power spread over the tap cells. In the camera's aggregation chip this block's drop adds to the chip's own, so the 2.5% is shared between the block and the chip, and the block's share is agreed with the chip level (Integration notes, section Power).
 
 Clock trees

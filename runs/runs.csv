@@ -55,3 +55,9 @@ fourth_route,sign-off after the shift pass,LVT RVT SLVT,59536,21.61,165.40 x 110
 clock_repair,ECO first pass with the clock repair (hold missed),LVT RVT SLVT,,,165.40 x 110.16,9.7,0,-10.9,,0,,clock_repair.rst
 clock_repair,ECO second round and sign-off (passed),LVT RVT SLVT,59601,21.58,165.40 x 110.16,9.6,0,5.0,,0,11727,clock_repair.rst
 vt_recovery,ECO leakage pass and sign-off (passed),LVT RVT SLVT,59601,3.52,165.40 x 110.16,10.1,0,5.0,,0,11727,vt_recovery.rst
+fifth_route,placed repair,LVT RVT SLVT,55156,22.0,165.40 x 110.16,21.7,0,,,,,fifth_route.rst
+fifth_route,clock tree,LVT RVT SLVT,,,165.40 x 110.16,25.1,0,10.0,,,,fifth_route.rst
+fifth_route,global route,LVT RVT SLVT,62838,,165.40 x 110.16,22.5,0,9.7,0,,,fifth_route.rst
+fifth_route,detailed route and final report,LVT RVT SLVT,,,165.40 x 110.16,11.6,0,,,0,,fifth_route.rst
+fifth_route,ECO with the leakage pass and sign-off (IR and crossings failed),LVT RVT SLVT,62996,4.32,165.40 x 110.16,12.4,0,3.6,,0,12096,fifth_route.rst
+fifth_route,ECO rail pass and sign-off (passed),LVT RVT SLVT,62996,4.32,165.40 x 110.16,11.9,0,3.3,,0,12096,fifth_route.rst
