@@ -5,8 +5,9 @@ Run ``fifth_route`` lays out the RTL in which every header lost at a full lane F
 scheduler through a lost-header queue beside the FIFO (Specification, section Lost headers). The
 flow ran from commit cea6199, whose RTL, constraints and flow settings are those of the release,
 at 10 threads in one checkout, followed by ``make eco`` there. The ECO's rail pass was added
-after the first sign-off of that result and ran at commit ca60a48, and the sign-off, the
-project's own checks and the hand-off ran at the commit that the README names.
+after the first sign-off of that result and ran at commit ca60a48. The project's own checks ran
+at 2bc7fa3, the sign-off at 7ce3f81 and the hand-off at cdb6168, in the same checkout with a clean
+tree.
 
 .. image:: fifth_route.png
    :width: 480
@@ -197,6 +198,18 @@ repair or a new outline, which changes the block's boundary for chip integration
 
 The clock-pin slew of 59.3 ps at TT is within 0.7 ps of its limit.
 
-HANDOFF_TEXT
+``make handoff HANDOFF_RUN=fifth_route`` at commit cdb6168 with a clean tree rebuilt the
+hand-off folder (database SHA-256 ``8f191978...``), ``make macro_check`` passed on 271 pins,
+``make model_check`` passed at SS and FF, and ``make top_check`` found every slack within 3 ps
+of the flat top.
+
+``.ci/run`` from a clean clone of cdb6168 with an empty HOME at 6 threads passed lock, design,
+bench, mutants and coverage, the flow to global placement and the early sign-off after 11.2 min,
+and failed at its floorplan check:
+
+.. code-block:: text
+
+   FAIL starting utilization is 54.8%, not 52%
+   === floorplan check: FAILED
 
 Not checked: ``make signoff`` in one piece from a clean clone.

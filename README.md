@@ -10,7 +10,7 @@ The block is one flat level (`tile_compositor`) in ASAP7, with about 49,000 cell
 ## Status
 
 Release 1.3 is a new layout of the RTL in which every header lost at a full lane FIFO reaches the scheduler through a lost-header queue beside the FIFO, in the outline fixed at RTL freeze (commit ea2199d): die 169.775 x 114.629 um (19,461 um2), core 165.40 x 110.16 um.
-Its database is the ECO's result of run `fifth_route` (`runs/fifth_route.rst`). The flow stages ran from commit cea6199, whose RTL, constraints and flow settings are those of the release, and `make eco` followed in the same checkout; the ECO's rail pass ran at commit ca60a48 on that result.
+Its database is the ECO's result of run `fifth_route` (`runs/fifth_route.rst`). The flow stages ran from commit cea6199, whose RTL, constraints and flow settings are those of the release, and `make eco` followed in the same checkout; the ECO's rail pass ran at commit ca60a48 on that result. The project's own checks ran there at 2bc7fa3, the sign-off at 7ce3f81, and the hand-off folder and its view checks at cdb6168, each with a clean tree.
 `signoff run signoff/tile_compositor.toml --record` gave SIGNOFF PASS on the database of release 1.3 at commit 7ce3f81, with 28 checks passed. **Release 1.3 is not signed off as a whole:** the idle power ratio at SS and the floorplan check's utilization targets miss and stand in `signoff/pending`, and `make signoff` has not run in one piece from a clean clone of the release commit. Every other project check passes.
 The figures below come from run `fifth_route`.
 
@@ -20,9 +20,9 @@ The figures below come from run `fifth_route`.
 | a failed-ID entry of a lost header is released once its tile's other contributions have come late, and the three faults that a review of the queue found are repaired, each with a bench group that fails before the repair (`doc/design_review.rst`, cases Q1 to Q3) | the floorplan check (`make floorplan_scan`, and in CI on the placed database): the repaired RTL fills the outline fixed at RTL freeze to 54.8% starting utilization against 52%, and the routed database to 65.8% against the floorplan target of 65%, so CI fails at its floorplan check |
 | sign-off on the routed database: setup +11.9 ps at SS, hold +3.3 ps at FF, both modes, clock-pin slew 59.3 ps at TT, crossings, equivalence, DRC and LVS, static IR drop 2.11% VDD, 2.26% VSS | a header lost while its lane's four-entry queue is full, which needs lost contributions shorter than four words in a row, is only counted, and its tile waits for its time-out; a lost header that overtakes an earlier contribution of its own tile in the same FIFO fails the tile (Specification, section Lost headers) |
 | the ECO: clock repair, the leakage pass, and a new rail pass that moves clock buffers off the weakly fed rails along the macros' row halos, which took the VSS drop from 2.58% to 2.26% | a failure with eight failed IDs remembered pushes out one of them, whose late contributions then open its tile again |
-| project checks: lane capture, clock trees, scan shift through every chain, four-state reset, floorplan IR; VIEW_CHECKS | `make model_check` measures flat timing as `make views` does, and neither it nor `make top_check` covers the reset and `scan_in` arcs |
-| mutants 100%, 100% in control, coverage 100% of lines, 98.7% of branches; the slot protocol model with the queue passes (24,475,279 states, 196 s); CI_CLOSED | `make signoff` from a clean clone of the release commit |
-| HANDOFF_CLOSED | |
+| project checks: lane capture, clock trees, scan shift through every chain, four-state reset, floorplan IR; `make model_check` (SS and FF) and `make top_check` (every slack within 3 ps of the flat top) on the views of release 1.3 | `make model_check` measures flat timing as `make views` does, and neither it nor `make top_check` covers the reset and `scan_in` arcs |
+| mutants 100%, 100% in control, coverage 100% of lines, 98.7% of branches; the slot protocol model with the queue passes (24,475,279 states, 196 s) | `make signoff` from a clean clone of the release commit; CI fails at its floorplan check (see the row above) |
+| the hand-off folder of release 1.3 (`make handoff HANDOFF_RUN=fifth_route` at cdb6168, manifest with a clean tree and the database's SHA-256 `8f191978...`); `make macro_check` passed (271 pins) | |
 
 ## Release
 
@@ -37,7 +37,7 @@ Releases are named by commit; the repository carries no tag. Each is rebuilt fro
 | 1.2 | beb5fe8 | a new layout of the repaired RTL, run `fourth_route` |
 | 1.2.1 | d2eff33 | the layout of 1.2 with its clock trees mended by the ECO, run `clock_repair` |
 | 1.2.2 | e1dd170 | the database of 1.2.1 after the ECO's leakage pass, run `vt_recovery` |
-| 1.3 | RELEASE_COMMIT | a new layout of the RTL with the lost-header queues, run `fifth_route` |
+| 1.3 | the commit that adds this row | a new layout of the RTL with the lost-header queues, run `fifth_route` |
 
 ECO 1's patches (`eco/rtl.patch`, `eco/bench.patch`), its layout script `flow/eco1.tcl` with `flow/eco1.mk`, its sign-off configuration `signoff/tile_compositor_eco1.toml` and the scripts `scripts/eco_cells_image.tcl` and `scripts/ndr_spacing.tcl` run at commit 4a41779. The RTL and bench carry ECO 1 from 1.2 on, so these files stay in the tree outside the build and CI.
 
@@ -120,7 +120,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 
 | command | what it does |
 | --- | --- |
-| `bash .ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff`, beside the flow through global placement, then `signoff --early` on the placed database, the floorplan check, with a bad floorplan that it must reject, and the floorplan IR check. It took 13.3 minutes at 8 threads with an empty HOME from a clean clone of a047056 on an otherwise idle machine |
+| `bash .ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff`, beside the flow through global placement, then `signoff --early` on the placed database, the floorplan check, with a bad floorplan that it must reject, and the floorplan IR check. From a clean clone of cdb6168 with an empty HOME at 6 threads, beside other runs, every step up to the early sign-off passed after 11.2 minutes, and the floorplan check then failed on the starting utilization (`signoff/pending`) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each from the database of the stage before; placement ends with a timing repair, whose reports `make placed` prints |
 | `make eco` | the clock and timing repair of the routed database with its extracted parasitics, written as the flow variant `eco`, which is the database that is signed off: a first pass that mends the clock trees (`flow/eco_clock.tcl`) and repairs timing, a timing-only round on its extracted result while that misses setup or hold (two at most), a pass under the shift constraints that gives each scan enable driver ahead of a hold miss a slower threshold flavour (`make eco_shift`), the leakage pass that moves slack-rich logic cells to slower flavours (`make eco_power`, `flow/eco_power.tcl`), and the rail pass that moves clock buffers off the rails along the macros' row halos (`make eco_rails`, `flow/eco_rails.tcl`). A pass that the router stops on a pin without an access point (DRT-1231) runs again with that pin's net rerouted. Endpoints under zero slack start a timing pass, and `ECO_VARIANT` and `ECO_SETUP_TRIGGER` or `ECO_HOLD_TRIGGER` run a trial in a variant of its own. Changed nets are routed in place among the other wires, and a pass that changes no wire leaves the routing alone |
 | `make eco_signoff ECO_VARIANT=NAME` | the sign-off of an ECO's database under `signoff/tile_compositor_eco.toml`: the block's limits with a frozen table of what the ECO may change, in `build/signoff/tile_compositor_NAME` |
