@@ -242,7 +242,7 @@ At most 8 tiles may be in progress, from a tile's first header until its last co
 * The same pixel address may be sent by several contributions, and its sums then add. The order in which the lanes' pixels are added is free, since the sums commute.
 * Lanes whose pixels need the same bank share it in turn, since the lane priority rotates. No rate is promised for a stream that sends every pixel to one bank.
 * A tile remembered because of a lost header is released before ``LATE_WINDOW`` ends once its other contributions (its count less one) have come late, lost headers among them. A lost header of a tile of one contribution leaves nothing to remember.
-* Eight failed tile IDs are remembered at a time. A failure with eight remembered pushes out the one after the ID written last, and late contributions of the tile pushed out then open it again.
+* Eight failed tile IDs are remembered at a time. A failure with eight remembered pushes out one of them, never the ID written last, and late contributions of the tile pushed out then open it again. A free entry is always used first.
 * A dropped contribution counts its pixels in ``CORE_DROPPED<k>``, not its header, which is counted in ``MALFORMED`` or ``LATE`` where it is one of those. Words that a lane or core reset discards from the lane FIFO are not counted.
 
 Normalization and the pyramid
