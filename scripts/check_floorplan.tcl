@@ -14,14 +14,20 @@ proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
 
+# Each failure names its item, the group of targets that it belongs to.
+proc fail {message} {
+  lappend ::failures "$::item: $message"
+}
+
 proc expect {condition message} {
   if {![uplevel 1 [list expr $condition]]} {
-    lappend ::failures $message
+    fail $message
   }
 }
 
 # OUTLINE AND UTILIZATION
 # The core was sized at 52% of the synthesized cells and macros, 1.5 wide to 1 high.
+set item outline
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set aspect [expr {$core_width / $core_height}]
@@ -42,19 +48,22 @@ foreach inst [$block getInsts] {
 set utilization [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "core %.2f x %.2f um, macros %.0f um2, placed cells %.0f um2, utilization %.1f%%" \
   $core_width $core_height $macro_area $cell_area $utilization]
+set item placed_utilization
 expect {$utilization < 65} [format "placed utilization is %.1f%%, over 65%%" $utilization]
 set outline [open $::env(REPORTS_DIR)/floorplan_outline.txt]
 set start [dict get [read $outline] utilization_pct]
 close $outline
+set item starting_utilization
 expect {abs($start - 52) < 1} [format "starting utilization is %.1f%%, not 52%%" $start]
 
 # PINS
 # Lanes west, lane 0 at the north, each lane's pins centred on its clock; AXI4-Stream east;
 # AXI4-Lite and scan south; clocks and the core reset north, near the middle.
+set item pins
 proc pin_centre {name} {
   set bterm [$::block findBTerm $name]
   if {$bterm eq "NULL"} {
-    lappend ::failures "no port $name"
+    fail "no port $name"
     return {0 0}
   }
   set box [[lindex [$bterm getBPins] 0] getBBox]
@@ -96,7 +105,7 @@ foreach bterm [$block getBTerms] {
       expect {abs($x - $die_middle) < 0.1 * $core_width} "$name is far from the middle of the north edge"
     }
     default {
-      lappend failures "port $name has no planned edge"
+      fail "port $name has no planned edge"
     }
   }
 }
@@ -116,6 +125,7 @@ foreach lane {0 1 2 3} {
 # MACROS AND KEEP-OUTS
 # Every memory pin lies on the macro's left edge in R0. Banks stand in two rows of four, each
 # pin edge facing another across a channel; FIFOs face west towards their capture flops.
+set item macros
 proc pins_face {inst} {
   return [expr {[$inst getOrient] in {R0 MX} ? "west" : "east"}]
 }
@@ -177,6 +187,7 @@ foreach inst [$block getInsts] {
 }
 
 # No row reaches into a macro's halo, and no cell sits on a macro.
+set item keep_outs
 set halo [expr {round(1.08 * $dbu)}]
 foreach macro [concat $banks $fifos] {
   set box [$macro getBBox]
@@ -184,7 +195,7 @@ foreach macro [concat $banks $fifos] {
     set row_box [$row getBBox]
     if {min([$row_box xMax], [$box xMax] + $halo) > max([$row_box xMin], [$box xMin] - $halo) &&
         min([$row_box yMax], [$box yMax] + $halo) > max([$row_box yMin], [$box yMin] - $halo)} {
-      lappend failures "row [$row getName] reaches into the keep-out of [$macro getName]"
+      fail "row [$row getName] reaches into the keep-out of [$macro getName]"
       break
     }
   }
@@ -214,7 +225,7 @@ if {$off_row} {
   puts "$off_row cells are not legalized yet, and [llength $over] of them lie over macros"
 } else {
   foreach cell $over {
-    lappend failures "cell $cell"
+    fail "cell $cell"
   }
 }
 
@@ -222,6 +233,7 @@ if {$off_row} {
 # Twelve chains from scan_in to scan_out, one clock each: lanes 0 to 3 with their falling-edge
 # flops first, cfg_clk, and seven of core_clk within 10% of each other. Every flop but those of
 # the reset synchronizers is in a chain, and no chain ends on a synchronizer's first stage.
+set item scan_chains
 set domains {}
 foreach clock {rx_clk0 rx_clk1 rx_clk2 rx_clk3 cfg_clk core_clk} {
   foreach cell [all_registers -cells -edge_triggered -clock $clock] {
@@ -285,7 +297,7 @@ for {set chain 0} {$chain < 12} {incr chain} {
   }
   expect {$ends} "chain $chain does not reach scan_out\[$chain\]"
   if {![llength $flops]} {
-    lappend failures "chain $chain holds no flop"
+    fail "chain $chain holds no flop"
     continue
   }
 
@@ -314,15 +326,16 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set synchronizer [regexp {(^|/|\.)u_(core_|cfg_)?reset/} $name]
   if {[string match DFF* $master] && !$synchronizer} {
-    lappend failures "flop $name is no scan flop"
+    fail "flop $name is no scan flop"
   }
   if {[string match SDF* $master] && ![dict exists $chained $name]} {
-    lappend failures "scan flop $name is in no chain"
+    fail "scan flop $name is in no chain"
   }
 }
 
 # ROUTING LAYERS
 # Signals on M2 to M7, M8 and M9 for the supply mesh alone.
+set item routing_layers
 expect {$::env(MAX_ROUTING_LAYER) eq "M7"} "the flow routes signals up to $::env(MAX_ROUTING_LAYER), not M7"
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
@@ -363,7 +376,7 @@ foreach net [$block getNets] {
       }
     }
     if {$high ne ""} {
-      lappend failures "net [$net getName] is routed on $high"
+      fail "net [$net getName] is routed on $high"
     }
   }
 }
