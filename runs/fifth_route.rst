@@ -224,4 +224,29 @@ as the sign-off command does with its own rows, and fails on any other. From a c
    FAIL macros: FIFO of lane 0 faces east, away from its capture flops
    === floorplan check fails on a bad floorplan: passed after 733 s
 
-Not checked: ``make signoff`` in one piece from a clean clone.
+Rebuild from a clean clone
+--------------------------
+
+``make signoff NUM_CORES=10`` from a clean clone of d7f419b, with an empty HOME and the lock
+beside it, rebuilt every stage and the ECO with all its passes in 3 h 15 min. Each flow stage's
+database had the checksum of this run's, and the signed-off one is the same file:
+
+.. code-block:: text
+
+   5_2_route                       3797          23199 76e5cd682a7c6cb1cf31
+   8f191978e466b07474f2f5a453597b0f539bc57bb09053f02ca02d7be42cbc9c  .../eco/6_final.odb
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS tile_compositor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compares the figures of ``runs/signoff.csv`` and passed, so setup (+11.9 ps at
+SS), hold (+3.3 ps at FF), IR drop and power are those above. The project checks gave the same
+results: lane capture, clock trees, scan shift, the four-state reset and the floorplan IR pass,
+and ``make signoff`` ends with status 1 on the two misses in ``signoff/pending``:
+
+.. code-block:: text
+
+   FAIL placed_utilization: placed utilization is 65.8%, over 65%
+   FAIL starting_utilization: starting utilization is 54.8%, not 52%
+   POWER ratio idle/workload 19.09% at SS, 0.63 V, 100 C, limit 15%
+
+The hand-off folder built at cdb6168 holds views of this database. It was not built again.

@@ -61,3 +61,4 @@ fifth_route,global route,LVT RVT SLVT,62838,,165.40 x 110.16,22.5,0,9.7,0,,,fift
 fifth_route,detailed route and final report,LVT RVT SLVT,,,165.40 x 110.16,11.6,0,,,0,,fifth_route.rst
 fifth_route,ECO with the leakage pass and sign-off (IR and crossings failed),LVT RVT SLVT,62996,4.32,165.40 x 110.16,12.4,0,3.6,,0,12096,fifth_route.rst
 fifth_route,ECO rail pass and sign-off (passed),LVT RVT SLVT,62996,4.32,165.40 x 110.16,11.9,0,3.3,,0,12096,fifth_route.rst
+rebuild_1_3,make signoff from a clean clone (same database),LVT RVT SLVT,62996,4.32,165.40 x 110.16,11.9,0,3.3,0,0,12096,fifth_route.rst

@@ -11,7 +11,7 @@ The block is one flat level (`tile_compositor`) in ASAP7, with about 49,000 cell
 
 Release 1.3 is a new layout of the RTL in which every header lost at a full lane FIFO reaches the scheduler through a lost-header queue beside the FIFO, in the outline fixed at RTL freeze (commit ea2199d): die 169.775 x 114.629 um (19,461 um2), core 165.40 x 110.16 um.
 Its database is the ECO's result of run `fifth_route` (`runs/fifth_route.rst`). The flow stages ran from commit cea6199, whose RTL, constraints and flow settings are those of the release, and `make eco` followed in the same checkout; the ECO's rail pass ran at commit ca60a48 on that result. The project's own checks ran there at 2bc7fa3, the sign-off at 7ce3f81, and the hand-off folder and its view checks at cdb6168, each with a clean tree.
-`signoff run signoff/tile_compositor.toml --record` gave SIGNOFF PASS on the database of release 1.3 at commit 7ce3f81, with 28 checks passed. **Release 1.3 is not signed off as a whole:** the idle power ratio at SS and the floorplan check's utilization targets miss and stand in `signoff/pending`, and `make signoff` has not run in one piece from a clean clone of the release commit. Every other project check passes. CI passes, and prints the starting utilization as an open item.
+`signoff run signoff/tile_compositor.toml --record` gave SIGNOFF PASS on the database of release 1.3 at commit 7ce3f81, with 28 checks passed. **Release 1.3 is not signed off as a whole:** the idle power ratio at SS and the floorplan check's utilization targets miss and stand in `signoff/pending`. `make signoff` from a clean clone of the release commit d7f419b rebuilt its database bit for bit, gave SIGNOFF PASS with 29 checks (the record of `runs/signoff.csv` among them), and ends on these two misses. Every other project check passes. CI passes, and prints the starting utilization as an open item.
 The figures below come from run `fifth_route`.
 
 | closed | open |
@@ -21,8 +21,9 @@ The figures below come from run `fifth_route`.
 | sign-off on the routed database: setup +11.9 ps at SS, hold +3.3 ps at FF, both modes, clock-pin slew 59.3 ps at TT, crossings, equivalence, DRC and LVS, static IR drop 2.11% VDD, 2.26% VSS | a header lost while its lane's four-entry queue is full, which needs lost contributions shorter than four words in a row, is only counted, and its tile waits for its time-out; a lost header that overtakes an earlier contribution of its own tile in the same FIFO fails the tile (Specification, section Lost headers) |
 | the ECO: clock repair, the leakage pass, and a new rail pass that moves clock buffers off the weakly fed rails along the macros' row halos, which took the VSS drop from 2.58% to 2.26% | a failure with eight failed IDs remembered pushes out one of them, whose late contributions then open its tile again |
 | project checks: lane capture, clock trees, scan shift through every chain, four-state reset, floorplan IR; `make model_check` (SS and FF) and `make top_check` (every slack within 3 ps of the flat top) on the views of release 1.3 | `make model_check` measures flat timing as `make views` does, and neither it nor `make top_check` covers the reset and `scan_in` arcs |
-| mutants 100%, 100% in control, coverage 100% of lines, 98.7% of branches; the slot protocol model with the queue passes (24,475,279 states, 196 s) | `make signoff` from a clean clone of the release commit |
+| mutants 100%, 100% in control, coverage 100% of lines, 98.7% of branches; the slot protocol model with the queue passes (24,475,279 states, 196 s) | |
 | the hand-off folder of release 1.3 (`make handoff HANDOFF_RUN=fifth_route` at cdb6168, manifest with a clean tree and the database's SHA-256 `8f191978...`); `make macro_check` passed (271 pins) | |
+| `make signoff NUM_CORES=10` from a clean clone of the release commit d7f419b: the database of run `fifth_route` again, bit for bit (SHA-256 `8f191978...`), in 3 h 15 min, with SIGNOFF PASS (29 checks, the figures of `runs/signoff.csv` among them) and the project checks as above | |
 
 ## Release
 
@@ -37,7 +38,7 @@ Releases are named by commit; the repository carries no tag. Each is rebuilt fro
 | 1.2 | beb5fe8 | a new layout of the repaired RTL, run `fourth_route` |
 | 1.2.1 | d2eff33 | the layout of 1.2 with its clock trees mended by the ECO, run `clock_repair` |
 | 1.2.2 | e1dd170 | the database of 1.2.1 after the ECO's leakage pass, run `vt_recovery` |
-| 1.3 | e07edad | a new layout of the RTL with the lost-header queues, run `fifth_route` |
+| 1.3 | d7f419b | a new layout of the RTL with the lost-header queues, run `fifth_route` |
 
 ECO 1's patches (`eco/rtl.patch`, `eco/bench.patch`), its layout script `flow/eco1.tcl` with `flow/eco1.mk`, its sign-off configuration `signoff/tile_compositor_eco1.toml` and the scripts `scripts/eco_cells_image.tcl` and `scripts/ndr_spacing.tcl` run at commit 4a41779. The RTL and bench carry ECO 1 from 1.2 on, so these files stay in the tree outside the build and CI.
 
@@ -133,4 +134,4 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | `make lane_capture`, `make clock_trees`, `make power_ratio`, `make scan_shift`, `make reset_x_check`, `make floorplan_scan` | the project's own checks, on the signed-off results of the variant `SIGNED_VARIANT` (default `eco`); `make power_ratio` measures at SS, 0.63 V, 100 C |
 | `make power_sources` | writes the supply feed points of the IR check from the floorplan's grid |
 | `make model` | the Murphi models, outside CI |
-| `make signoff` | the whole flow, the ECO with all its passes, the sign-off and the project's own checks. In run `fifth_route` the flow took 1 h 44 min at 10 threads, detailed routing 1 h 03 min and 24.0 GB of memory at most, the ECO 35 min and its rail pass about 15 min, and the sign-off 15 min at 8 threads |
+| `make signoff` | the whole flow, the ECO with all its passes, the sign-off and the project's own checks. From a clean clone of d7f419b at 10 threads it took 3 h 15 min: the flow 1 h 38 min, detailed routing 1 h 03 min and 23.2 GB of memory at most, the ECO with all its passes 64 min, the sign-off 10 min and the project's checks 23 min |
