@@ -121,7 +121,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 
 | command | what it does |
 | --- | --- |
-| `bash .ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff`, beside the flow through global placement, then `signoff --early` on the placed database, the floorplan check, with a bad floorplan that it must reject, and the floorplan IR check. A failure of the floorplan check whose item `signoff/pending` lists as `floorplan_scan.ITEM` is printed as OPEN and passes, as the sign-off command treats its own pending rows; any other failure fails. From a clean clone of 488551d with an empty HOME at 8 threads, every step passed in 12.7 minutes, with the starting utilization open |
+| `bash .ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff`, beside the flow through global placement, then `signoff --early` on the placed database, the floorplan check, with a bad floorplan that it must reject, and the floorplan IR check. A failure of the floorplan check whose item `signoff/pending` lists as `floorplan_scan.ITEM` is printed as OPEN and passes, as the sign-off command treats its own pending rows; any other failure fails. From a clean clone of 1c1d4c6 with an empty HOME at 8 threads, every step passed in 13.3 minutes, with the starting utilization open |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each from the database of the stage before; placement ends with a timing repair, whose reports `make placed` prints |
 | `make eco` | the clock and timing repair of the routed database with its extracted parasitics, written as the flow variant `eco`, which is the database that is signed off: a first pass that mends the clock trees (`flow/eco_clock.tcl`) and repairs timing, a timing-only round on its extracted result while that misses setup or hold (two at most), a pass under the shift constraints that gives each scan enable driver ahead of a hold miss a slower threshold flavour (`make eco_shift`), the leakage pass that moves slack-rich logic cells to slower flavours (`make eco_power`, `flow/eco_power.tcl`), and the rail pass that moves clock buffers off the rails along the macros' row halos (`make eco_rails`, `flow/eco_rails.tcl`). A pass that the router stops on a pin without an access point (DRT-1231) runs again with that pin's net rerouted. Endpoints under zero slack start a timing pass, and `ECO_VARIANT` and `ECO_SETUP_TRIGGER` or `ECO_HOLD_TRIGGER` run a trial in a variant of its own. Changed nets are routed in place among the other wires, and a pass that changes no wire leaves the routing alone |
 | `make eco_signoff ECO_VARIANT=NAME` | the sign-off of an ECO's database under `signoff/tile_compositor_eco.toml`: the block's limits with a frozen table of what the ECO may change, in `build/signoff/tile_compositor_NAME` |
