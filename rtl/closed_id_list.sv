@@ -8,6 +8,7 @@ module closed_id_list (
 
   input  logic [23:0] now,
   input  logic        insert,
+  input  logic        claim,              // an insertion may come in this cycle
   input  logic [15:0] insert_tile,
   input  logic [23:0] insert_expiry,
   input  logic [2:0]  insert_remaining,   // contributions still owed, 0 for unknown
@@ -15,10 +16,11 @@ module closed_id_list (
   input  logic [15:0] lookup_tile,
   output logic        lookup_hit,
   input  logic        consume,            // the looked-up header is dropped as late
+  output logic        room,               // an insertion in the next cycle finds an entry
   output logic        live
 );
 
-  localparam int ENTRIES = 8;
+  localparam int ENTRIES = 12;
 
   logic [ENTRIES-1:0]        valid_q;
   logic [ENTRIES-1:0][2:0]   remaining_q;
@@ -27,7 +29,21 @@ module closed_id_list (
   logic [ENTRIES-1:0]        next_q;         // one-hot, after the entry written last
   logic [ENTRIES-1:0]        hit;
   logic [ENTRIES-1:0]        free_entry;
+  logic [ENTRIES-1:0]        spare;          // valid, but owes no contribution
+  logic [ENTRIES-1:0]        spare_ahead;
   logic [ENTRIES-1:0]        target;
+
+  function automatic logic [ENTRIES-1:0] lowest(logic [ENTRIES-1:0] request);
+    logic [ENTRIES-1:0] pick;
+    logic               found;
+    pick = '0;
+    found = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      pick[e] = request[e] && !found;
+      found = found || request[e];
+    end
+    return pick;
+  endfunction
 
   // LOOKUP
   always_comb begin
@@ -39,22 +55,31 @@ module closed_id_list (
   assign lookup_hit = |hit;
 
   // TARGET ENTRY
-  // A free entry is used first. A full list gives up the entry after the one written last.
+  // A free entry is used first. A full list gives up the first entry from the one after the entry
+  // written last that owes no contribution. An entry that still owes one is never given up, because
+  // its tile's late contribution would open the tile again and leave it to its time-out.
   always_comb begin
-    logic found;
-    found = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
-      free_entry[e] = !valid_q[e] && !found;
-      found = found || !valid_q[e];
+      spare[e] = valid_q[e] && remaining_q[e] == '0;
     end
-    target = found ? free_entry : next_q;
+    spare_ahead = spare & ~(next_q - 1'b1);
+    free_entry = lowest(~valid_q);
+    if (|free_entry) begin
+      target = free_entry;
+    end else if (|spare_ahead) begin
+      target = lowest(spare_ahead);
+    end else begin
+      target = lowest(spare);
+    end
   end
+
+  assign room = |((~valid_q | spare) & ~(target & {ENTRIES{claim}}));
 
   // INSERTION, RELEASE AND EXPIRY
   always_ff @(posedge clk) begin
     if (reset) begin
       valid_q <= '0;
-      next_q <= 8'b0000_0001;
+      next_q <= ENTRIES'(1);
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
         if (insert && target[e]) begin
@@ -67,7 +92,7 @@ module closed_id_list (
           remaining_q[e] <= remaining_q[e] - 3'd1;
         end
       end
-      if (insert) begin
+      if (insert && (|target)) begin
         next_q <= {target[ENTRIES-2:0], target[ENTRIES-1]};
       end
     end

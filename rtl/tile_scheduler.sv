@@ -141,8 +141,10 @@ module tile_scheduler
   end
 
   // HEADER PICK
-  // Round robin among lanes, except that of several lanes with one tile the lowest goes first. A
-  // lost header goes after a stored one of its tile, which can open the slot that it joins.
+  // Round robin among lanes, except that of several lanes with one tile the lowest goes first. While
+  // a slot is free, a lost header goes after a stored one of its tile, which can open the slot that it
+  // joins. With none free the lost header goes first, since the stored one may wait for a slot for as
+  // long as the stall lasts and the lane's lost-header queue would stop behind it.
   logic [LANES-1:0]            header_served_q;
   logic                        pick_valid_q;
   logic [LANES-1:0]            pick_lane_q;
@@ -152,6 +154,7 @@ module tile_scheduler
   logic [1:0]                  round_robin_q;
   logic [LANES-1:0]            candidate;
   logic                        any_candidate;
+  logic                        any_free;
   logic [LANES-1:0][LANES-1:0] same_tile;
   logic [LANES-1:0]            winner;
   logic [1:0]                  winner_index;
@@ -164,6 +167,7 @@ module tile_scheduler
   // A lane is not picked again while its header is looked up or answered.
   assign candidate = header_valid & ~header_served_q & ~(pick_lane_q & {LANES{pick_valid_q}});
   assign any_candidate = |candidate;
+  assign any_free = |clean;
 
   always_comb begin
     same_tile = '0;
@@ -205,7 +209,7 @@ module tile_scheduler
       end
       for (int i = 0; i < LANES; i++) begin
         if (i != j) begin
-          lower_in_group = lower_in_group || (candidate[i] && same_tile[i][j] && (header_lost[j] && !header_lost[i] || header_lost[j] == header_lost[i] && i < j));
+          lower_in_group = lower_in_group || (candidate[i] && same_tile[i][j] && (header_lost[j] != header_lost[i] ? header_lost[j] == any_free : i < j));
         end
       end
       serve[j] = candidate[j] && in_group && !lower_in_group;
@@ -239,6 +243,8 @@ module tile_scheduler
   logic [SLOTS-1:0] failed_hit;
   logic [SLOTS-1:0] gone_hit;          // tile still held by a slot that is no longer open
   logic             list_hit;
+  logic             list_room;         // an entry is free or owes nothing, after this cycle's insertion
+  logic             entry_needed;
   logic [2:0]       join_expected;
   logic             late;
   logic             reject_malformed;
@@ -278,8 +284,10 @@ module tile_scheduler
 
   // A lost header opens no slot. When its tile holds none, the tile ID is remembered as failed, so
   // that the tile's other contributions are dropped as late rather than wait for this one. A tile
-  // of one contribution has nothing left to drop and is not remembered.
-  assign orphan = pick_valid_q && pick_lost_q && !pick_malformed_q && !late && !(|gone_hit) && !(|join_hit);
+  // of one contribution has nothing left to drop and is not remembered. While every entry of the
+  // list still owes contributions the lost header is not answered, and its lane presents it again.
+  assign entry_needed = late_window != '0 && pick_count_q != 3'd1;
+  assign orphan = pick_valid_q && pick_lost_q && !pick_malformed_q && !late && !(|gone_hit) && !(|join_hit) && (list_room || !entry_needed);
   assign served = reject_malformed || reject_late || reject_gone || accept_join || accept_new || orphan;
   assign allocate = {SLOTS{accept_new}} & free_slot;
   assign mismatch_set = {SLOTS{accept_join && pick_count_q != join_expected}} & join_hit;
@@ -358,12 +366,14 @@ module tile_scheduler
     .scan_en(scan_en),
     .now(now_q),
     .insert(((orphan_q && insert_remaining != '0) || (|insert_slot)) && late_window != '0),
+    .claim((orphan_q || (|remember_q)) && late_window != '0),
     .insert_tile(insert_tile),
     .insert_expiry(expiry_deadline),
     .insert_remaining(insert_remaining),
     .lookup_tile(pick_tile_q),
     .lookup_hit(list_hit),
     .consume(reject_late && !(|failed_hit)),
+    .room(list_room),
     .live(list_live)
   );
 
@@ -572,7 +582,7 @@ module tile_scheduler
       header_slot_q <= encode(accept_join ? join_hit : free_slot);
       event_malformed_q <= reject_malformed;
       event_late_q <= reject_late;
-      orphan_q <= orphan && late_window != '0 && pick_count_q != 3'd1;
+      orphan_q <= orphan && entry_needed;
       lost_join_q <= join_hit & {SLOTS{accept_join && pick_lost_q}};
       event_flags_q <= (transfer && !drain_clear_only_q) ? drain_flags_q : '0;
       drain_start_q <= drain_start_q ? !transfer : offer_valid;
