@@ -8,7 +8,6 @@ module closed_id_list (
 
   input  logic [23:0] now,
   input  logic        insert,
-  input  logic        claim,              // an insertion may come in this cycle
   input  logic [15:0] insert_tile,
   input  logic [23:0] insert_expiry,
   input  logic [2:0]  insert_remaining,   // contributions still owed, 0 for unknown
@@ -16,7 +15,6 @@ module closed_id_list (
   input  logic [15:0] lookup_tile,
   output logic        lookup_hit,
   input  logic        consume,            // the looked-up header is dropped as late
-  output logic        room,               // an insertion in the next cycle finds an entry
   output logic        live
 );
 
@@ -27,9 +25,10 @@ module closed_id_list (
   logic [ENTRIES-1:0][15:0]  tile;
   logic [ENTRIES-1:0][23:0]  expiry;
   logic [ENTRIES-1:0]        next_q;         // one-hot, after the entry written last
+  logic [ENTRIES-1:0]        last_written;
   logic [ENTRIES-1:0]        hit;
   logic [ENTRIES-1:0]        free_entry;
-  logic [ENTRIES-1:0]        spare;          // valid, but owes no contribution
+  logic [ENTRIES-1:0]        spare;          // valid, owes no contribution, not written last
   logic [ENTRIES-1:0]        spare_ahead;
   logic [ENTRIES-1:0]        target;
 
@@ -56,11 +55,14 @@ module closed_id_list (
 
   // TARGET ENTRY
   // A free entry is used first. A full list gives up the first entry from the one after the entry
-  // written last that owes no contribution. An entry that still owes one is never given up, because
-  // its tile's late contribution would open the tile again and leave it to its time-out.
+  // written last that owes no contribution, since the late contribution of a tile that still owes
+  // one would open the tile again and leave it to its time-out. Only with every other entry owing
+  // is the entry after the one written last given up whatever it owes.
+  assign last_written = {next_q[0], next_q[ENTRIES-1:1]};
+
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      spare[e] = valid_q[e] && remaining_q[e] == '0;
+      spare[e] = valid_q[e] && remaining_q[e] == '0 && !last_written[e];
     end
     spare_ahead = spare & ~(next_q - 1'b1);
     free_entry = lowest(~valid_q);
@@ -68,12 +70,12 @@ module closed_id_list (
       target = free_entry;
     end else if (|spare_ahead) begin
       target = lowest(spare_ahead);
-    end else begin
+    end else if (|spare) begin
       target = lowest(spare);
+    end else begin
+      target = next_q;
     end
   end
-
-  assign room = |((~valid_q | spare) & ~(target & {ENTRIES{claim}}));
 
   // INSERTION, RELEASE AND EXPIRY
   always_ff @(posedge clk) begin
@@ -92,7 +94,7 @@ module closed_id_list (
           remaining_q[e] <= remaining_q[e] - 3'd1;
         end
       end
-      if (insert && (|target)) begin
+      if (insert) begin
         next_q <= {target[ENTRIES-2:0], target[ENTRIES-1]};
       end
     end

@@ -143,8 +143,8 @@ module tile_scheduler
   // HEADER PICK
   // Round robin among lanes, except that of several lanes with one tile the lowest goes first. While
   // a slot is free, a lost header goes after a stored one of its tile, which can open the slot that it
-  // joins. With none free the lost header goes first, since the stored one may wait for a slot for as
-  // long as the stall lasts and the lane's lost-header queue would stop behind it.
+  // joins. With none free in the pick cycle the lost header goes first, since the stored one may wait
+  // for a slot for as long as the stall lasts and the lane's lost-header queue would stop behind it.
   logic [LANES-1:0]            header_served_q;
   logic                        pick_valid_q;
   logic [LANES-1:0]            pick_lane_q;
@@ -243,8 +243,6 @@ module tile_scheduler
   logic [SLOTS-1:0] failed_hit;
   logic [SLOTS-1:0] gone_hit;          // tile still held by a slot that is no longer open
   logic             list_hit;
-  logic             list_room;         // an entry is free or owes nothing, after this cycle's insertion
-  logic             entry_needed;
   logic [2:0]       join_expected;
   logic             late;
   logic             reject_malformed;
@@ -284,10 +282,8 @@ module tile_scheduler
 
   // A lost header opens no slot. When its tile holds none, the tile ID is remembered as failed, so
   // that the tile's other contributions are dropped as late rather than wait for this one. A tile
-  // of one contribution has nothing left to drop and is not remembered. While every entry of the
-  // list still owes contributions the lost header is not answered, and its lane presents it again.
-  assign entry_needed = late_window != '0 && pick_count_q != 3'd1;
-  assign orphan = pick_valid_q && pick_lost_q && !pick_malformed_q && !late && !(|gone_hit) && !(|join_hit) && (list_room || !entry_needed);
+  // of one contribution has nothing left to drop and is not remembered.
+  assign orphan = pick_valid_q && pick_lost_q && !pick_malformed_q && !late && !(|gone_hit) && !(|join_hit);
   assign served = reject_malformed || reject_late || reject_gone || accept_join || accept_new || orphan;
   assign allocate = {SLOTS{accept_new}} & free_slot;
   assign mismatch_set = {SLOTS{accept_join && pick_count_q != join_expected}} & join_hit;
@@ -366,14 +362,12 @@ module tile_scheduler
     .scan_en(scan_en),
     .now(now_q),
     .insert(((orphan_q && insert_remaining != '0) || (|insert_slot)) && late_window != '0),
-    .claim((orphan_q || (|remember_q)) && late_window != '0),
     .insert_tile(insert_tile),
     .insert_expiry(expiry_deadline),
     .insert_remaining(insert_remaining),
     .lookup_tile(pick_tile_q),
     .lookup_hit(list_hit),
     .consume(reject_late && !(|failed_hit)),
-    .room(list_room),
     .live(list_live)
   );
 
@@ -582,7 +576,7 @@ module tile_scheduler
       header_slot_q <= encode(accept_join ? join_hit : free_slot);
       event_malformed_q <= reject_malformed;
       event_late_q <= reject_late;
-      orphan_q <= orphan && entry_needed;
+      orphan_q <= orphan && late_window != '0 && pick_count_q != 3'd1;
       lost_join_q <= join_hit & {SLOTS{accept_join && pick_lost_q}};
       event_flags_q <= (transfer && !drain_clear_only_q) ? drain_flags_q : '0;
       drain_start_q <= drain_start_q ? !transfer : offer_valid;
