@@ -190,5 +190,45 @@ The queue changes the order in which the scheduler sees a lane's headers, so it 
      - Eight failures fill the failed-ID list, a late header releases one entry and a new failure fills it. The pointer to the entry given up next still points there, so a later failure can push out the ID just written, whose late contribution then opens its tile again.
      - low
      - The pointer follows the entry written last, and a free entry is used first.
-     - ``timeout``, group "replacement in the failed-ID list" (which IDs stay remembered, read with late headers after the eighth, tenth and eleventh failures; the freed entry, the fifth or the eighth, is not the one given up next)
+     - ``timeout``, group "replacement in the failed-ID list" (fifteen failures into the twelve entries, which IDs stay remembered read with late headers after the twelfth and fourteenth failures and at the end; the entry freed by the owed contributions is taken, and the ID written last is kept)
+
+Review of the lost-header repair
+--------------------------------
+
+Reference traffic with stalls of 4,000 to 15,000 cycles still left tiles to their time-out after the queue, for the two causes in rows L1 and L2. The repair was reviewed in the same way as the queue, from the requirements, the plan and the change, and that found rows L3 to L5 on the RTL before its layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - Every slot is held and tile A is open. Lane 0 presents the stored header of tile T, which waits for a slot, while lane 3 loses the headers of T, of three single tiles and of A. The pick defers T's lost header behind T's stored one for as long as the stall lasts, lane 3's queue stops and fills, and A's lost header is only counted, so A leaves by time-out with one arrival of two.
+     - serious
+     - A stored header goes before a lost one of its tile only while a slot is free. With none free the lost header goes first and T fails, so its stored contribution is dropped as late.
+     - ``backpressure``, group "lost header behind a stored header of its tile" (four phases); ``recovery``, group "long stalls"
+   * - L2
+     - Ten tiles of two contributions lose their lane 0 headers while their other contributions are stored on lanes 1 and 2 behind headers that wait for a slot. The ninth and tenth failures push two IDs that still owe contributions out of the list of eight, and their stored contributions open them again and leave them to their time-out.
+     - serious
+     - The list has twelve entries and gives up an entry that owes nothing first. An entry that still owes contributions goes only when every other entry owes.
+     - ``backpressure``, groups "failed tiles whose other contributions wait in a FIFO" and "more failed tiles than the failed-ID list holds" (fourteen tiles, the documented limit)
+   * - L3
+     - A first version held a lost header that needed an entry while all twelve entries owed contributions, and its lane presented it again ahead of its FIFO. When the owed contributions are stored in that same FIFO, nothing can release an entry, and the lane stops until ``LATE_WINDOW`` ends, with every slot free.
+     - serious
+     - A lost header is answered at once, and a full list gives up an entry as in row L2.
+     - ``backpressure``, group "lost headers with the failed-ID list full"
+   * - L4
+     - In the same version, a lane reset discards stored contributions that entries still owe, and those entries then stay owing until ``LATE_WINDOW`` ends, so later lost headers wait.
+     - moderate
+     - As L3. Stranded entries are given up when every other entry owes.
+     - none beyond L3's group, since no lost header waits
+   * - L5
+     - The pick samples whether a slot is free one cycle before the lookup. A slot freed in the pick cycle is not seen, so a lost header goes first and fails a tile whose stored header could have opened that slot.
+     - low
+     - Kept, and stated in the interface: the slot state of the pick cycle decides. Using the lookup cycle's state would put the lookup's comparators in front of the pick.
+     - none
 

@@ -236,13 +236,13 @@ At most 8 tiles may be in progress, from a tile's first header until its last co
 * Once a slot is no longer open, words of its tile are dropped and counted, and so are the contributions whose headers arrive while the slot is complete or draining.
 * Every header of a tile must carry the tile's true contributor count. A tile whose first header gives too low a count leaves early with a clean packet, and a contribution that arrives after its slot has been cleared opens the tile again.
 * A tile that ends by time-out or mismatch is remembered as failed too. A failed tile ID is remembered for ``LATE_WINDOW`` cycles of ``core_clk``. A header of such a tile within that time is treated as malformed but counted in ``LATE`` instead, and sets ``ERRORS`` bit 7, not bit 0, so no tile leaves twice. After that time the ID may open a new tile.
-* Two lanes that present headers of one tile in the same cycle share one slot. A stored header is served before a lost one, since only it can open the slot, and otherwise the lane with the lower number is served first.
+* Two lanes that present headers of one tile in the same cycle share one slot. While a slot is free, a stored header is served before a lost one, since only it can open the slot. While none is free, the lost header is served first, because the stored one may have to wait for a slot. Between two stored or two lost headers the lane with the lower number is served first. The slot state of the cycle in which the headers are presented decides, so a slot that is freed in that cycle does not count.
 * A lost header looked up in the cycle in which its tile's slot times out still counts as an arrival with lost words.
 * Tiles are sent in the order in which they complete. Tiles that complete in the same cycle are sent in the order of their slot numbers.
 * The same pixel address may be sent by several contributions, and its sums then add. The order in which the lanes' pixels are added is free, since the sums commute.
 * Lanes whose pixels need the same bank share it in turn, since the lane priority rotates. No rate is promised for a stream that sends every pixel to one bank.
 * A tile remembered because of a lost header is released before ``LATE_WINDOW`` ends once its other contributions (its count less one) have come late, lost headers among them. A lost header of a tile of one contribution leaves nothing to remember.
-* Eight failed tile IDs are remembered at a time. A failure with eight remembered pushes out one of them, never the ID written last, and late contributions of the tile pushed out then open it again. A free entry is always used first.
+* Twelve failed tile IDs are remembered at a time, and the lowest free entry is always used first. With twelve remembered, a failure pushes out the first ID, counted from the one after the ID written last, that owes no contributions. Only when every ID but the one written last still owes contributions is the ID after the one written last pushed out, whatever it owes. The ID written last is never pushed out. Late contributions of a tile pushed out open it again.
 * A dropped contribution counts its pixels in ``CORE_DROPPED<k>``, not its header, which is counted in ``MALFORMED`` or ``LATE`` where it is one of those. Words that a lane or core reset discards from the lane FIFO are not counted.
 
 Normalization and the pyramid

@@ -79,7 +79,9 @@ It leaves out:
 * What the queue's priority gains. The gain is time, which the model does not see, and with two slots and two tile IDs a header that waits for a slot never needs a lost header behind it to free one.
 * Writes in flight. A drain starts only after the readers see its slot closed, and the quiet period before the drain is left to the pipeline model.
 * The pointer handshake of a reset, which is one step on each side, the Gray pointers and their synchronizers.
-* The individual flags and counters, the stream output, and the eviction of failed IDs, since the model's list holds every ID.
+* The individual flags and counters and the stream output.
+* The size of the failed-ID list, since the model's list holds every ID. Which ID a full list gives up is therefore not modelled.
+* The order in which the scheduler picks among lanes. A stored and a lost header of one tile on two lanes are served in either order, so the rule that serves the stored one first only while a slot is free is one of the orders checked.
 
 The first version, with two FIFO words, a plain pixel in each contribution and faults at any time, did not finish in ten minutes (more than 49 million states).
 The one-word FIFO, the contributions without plain pixels and the rule of one fault between idle points cut it to the size above.

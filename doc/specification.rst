@@ -156,6 +156,11 @@ When the tile holds an open slot, the lost header joins it, sets its lane's bit 
 When the tile holds none, its ID goes into the failed-ID list with its count less one as the contributions still owed, so that those are dropped as late instead of opening a slot that waits for this one. The entry is released when the last of them has come. A tile of one contribution owes nothing and is not entered.
 Since a lost header overtakes the FIFO, a tile whose earlier contribution still waits in the same FIFO holds no slot when its lost header arrives, and it fails. We accept that, because it happens only while the lane is dropping words, and holding lost headers in lane order would keep them behind a waiting header for as long as the stall lasts.
 
+The same holds across lanes. When a lost header and a stored header of one tile meet in a pick, the stored header goes first only while a slot is free, since it can then open the slot that the lost one joins.
+With every slot held, the stored header may wait for as long as the stall lasts, so the lost header goes first, and a tile that holds no slot fails while its stored contribution waits.
+A lost header kept behind it would stop its lane's queue, which then fills, and every later lost header of the lane would be only counted.
+Between two stored or two lost headers of one tile the lower lane goes first.
+
 A lane's presentation pauses for one cycle after each answer, so the scheduler takes at most one lost header every four ``core_clk`` cycles (3.56 ns) from each lane, also with all four lanes losing headers at once.
 A lost contribution of four words or more lasts at least 4 ns on the lane, so its queue never fills.
 Shorter contributions in a row can fill it, and a header lost then is only counted.
@@ -216,7 +221,7 @@ Dispatch rules
 * A pixel may overtake an older pixel of its own lane in the window, because the sums commute.
 * A header, a last pixel or a close word acts only as the oldest word of its lane, and the pixels behind it wait.
 * At most one header is served a cycle, and each sees the slot table as updated by the header before it, so two lanes that open one tile together share a slot.
-  The scheduler picks one lane (round robin, but the lowest lane first among lanes that show the same tile) and registers it, then compares the tile ID against the 8 slots and the 8 remembered IDs in the next cycle, so a header is answered two cycles after it is picked.
+  The scheduler picks one lane (round robin, but among lanes that show the same tile in the order of section Lost headers) and registers it, then compares the tile ID against the 8 slots and the 12 remembered IDs in the next cycle, so a header is answered two cycles after it is picked.
 * The window's entries stay in place and a six-bit age matrix keeps their order, because a compacting window did not fit the cycle at SS.
   One word a cycle refills the lowest free entry. The dispatcher gives priority by entry index, which is always correct, although an older pixel can then wait a few cycles.
 * Each bank left free by the drain goes to the first pixel that asks for it, taking the lanes in priority order and each lane's entries by index.
@@ -241,7 +246,10 @@ A slot is dirty, clean, open, complete or draining.
 * The drain takes slots from the queue in order. A slot is clean from the cycle after the drain's last request, before its zero writes have landed. A pixel of the next tile is picked at least three cycles after that request, and the forwarding of drain writes (Accumulate pipeline) gives it the zero.
 * The drain reads row r in four requests. Request n takes bank pair k = n XOR r[2:1] (banks 2k and 2k+1), which gives columns 2n, 2n+1, 2n+8 and 2n+9 of the row, so the reducer's row buffer fills in column order and is never overwritten early at a tile boundary.
 * The normalizer computes floor((A + floor(W/2)) / W) as q + [2r >= W], where q and r are the quotient and remainder of A / W, with one restoring step per stage (13 stages). The value saturates when A[21:12] >= W.
-* The failed-ID list keeps eight IDs of tiles that ended by time-out or mismatch, or lost a header with no slot, for ``LATE_WINDOW`` cycles, and late contributions to them are dropped. The entry expires so that a later exposure can use the ID again. An entry of a lost header also counts the contributions still owed and is released after the last of them (section Lost headers). A new failure takes a free entry, and with none free the entry after the one written last. ``LATE_WINDOW`` must be longer than the greatest lateness of a contribution and shorter than the shortest reuse interval of a tile ID, which is about 4.2 ms of full-rate traffic for 65,536 IDs at one tile every 64 ns.
+* The failed-ID list keeps twelve IDs of tiles that ended by time-out or mismatch, or lost a header with no slot, for ``LATE_WINDOW`` cycles, and late contributions to them are dropped. The entry expires so that a later exposure can use the ID again. An entry of a lost header also counts the contributions still owed and is released after the last of them (section Lost headers).
+* A new failure takes a free entry. With none free it takes the first entry, from the one after the entry written last, that owes nothing, which is one of a time-out or a mismatch. An entry that still owes contributions is given up only when every entry but the one written last owes, and then the entry after the one written last goes, because the stored contribution of its tile then opens the tile again and leaves it to its time-out.
+* A lost header that finds the list full of owing entries is not held back. Holding it would stop its lane, whose FIFO may hold the very contributions that release the entries, until ``LATE_WINDOW`` ends.
+* Entries that owe contributions belong to tiles whose other contributions are still on the lanes, or stored behind a header that waits for a slot. At most eight tiles are in progress, and a reference contribution of 37 words or more leaves room for one stored header in a FIFO of 32 words, so twelve entries hold the tiles in progress and one stored tile per lane. Short contributions stored in a row, or stored headers that a lane reset discards, can need more entries. ``LATE_WINDOW`` must be longer than the greatest lateness of a contribution and shorter than the shortest reuse interval of a tile ID, which is about 4.2 ms of full-rate traffic for 65,536 IDs at one tile every 64 ns.
 
 Throughput and margins
 ----------------------
@@ -306,6 +314,7 @@ With the lanes' tile boundaries staggered by 64 words the other slots' slack add
 After a longer stall the slots and FIFOs drain at the tile service rate. Every lost header of a contribution of four words or more reaches the scheduler (section Lost headers) and ends its tile's wait, so the loss ends with the backlog, also when stalls repeat.
 In the bench run ``recovery`` (reference traffic, a stall of 1,500 cycles, ``TIMEOUT`` at its reset value) no word is dropped from 1,000 cycles after the stall on.
 Its second part sends reference traffic with six stalls of 815 to 1,942 cycles, 8,073 to 8,739 cycles apart. Each stall's drops end 309 to 638 cycles after it, no word is dropped between the stalls, and no tile times out.
+Its third part sends reference traffic with six stalls of 4,000 to 15,000 cycles, 5,000 cycles apart, which lose headers at full FIFOs throughout. Each stall's drops end 360 to 720 cycles after it, no word is dropped between the stalls, and no tile times out.
 A storage neighbour that needs more than 48 cycles must be told that words are then lost and flagged.
 
 Clocks

@@ -62,10 +62,11 @@ module tile_compositor_tb;
   // A reset held from time 0 acts at its first clock edge, since its clear sees no falling edge.
   localparam int POWER_UP_EDGES = 1;
 
-  localparam int RECORDS = 1024;
-  localparam int PACKETS = 1024;
-  localparam int LANE_BUFFER = 65536;
-  localparam int WORKLOAD_ROWS = 65536;
+  localparam int FAILED_ENTRIES = 12;        // failed tile IDs remembered at a time
+  localparam int RECORDS = 2048;
+  localparam int PACKETS = 2048;
+  localparam int LANE_BUFFER = 131072;
+  localparam int WORKLOAD_ROWS = 131072;
   localparam int WORKLOAD_BEATS = 65536;
   localparam int SCENE_ROWS = 8192;
   localparam int SCENE_BEATS = 2048;
@@ -1306,9 +1307,14 @@ module tile_compositor_tb;
   endtask
 
   // WATCHDOG
+  // The recovery run sends three cases of reference traffic, about 150 us in all.
   initial begin
     real limit_us;
+    string name;
     limit_us = 150.0;
+    if ($value$plusargs("test=%s", name) != 0 && (name == "recovery" || name == "long_stalls")) begin
+      limit_us = 300.0;
+    end
     void'($value$plusargs("watchdog_us=%f", limit_us));
     #(limit_us * 1000.0);
     abort_run("watchdog", $sformatf("run %s still going after %0.1f us", test_name, limit_us));
@@ -2378,15 +2384,17 @@ module tile_compositor_tb;
   endtask
 
   // REPLACEMENT IN THE FAILED-ID LIST
-  // Eleven tiles fail after a core reset has emptied the list, so the list fills in order. One of the
-  // first eight loses its header at a full FIFO while every slot is held, and the others fail by
-  // mismatch. The eight must all be remembered. The ninth failure pushes out the first, and the owed
-  // contributions of the lost header then release its entry, which is not the one the list gives up
-  // next. The tenth must take that free entry and push out no ID, and the eleventh must push out one of
-  // the older IDs and keep the tenth, the ID written last. Late contributions after the eighth and the
-  // tenth failure, and of every ID at the end, show which IDs are still remembered. One round loses the
-  // fifth header with a count of 2, the other the eighth with a count of 3, so that its entry must
-  // outlast the first owed contribution.
+  // Fifteen tiles fail after a core reset has emptied the list, so the list fills in order. One of the
+  // first twelve loses its header at a full FIFO while every slot is held, so that its entry owes the
+  // tile's other contributions, and the others fail by mismatch. The twelve must all be remembered. The
+  // thirteenth failure must give up the entry after the one written last, which is the first, or the
+  // second when the first still owes a contribution. The owed contributions then release the lost
+  // header's entry, the fourteenth failure must take that free entry and give up no ID, and the
+  // fifteenth must give up one of the older IDs and keep the fourteenth, the ID written last. Late
+  // contributions after the twelfth and the fourteenth failure, and of every ID at the end, show which
+  // IDs are still remembered. One round loses the first header with a count of 2, so that the owing
+  // entry is the one the thirteenth failure comes to first, and the other the eighth with a count of 3,
+  // so that its entry must outlast the first owed contribution.
   task automatic fail_by_mismatch(input int record);
     push_contribution(0, record, 2, 6, ORDER_RASTER, 1'b1);
     lane_idle(1, 12);
@@ -2395,28 +2403,30 @@ module tile_compositor_tb;
   endtask
 
   task automatic failed_id_replacement();
-    failed_id_replacement_round(4, 2);
+    failed_id_replacement_round(0, 2);
     failed_id_replacement_round(7, 3);
     group_done("replacement in the failed-ID list");
   endtask
 
   task automatic failed_id_replacement_round(input int lost, input int lost_count);
-    int          failed [11];
-    int          probe [11];
-    int          again [11];
+    int          failed [FAILED_ENTRIES + 3];
+    int          probe [FAILED_ENTRIES + 3];
+    int          again [FAILED_ENTRIES + 3];
     int          fill [8];
     int          waiting;
     int          owed;
+    int          given_up;
     int          reopened;
     string       round;
     logic [31:0] late_before;
 
     round = $sformatf(", failure %0d lost with count %0d", lost + 1, lost_count);
+    given_up = lost == 0 ? 1 : 0;
     wait_quiet(50);
     pulse_core_reset(CORE_RESET_CYCLES);
     wait_ready({"failed-ID replacement reset", round});
     write_register(REG_LATE_WINDOW, 32'd100000);
-    for (int index = 0; index < 11; index++) begin
+    for (int index = 0; index < FAILED_ENTRIES + 3; index++) begin
       failed[index] = new_tile(index == lost ? lost_count : 2);
     end
 
@@ -2446,33 +2456,33 @@ module tile_compositor_tb;
     check_absent({"failed-ID replacement lost header", round}, failed[lost]);
 
     // More failures fill the list.
-    for (int index = lost + 1; index < 8; index++) begin
+    for (int index = lost + 1; index < FAILED_ENTRIES; index++) begin
       fail_by_mismatch(failed[index]);
     end
     wait_quiet(100);
 
     // Every ID of the full list
     read_register(REG_LATE, late_before);
-    for (int index = 0; index < 8; index++) begin
+    for (int index = 0; index < FAILED_ENTRIES; index++) begin
       if (index != lost) begin
         probe[index] = new_record(record_tile[failed[index]], 1);
         push_contribution(2 + index % 2, probe[index], 1, 4, ORDER_RANDOM, 1'b1);
       end
     end
     wait_quiet(150);
-    for (int index = 0; index < 8; index++) begin
+    for (int index = 0; index < FAILED_ENTRIES; index++) begin
       if (index != lost && packets_of(record_tile[failed[index]]) != 1) begin
         fail({"failed ID pushed out of a list not yet full", round},
              $sformatf("tile %04h left %0d times", record_tile[failed[index]], packets_of(record_tile[failed[index]])));
       end
     end
-    check_register({"failed-ID replacement full list LATE", round}, REG_LATE, late_before + 32'd7);
+    check_register({"failed-ID replacement full list LATE", round}, REG_LATE, late_before + 32'(FAILED_ENTRIES - 1));
 
-    // The ninth failure pushes out the first.
-    fail_by_mismatch(failed[8]);
+    // The thirteenth failure gives up the first entry from the oldest on that owes nothing.
+    fail_by_mismatch(failed[FAILED_ENTRIES]);
     wait_quiet(100);
 
-    // The owed contributions release the lost header, and the tenth fails.
+    // The owed contributions release the lost header, and the fourteenth fails.
     read_register(REG_LATE, late_before);
     for (int contribution = 1; contribution < lost_count; contribution++) begin
       owed = new_record(record_tile[failed[lost]], lost_count);
@@ -2480,30 +2490,30 @@ module tile_compositor_tb;
     end
     wait_quiet(30);
     check_register({"failed-ID replacement release LATE", round}, REG_LATE, late_before + 32'(lost_count - 1));
-    fail_by_mismatch(failed[9]);
+    fail_by_mismatch(failed[FAILED_ENTRIES + 1]);
     wait_quiet(100);
 
-    // Older IDs while the tenth holds the free entry
+    // Older IDs while the fourteenth holds the free entry
     read_register(REG_LATE, late_before);
-    for (int index = 1; index < 9; index++) begin
-      if (index != lost) begin
+    for (int index = 0; index <= FAILED_ENTRIES; index++) begin
+      if (index != lost && index != given_up) begin
         probe[index] = new_record(record_tile[failed[index]], 1);
         push_contribution(2 + index % 2, probe[index], 1, 4, ORDER_RANDOM, 1'b1);
       end
     end
     wait_quiet(150);
-    for (int index = 1; index < 9; index++) begin
-      if (index != lost && packets_of(record_tile[failed[index]]) != 1) begin
+    for (int index = 0; index <= FAILED_ENTRIES; index++) begin
+      if (index != lost && index != given_up && packets_of(record_tile[failed[index]]) != 1) begin
         fail({"failed ID pushed out while an entry was free", round},
              $sformatf("tile %04h left %0d times", record_tile[failed[index]], packets_of(record_tile[failed[index]])));
       end
     end
-    check_register({"failed-ID replacement free entry LATE", round}, REG_LATE, late_before + 32'd7);
+    check_register({"failed-ID replacement free entry LATE", round}, REG_LATE, late_before + 32'(FAILED_ENTRIES - 1));
 
-    // The eleventh fails.
-    fail_by_mismatch(failed[10]);
+    // The fifteenth fails.
+    fail_by_mismatch(failed[FAILED_ENTRIES + 2]);
     wait_quiet(100);
-    for (int index = 0; index < 11; index++) begin
+    for (int index = 0; index < FAILED_ENTRIES + 3; index++) begin
       if (index != lost) begin
         check_exact({"failed-ID replacement mismatch", round}, failed[index]);
       end
@@ -2511,31 +2521,31 @@ module tile_compositor_tb;
 
     // Late contributions of every ID
     read_register(REG_LATE, late_before);
-    for (int index = 0; index < 11; index++) begin
+    for (int index = 0; index < FAILED_ENTRIES + 3; index++) begin
       again[index] = new_record(record_tile[failed[index]], 1);
       push_contribution(2 + index % 2, again[index], 1, 4, ORDER_RANDOM, 1'b1);
     end
     wait_quiet(150);
-    check_exact_at({"failed ID pushed out by the ninth failure", round}, again[0], 1, 2);
+    check_exact_at({"failed ID given up by the thirteenth failure", round}, again[given_up], 1, 2);
     check_exact({"released failed ID opens its tile again", round}, again[lost]);
     reopened = 0;
-    for (int index = 1; index < 9; index++) begin
-      if (index != lost && packets_of(record_tile[failed[index]]) > 1) begin
+    for (int index = 0; index <= FAILED_ENTRIES; index++) begin
+      if (index != lost && index != given_up && packets_of(record_tile[failed[index]]) > 1) begin
         reopened++;
-        check_exact_at({"failed ID pushed out by the eleventh failure", round}, again[index], 1, 2);
+        check_exact_at({"failed ID given up by the fifteenth failure", round}, again[index], 1, 2);
       end
     end
     if (reopened != 1) begin
       fail({"failed-ID replacement", round},
-           $sformatf("the eleventh failure pushed out %0d of the seven older IDs", reopened));
+           $sformatf("the fifteenth failure gave up %0d of the %0d older IDs", reopened, FAILED_ENTRIES - 1));
     end
-    for (int index = 9; index < 11; index++) begin
+    for (int index = FAILED_ENTRIES + 1; index < FAILED_ENTRIES + 3; index++) begin
       if (packets_of(record_tile[failed[index]]) != 1) begin
-        fail({index == 9 ? "failed ID written last" : "failed ID of the eleventh failure", round},
+        fail({index == FAILED_ENTRIES + 1 ? "failed ID written last" : "failed ID of the fifteenth failure", round},
              $sformatf("tile %04h left %0d times", record_tile[failed[index]], packets_of(record_tile[failed[index]])));
       end
     end
-    check_register({"failed-ID replacement LATE", round}, REG_LATE, late_before + 32'd8);
+    check_register({"failed-ID replacement LATE", round}, REG_LATE, late_before + 32'(FAILED_ENTRIES));
     write_register(REG_LATE_WINDOW, LATE_WINDOW_RESET);
     check_packet_counters({"failed-ID replacement counters", round});
   endtask
@@ -2702,14 +2712,14 @@ module tile_compositor_tb;
     end
   endtask
 
-  // Nine tiles fail by mismatch, then a contribution of each comes late. The last eight are remembered
-  // and dropped as late; the first has left the list and opens its tile again.
+  // Thirteen tiles fail by mismatch, then a contribution of each comes late. The last twelve are
+  // remembered and dropped as late; the first has left the list and opens its tile again.
   task automatic remembered_ids();
-    int          failed [9];
+    int          failed [FAILED_ENTRIES + 1];
     int          again;
     logic [31:0] late_before;
 
-    for (int tile = 0; tile < 9; tile++) begin
+    for (int tile = 0; tile <= FAILED_ENTRIES; tile++) begin
       failed[tile] = new_tile(2);
       push_contribution(0, failed[tile], 2, 6, ORDER_RASTER, 1'b1);
       lane_idle(1, 12);
@@ -2717,27 +2727,27 @@ module tile_compositor_tb;
       record_flags[failed[tile]][FLAG_MISMATCH] = 1'b1;
     end
     wait_quiet(150);
-    for (int tile = 0; tile < 9; tile++) begin
+    for (int tile = 0; tile <= FAILED_ENTRIES; tile++) begin
       check_exact("remembered IDs mismatch", failed[tile]);
     end
     read_register(REG_LATE, late_before);
     again = new_record(record_tile[failed[0]], 1);
     push_contribution(2, again, 1, 8, ORDER_RANDOM, 1'b1);
-    for (int tile = 1; tile < 9; tile++) begin
+    for (int tile = 1; tile <= FAILED_ENTRIES; tile++) begin
       int late;
       late = new_record(record_tile[failed[tile]], 2);
       push_contribution(2, late, 2, 5, ORDER_RANDOM, 1'b1);
     end
     wait_quiet(150);
-    check_exact_at("ninth failed ID forgotten", again, 1, 2);
-    for (int tile = 1; tile < 9; tile++) begin
+    check_exact_at("thirteenth failed ID forgotten", again, 1, 2);
+    for (int tile = 1; tile <= FAILED_ENTRIES; tile++) begin
       if (packets_of(record_tile[failed[tile]]) != 1) begin
         fail("remembered IDs", $sformatf("failed tile %04h left %0d times", record_tile[failed[tile]],
                                          packets_of(record_tile[failed[tile]])));
       end
     end
-    check_register("remembered IDs LATE", REG_LATE, late_before + 32'd8);
-    group_done("last eight failed IDs");
+    check_register("remembered IDs LATE", REG_LATE, late_before + 32'(FAILED_ENTRIES));
+    group_done("last twelve failed IDs");
   endtask
 
   task automatic run_errors();
@@ -3797,6 +3807,715 @@ module tile_compositor_tb;
     group_done("lost headers of open tiles");
   endtask
 
+  // NUMBERED SINGLE TILES
+  // A single tile whose pixels have raster addresses and nonzero values, none of which is added to its
+  // record when it is sent. Only a prefix of the pixels reaches the packet when the FIFO overflows, and
+  // its length can be read back from the packet.
+  int numbered_intensity [4][256];
+  int numbered_weight [4][256];
+
+  task automatic push_numbered(input int lane, input int record, input int pixels, input int slot);
+    push_header(lane, record, 1);
+    for (int pixel = 0; pixel < pixels; pixel++) begin
+      numbered_intensity[slot][pixel] = $urandom_range(4095, 1);
+      numbered_weight[slot][pixel] = $urandom_range(255, 1);
+      push_pixel(lane, record, numbered_intensity[slot][pixel], numbered_weight[slot][pixel], pixel,
+                 pixel == pixels - 1, 1'b0);
+    end
+  endtask
+
+  // The packet must hold the pixels that reached it, and the lost-words flag when some did not.
+  task automatic check_numbered(input string check, input int record, input int pixels, input int slot,
+                                output int reached);
+    int index;
+    index = find_packet(record_tile[record], 0);
+    reached = index >= 0 ? covered_pixels(index) : 0;
+    record_arrivals[record] = 1;
+    record_flags[record][FLAG_LOST_WORDS] = reached < pixels;
+    for (int pixel = 0; pixel < reached && pixel < pixels; pixel++) begin
+      accumulate(record, numbered_intensity[slot][pixel], numbered_weight[slot][pixel], pixel);
+    end
+    check_exact(check, record);
+  endtask
+
+  // LOST HEADER BEHIND A STORED HEADER OF ITS TILE
+  // Tile A is open with a contribution from lane 2, and seven complete tiles hold the other slots while
+  // the stream is held off. Then, at the full rate, lane 0 sends the first contribution of tile T, lanes
+  // 1 and 2 a single tile each and lane 3 a long single tile, and all four headers wait for a slot. Lane 3
+  // overflows and goes on with the second contribution of T, three single tiles and the second
+  // contribution of A, whose headers are all lost. With no slot free, T's lost header must be served
+  // ahead of T's waiting header on lane 0, so T fails and its stored contribution comes late. Lane 3's
+  // lost-header queue then moves on, and A's lost header completes A while the stream is still held.
+  // The lanes of 64 pixels overflow as well, since a waiting header leaves room for fewer. Each trial
+  // starts the lanes a few cycles later and lets the stream run again 100 cycles later than the last.
+  localparam int BEHIND_TIMEOUT = 6000;
+  localparam int BEHIND_PHASES = 4;
+  localparam int BEHIND_HOLDERS = 7;
+  localparam int BEHIND_PIXELS = 64;
+  localparam int BEHIND_LONG_PIXELS = 128;
+  localparam int BEHIND_GAP = 20;
+  localparam int BEHIND_LOST = 3;
+
+  // A is sent behind the seven complete tiles, so it begins to leave some 8 x 64 cycles after the stream
+  // runs again. Its time-out would come about 4,500 cycles later than that.
+  localparam int BEHIND_LEAVE_CYCLES = 1000;
+
+  task automatic lost_header_behind_stored_trial(input int phase);
+    int          held;
+    int          holders [BEHIND_HOLDERS];
+    int          twin;
+    int          waiting [3];
+    int          single [BEHIND_LOST];
+    int          pixels [3];
+    int          reached [3];
+    int          first_packet;
+    int          index;
+    longint      ready_cycle;
+    longint      limit;
+    string       check;
+    logic [31:0] late_before;
+    logic [31:0] malformed_before;
+    logic [31:0] lane_before [4];
+    logic [31:0] core_before [4];
+    logic [31:0] lane_after;
+    logic [31:0] core_after;
+
+    check = $sformatf("lost header behind a stored header, phase %0d", phase);
+    pixels = '{BEHIND_PIXELS, BEHIND_PIXELS, BEHIND_LONG_PIXELS};
+    wait_quiet(50);
+    check_register({check, " slots before"}, REG_STATUS, STATUS_READY);
+    read_register(REG_LATE, late_before);
+    read_register(REG_MALFORMED, malformed_before);
+    for (int lane = 0; lane < 4; lane++) begin
+      read_register(REG_LANE_DROPPED + 12'(4 * lane), lane_before[lane]);
+      read_register(REG_CORE_DROPPED + 12'(4 * lane), core_before[lane]);
+    end
+    first_packet = packet_count;
+
+    // Tile A and the seven complete tiles
+    held = new_tile(2);
+    push_contribution(2, held, 2, BEHIND_PIXELS, ORDER_RASTER, 1'b1);
+    set_ready(1'b0);
+    for (int tile = 0; tile < BEHIND_HOLDERS; tile++) begin
+      holders[tile] = new_tile(1);
+      push_contribution(2 + tile % 2, holders[tile], 1, 16, ORDER_RASTER, 1'b1);
+    end
+    wait_all_slots({check, " slot fill"});
+    repeat (100 + 7 * phase) @(posedge core_clk);
+
+    // Waiting headers, then lane 3's lost headers
+    twin = new_tile(2);
+    push_contribution(0, twin, 2, BEHIND_PIXELS, ORDER_RASTER, 1'b1);
+    for (int lane = 1; lane < 4; lane++) begin
+      waiting[lane - 1] = new_tile(1);
+      push_numbered(lane, waiting[lane - 1], pixels[lane - 1], lane - 1);
+    end
+    lane_idle(3, BEHIND_GAP);
+    push_header(3, twin, 2);
+    for (int pixel = 0; pixel < BEHIND_PIXELS; pixel++) begin
+      push_pixel(3, twin, 4095, 255, 255 - pixel, pixel == BEHIND_PIXELS - 1, 1'b0);
+    end
+    for (int tile = 0; tile < BEHIND_LOST; tile++) begin
+      single[tile] = new_tile(1);
+      push_header(3, single[tile], 1);
+      for (int pixel = 0; pixel < BEHIND_PIXELS; pixel++) begin
+        push_pixel(3, single[tile], 2000, 100, pixel, pixel == BEHIND_PIXELS - 1, 1'b0);
+      end
+    end
+    push_header(3, held, 2);
+    for (int pixel = 0; pixel < BEHIND_PIXELS; pixel++) begin
+      push_pixel(3, held, 4095, 255, 255 - pixel, pixel == BEHIND_PIXELS - 1, 1'b0);
+    end
+    record_arrivals[held] = 2;
+    record_flags[held][FLAG_LOST_WORDS] = 1'b1;
+    wait_lanes_sent();
+    repeat (50 + 100 * phase) @(posedge core_clk);
+    set_ready(1'b1);
+    ready_cycle = core_cycle;
+
+    // A must not need its time-out, but the wait covers it so that a late A is seen.
+    limit = core_cycle + BEHIND_TIMEOUT + 1000;
+    while (find_packet(record_tile[held], 0, first_packet) < 0 && core_cycle < limit) begin
+      @(posedge core_clk);
+    end
+    wait_quiet(100);
+
+    // Packets
+    for (int tile = 0; tile < BEHIND_HOLDERS; tile++) begin
+      check_exact({check, " complete tile"}, holders[tile]);
+    end
+    check_exact({check, " tile A"}, held);
+    index = find_packet(record_tile[held], 0, first_packet);
+    if (index >= 0) begin
+      $display("%s: tile A began to leave %0d cycles after the stream ran again, as packet %0d of the trial", check,
+               packet_start_cycle[index] - ready_cycle, index - first_packet);
+      if (packet_start_cycle[index] - ready_cycle > BEHIND_LEAVE_CYCLES) begin
+        fail({check, " tile A leaves at once"},
+             $sformatf("tile %04h began to leave %0d cycles after the stream ran again", record_tile[held],
+                       packet_start_cycle[index] - ready_cycle));
+      end
+      if (index != first_packet + BEHIND_HOLDERS) begin
+        fail({check, " tile A in completion order"},
+             $sformatf("tile %04h left as packet %0d, expected %0d right behind the complete tiles", record_tile[held],
+                       index - first_packet, BEHIND_HOLDERS));
+      end
+    end
+    check_absent({check, " tile T"}, twin);
+    for (int tile = 0; tile < BEHIND_LOST; tile++) begin
+      check_absent({check, " lost single tile"}, single[tile]);
+    end
+    for (int lane = 1; lane < 4; lane++) begin
+      check_numbered($sformatf("%s waiting tile on lane %0d", check, lane), waiting[lane - 1], pixels[lane - 1],
+                     lane - 1, reached[lane - 1]);
+    end
+    $display("%s: the waiting tiles on lanes 1 to 3 kept %0d, %0d and %0d pixels", check, reached[0], reached[1],
+             reached[2]);
+    if (reached[2] >= BEHIND_LONG_PIXELS) begin
+      fail({check, " set-up"}, "lane 3 lost no pixel of its long tile");
+    end
+
+    // Counters: T's stored contribution is late, and every other word is counted where it was dropped.
+    check_register({check, " LATE"}, REG_LATE, late_before + 32'd1);
+    check_register({check, " MALFORMED"}, REG_MALFORMED, malformed_before);
+    read_register(REG_LANE_DROPPED, lane_after);
+    read_register(REG_CORE_DROPPED, core_after);
+    expect_equal({check, " lane 0 dropped words"}, 16'(lane_after - lane_before[0]) + (core_after - core_before[0]),
+                 BEHIND_PIXELS);
+    for (int lane = 1; lane < 4; lane++) begin
+      read_register(REG_LANE_DROPPED + 12'(4 * lane), lane_after);
+      read_register(REG_CORE_DROPPED + 12'(4 * lane), core_after);
+      expect_equal($sformatf("%s LANE_DROPPED%0d", check, lane), 16'(lane_after - lane_before[lane]),
+                   pixels[lane - 1] - reached[lane - 1] + (lane == 3 ? (BEHIND_LOST + 2) * (1 + BEHIND_PIXELS) : 0));
+      expect_equal($sformatf("%s CORE_DROPPED%0d", check, lane), core_after - core_before[lane], 0);
+    end
+
+    // T's entry is released, and the single tiles were never entered.
+    twin = new_record(record_tile[twin], 1);
+    push_contribution(0, twin, 1, 4, ORDER_RANDOM, 1'b1);
+    for (int tile = 0; tile < BEHIND_LOST; tile++) begin
+      single[tile] = new_record(record_tile[single[tile]], 1);
+      push_contribution(1 + tile, single[tile], 1, 4, ORDER_RANDOM, 1'b1);
+    end
+    wait_quiet(100);
+    check_exact({check, " tile T opens again"}, twin);
+    for (int tile = 0; tile < BEHIND_LOST; tile++) begin
+      check_exact({check, " lost single tile opens again"}, single[tile]);
+    end
+    check_register({check, " slots after"}, REG_STATUS, STATUS_READY);
+  endtask
+
+  task automatic lost_header_behind_stored();
+    logic [31:0] data;
+    write_register(REG_TIMEOUT, 32'(BEHIND_TIMEOUT));
+    check_register("lost header behind a stored header LATE_WINDOW", REG_LATE_WINDOW, LATE_WINDOW_RESET);
+    write_register(REG_ERRORS, 32'h3FF);
+    for (int phase = 0; phase < BEHIND_PHASES; phase++) begin
+      lost_header_behind_stored_trial(phase);
+    end
+    read_register(REG_ERRORS, data);
+    if (data[ERROR_TIMEOUT] !== 1'b0) begin
+      fail("lost header behind a stored header ERRORS", $sformatf("ERRORS 0x%08h has the time-out bit", data));
+    end
+    write_register(REG_TIMEOUT, TIMEOUT_RESET);
+    check_packet_counters("lost header behind a stored header counters");
+    group_done("lost header behind a stored header of its tile");
+  endtask
+
+  // FAILED-ID LIST
+  // The bench's copy of the list's replacement rule (Interface, section Tiles and slots), for groups that
+  // start from a core reset. A free entry is taken lowest first, so the list fills in entry order after
+  // the reset. No entry expires within such a group, since LATE_WINDOW stays at its reset value.
+  int list_tile [FAILED_ENTRIES];
+  int list_owed [FAILED_ENTRIES];
+  bit list_valid [FAILED_ENTRIES];
+  int list_written = FAILED_ENTRIES - 1;
+
+  function automatic void list_clear();
+    for (int entry = 0; entry < FAILED_ENTRIES; entry++) begin
+      list_valid[entry] = 1'b0;
+    end
+    list_written = FAILED_ENTRIES - 1;
+  endfunction
+
+  // Enters a failed tile and returns the tile ID that it pushes out, or -1.
+  function automatic int list_enter(input int tile, input int owed);
+    int entry;
+    int pushed;
+    entry = -1;
+    for (int index = 0; index < FAILED_ENTRIES && entry < 0; index++) begin
+      if (!list_valid[index]) begin
+        entry = index;
+      end
+    end
+    for (int step = 1; step < FAILED_ENTRIES && entry < 0; step++) begin
+      if (list_owed[(list_written + step) % FAILED_ENTRIES] == 0) begin
+        entry = (list_written + step) % FAILED_ENTRIES;
+      end
+    end
+    if (entry < 0) begin
+      entry = (list_written + 1) % FAILED_ENTRIES;
+    end
+    pushed = list_valid[entry] ? list_tile[entry] : -1;
+    list_tile[entry] = tile;
+    list_owed[entry] = owed;
+    list_valid[entry] = 1'b1;
+    list_written = entry;
+    return pushed;
+  endfunction
+
+  // A header of the tile: returns whether it is late, and releases the entry after its last owed contribution.
+  function automatic bit list_late(input int tile);
+    for (int entry = 0; entry < FAILED_ENTRIES; entry++) begin
+      if (list_valid[entry] && list_tile[entry] == tile) begin
+        if (list_owed[entry] > 0) begin
+          list_owed[entry]--;
+          list_valid[entry] = list_owed[entry] != 0;
+        end
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // FAILED TILES WHOSE OTHER CONTRIBUTIONS WAIT
+  // After a core reset has emptied the failed-ID list, eight complete tiles hold every slot while the
+  // stream is held off. Lane 0 then sends a long single tile, whose header waits and whose pixels fill
+  // the FIFO, and each further lane a short single tile, whose header waits as well. Right behind the
+  // long tile come tiles of two contributions of four words, one on lane 0 and the other on a further
+  // lane in step with it, one tile after the other. Every lane 0 header is lost while its tile holds no
+  // slot, so the tile fails and owes the contribution that waits behind the short tile on the other lane.
+  // All lost headers are answered before the stream runs again, and up to twelve tiles are remembered
+  // together, so their stored contributions are dropped as late. With more tiles, each further failure
+  // finds every entry owing and pushes out the entry after the one written last. The stored contribution
+  // of a tile pushed out then opens it, and it leaves by time-out with one arrival of two. The bench's
+  // copy of the list says which tiles these are. Fourteen tiles exceed what the list is sized for, a limit
+  // that the specification states (section Slot states).
+  localparam int OWED_TIMEOUT = 6000;
+  localparam int OWED_MAX = 16;
+  localparam int OWED_LONG_PIXELS = 60;
+  localparam int OWED_PIXELS = 3;
+
+  task automatic owed_failures(input string check, input int tiles, input int lanes);
+    int          fill [8];
+    int          waiting [4];
+    int          failed [OWED_MAX];
+    int          probe [OWED_MAX];
+    int          lane_of [OWED_MAX];
+    bit          pushed [OWED_MAX];
+    int          sent [4];
+    int          late;
+    int          late_on_lane [4];
+    int          reopened;
+    int          reached;
+    int          given_up;
+    string       outcomes;
+    longint      limit;
+    logic [31:0] status;
+    logic [31:0] late_before;
+    logic [31:0] malformed_before;
+    logic [31:0] lane_before [4];
+    logic [31:0] core_before [4];
+    logic [31:0] lane_after;
+    logic [31:0] core_after;
+    logic [31:0] data;
+
+    wait_quiet(50);
+    pulse_core_reset(CORE_RESET_CYCLES);
+    wait_ready({check, " reset"});
+    write_register(REG_TIMEOUT, 32'(OWED_TIMEOUT));
+    check_register({check, " LATE_WINDOW"}, REG_LATE_WINDOW, LATE_WINDOW_RESET);
+    read_register(REG_LATE, late_before);
+    read_register(REG_MALFORMED, malformed_before);
+    for (int lane = 0; lane < 4; lane++) begin
+      read_register(REG_LANE_DROPPED + 12'(4 * lane), lane_before[lane]);
+      read_register(REG_CORE_DROPPED + 12'(4 * lane), core_before[lane]);
+    end
+
+    // Every slot held
+    set_ready(1'b0);
+    for (int slot = 0; slot < 8; slot++) begin
+      fill[slot] = new_tile(1);
+      push_contribution(slot % 4, fill[slot], 1, 16, ORDER_RASTER, 1'b1);
+    end
+    wait_all_slots({check, " slot fill"});
+    repeat (100) @(posedge core_clk);
+
+    // Waiting headers, then the tiles in step
+    waiting[0] = new_tile(1);
+    push_numbered(0, waiting[0], OWED_LONG_PIXELS, 0);
+    sent[0] = 1 + OWED_LONG_PIXELS;
+    for (int lane = 1; lane <= lanes; lane++) begin
+      waiting[lane] = new_tile(1);
+      push_contribution(lane, waiting[lane], 1, OWED_PIXELS, ORDER_RANDOM, 1'b1);
+      sent[lane] = 1 + OWED_PIXELS;
+    end
+    for (int tile = 0; tile < tiles; tile++) begin
+      failed[tile] = new_tile(2);
+      lane_of[tile] = lanes == 2 ? 1 + 2 * tile / tiles : 1 + tile % lanes;
+      lane_idle(lane_of[tile], sent[0] - sent[lane_of[tile]]);
+      push_contribution(lane_of[tile], failed[tile], 2, OWED_PIXELS, ORDER_RANDOM, 1'b1);
+      sent[lane_of[tile]] = sent[0] + 1 + OWED_PIXELS;
+      push_header(0, failed[tile], 2);
+      for (int pixel = 0; pixel < OWED_PIXELS; pixel++) begin
+        push_pixel(0, failed[tile], 4095, 255, 255 - pixel, pixel == OWED_PIXELS - 1, 1'b0);
+      end
+      sent[0] += 1 + OWED_PIXELS;
+    end
+    wait_lanes_sent();
+    repeat (100) @(posedge core_clk);
+    set_ready(1'b1);
+    wait_quiet(150);
+
+    // Expected list: the lost headers fail their tiles in lane 0's order, then the stored contributions come.
+    list_clear();
+    for (int tile = 0; tile < tiles; tile++) begin
+      pushed[tile] = 1'b0;
+    end
+    for (int tile = 0; tile < tiles; tile++) begin
+      given_up = list_enter(record_tile[failed[tile]], 1);
+      for (int other = 0; other < tile; other++) begin
+        pushed[other] |= record_tile[failed[other]] == given_up;
+      end
+    end
+    late = 0;
+    late_on_lane = '{0, 0, 0, 0};
+    reopened = 0;
+    outcomes = "";
+    for (int tile = 0; tile < tiles; tile++) begin
+      if (list_late(record_tile[failed[tile]])) begin
+        late++;
+        late_on_lane[lane_of[tile]]++;
+      end else if (pushed[tile]) begin
+        reopened++;
+        outcomes = {outcomes, $sformatf(" %0d", tile)};
+      end else begin
+        fail({check, " set-up"}, $sformatf("tile %0d is neither remembered nor pushed out", tile));
+      end
+    end
+    for (int tile = 0; tile < tiles; tile++) begin
+      if (pushed[tile]) begin
+        void'(list_enter(record_tile[failed[tile]], 0));
+      end
+    end
+    $display("%s: %0d tiles pushed out of the list's %0d entries:%s", check, reopened, FAILED_ENTRIES, outcomes);
+
+    // A tile pushed out holds its slot until its time-out, which the wait covers.
+    limit = core_cycle + OWED_TIMEOUT + 1000;
+    status = '1;
+    while (status[7:0] != '0 && core_cycle < limit) begin
+      read_register(REG_STATUS, status);
+    end
+    wait_quiet(100);
+
+    // Packets
+    for (int slot = 0; slot < 8; slot++) begin
+      check_exact({check, " fill"}, fill[slot]);
+    end
+    for (int lane = 1; lane <= lanes; lane++) begin
+      check_exact($sformatf("%s waiting tile on lane %0d", check, lane), waiting[lane]);
+    end
+    check_numbered({check, " waiting tile on lane 0"}, waiting[0], OWED_LONG_PIXELS, 0, reached);
+    if (reached >= OWED_LONG_PIXELS) begin
+      fail({check, " set-up"}, "lane 0 lost no pixel of its long tile");
+    end
+    for (int tile = 0; tile < tiles; tile++) begin
+      if (pushed[tile]) begin
+        record_flags[failed[tile]][FLAG_TIMEOUT] = 1'b1;
+        record_lanes[failed[tile]] = 4'(1 << lane_of[tile]);
+        check_exact($sformatf("%s tile %0d pushed out", check, tile), failed[tile]);
+      end else begin
+        check_absent($sformatf("%s failed tile %0d", check, tile), failed[tile]);
+      end
+    end
+
+    // Every word once: lane 0 loses the long tile's overflow and every lost contribution, and the other
+    // lanes drop the pixels of each late contribution.
+    check_register({check, " LATE"}, REG_LATE, late_before + 32'(late));
+    check_register({check, " MALFORMED"}, REG_MALFORMED, malformed_before);
+    read_register(REG_LANE_DROPPED, lane_after);
+    read_register(REG_CORE_DROPPED, core_after);
+    expect_equal({check, " LANE_DROPPED0"}, 16'(lane_after - lane_before[0]),
+                 OWED_LONG_PIXELS - reached + tiles * (1 + OWED_PIXELS));
+    expect_equal({check, " CORE_DROPPED0"}, core_after - core_before[0], 0);
+    for (int lane = 1; lane < 4; lane++) begin
+      read_register(REG_LANE_DROPPED + 12'(4 * lane), lane_after);
+      read_register(REG_CORE_DROPPED + 12'(4 * lane), core_after);
+      expect_equal($sformatf("%s LANE_DROPPED%0d", check, lane), 16'(lane_after - lane_before[lane]), 0);
+      expect_equal($sformatf("%s CORE_DROPPED%0d", check, lane), core_after - core_before[lane],
+                   OWED_PIXELS * late_on_lane[lane]);
+    end
+    read_register(REG_ERRORS, data);
+    if (data[ERROR_TIMEOUT] !== (reopened > 0)) begin
+      fail({check, " ERRORS"}, $sformatf("ERRORS 0x%08h, expected the time-out bit only with a tile pushed out", data));
+    end
+    check_register({check, " slots after"}, REG_STATUS, STATUS_READY);
+
+    // The owed contributions released every entry, and a tile pushed out is remembered for its time-out.
+    read_register(REG_LATE, late_before);
+    late = 0;
+    for (int tile = 0; tile < tiles; tile++) begin
+      probe[tile] = new_record(record_tile[failed[tile]], 1);
+      push_contribution(1 + tile % 3, probe[tile], 1, 4, ORDER_RASTER, 1'b1);
+    end
+    wait_quiet(100);
+    for (int tile = 0; tile < tiles; tile++) begin
+      if (list_late(record_tile[failed[tile]])) begin
+        late++;
+        if (packets_of(record_tile[failed[tile]]) != int'(pushed[tile])) begin
+          fail($sformatf("%s tile %0d remembered", check, tile),
+               $sformatf("tile %04h left %0d times, expected %0d", record_tile[failed[tile]],
+                         packets_of(record_tile[failed[tile]]), pushed[tile]));
+        end
+      end else begin
+        check_exact_at($sformatf("%s tile %0d opens again", check, tile), probe[tile], pushed[tile], 1 + pushed[tile]);
+      end
+    end
+    check_register({check, " LATE of the new tiles"}, REG_LATE, late_before + 32'(late));
+    write_register(REG_TIMEOUT, TIMEOUT_RESET);
+    check_packet_counters({check, " counters"});
+  endtask
+
+  // LOST HEADERS WITH THE FAILED-ID LIST FULL
+  // After a core reset, eight single tiles hold every slot while the stream is held off. Lane 0 then
+  // sends at the full rate a single tile A, whose header waits for a slot, the first contributions of
+  // tiles T1 to T8 of two contributions, which are stored behind A until T8's overflows the FIFO, and the
+  // second contributions of T1 to T8 and the first of T9 to T13, whose headers are all lost. Each lost
+  // header fails its tile, so the thirteenth finds every entry owing. It must not be held back, because
+  // the contributions that would release an entry are stored behind A in the same FIFO, and lane 0 would
+  // then stop until LATE_WINDOW ends. The bench's copy of the list gives the tile pushed out, which its
+  // stored contribution opens and which leaves by time-out, and the tiles whose stored contributions are
+  // late. When the stream runs again, A must leave behind the held tiles, and the single tiles that lane 0
+  // sends after it must leave as well, with no word dropped.
+  localparam int FULL_TIMEOUT = 6000;
+  localparam int FULL_TILES = 13;
+  localparam int FULL_STORED = 8;
+  localparam int FULL_PIXELS = 3;
+  localparam int FULL_LONG_PIXELS = 30;
+  localparam int FULL_PAUSE_CYCLES = 300;
+  localparam int FULL_NEW_TILES = 4;
+  localparam int FULL_NEW_PIXELS = 40;
+
+  // A leaves about 600 cycles after the stream runs again, behind the eight held tiles.
+  localparam int FULL_LEAVE_CYCLES = 2000;
+
+  task automatic lost_headers_list_full();
+    string       check;
+    int          fill [8];
+    int          single;
+    int          failed [FULL_TILES];
+    int          probe [FULL_TILES];
+    bit          pushed [FULL_TILES];
+    int          fresh [FULL_NEW_TILES];
+    int          given_up;
+    int          index;
+    int          late;
+    int          late_pixels;
+    int          reopened;
+    string       outcomes;
+    longint      ready_cycle;
+    longint      sent_cycle;
+    longint      limit;
+    longint      dropped_before;
+    longint      dropped_after;
+    logic [31:0] status;
+    logic [31:0] late_before;
+    logic [31:0] malformed_before;
+    logic [31:0] lane_before [4];
+    logic [31:0] core_before [4];
+    logic [31:0] lane_after;
+    logic [31:0] core_after;
+    logic [31:0] errors;
+
+    check = "lost headers with the failed-ID list full";
+    wait_quiet(50);
+    pulse_core_reset(CORE_RESET_CYCLES);
+    wait_ready({check, " reset"});
+    write_register(REG_TIMEOUT, 32'(FULL_TIMEOUT));
+    check_register({check, " LATE_WINDOW"}, REG_LATE_WINDOW, LATE_WINDOW_RESET);
+    read_register(REG_LATE, late_before);
+    read_register(REG_MALFORMED, malformed_before);
+    for (int lane = 0; lane < 4; lane++) begin
+      read_register(REG_LANE_DROPPED + 12'(4 * lane), lane_before[lane]);
+      read_register(REG_CORE_DROPPED + 12'(4 * lane), core_before[lane]);
+    end
+    hold_all_slots(fill);
+    repeat (20) @(posedge core_clk);
+
+    // Tile A and the stored contributions, then the lost headers
+    single = new_tile(1);
+    push_contribution(0, single, 1, FULL_PIXELS, ORDER_RASTER, 1'b1);
+    for (int tile = 0; tile < FULL_TILES; tile++) begin
+      failed[tile] = new_tile(2);
+    end
+    for (int tile = 0; tile < FULL_STORED; tile++) begin
+      push_contribution(0, failed[tile], 2, tile == FULL_STORED - 1 ? FULL_LONG_PIXELS : FULL_PIXELS, ORDER_RASTER,
+                        1'b1);
+    end
+    for (int tile = 0; tile < FULL_TILES; tile++) begin
+      push_lost(0, failed[tile], 2);
+    end
+    wait_lanes_sent();
+    repeat (FULL_PAUSE_CYCLES) @(posedge core_clk);
+    set_ready(1'b1);
+    ready_cycle = core_cycle;
+
+    // Expected list: every lost header is answered before a stored contribution comes.
+    list_clear();
+    for (int tile = 0; tile < FULL_TILES; tile++) begin
+      pushed[tile] = 1'b0;
+    end
+    for (int tile = 0; tile < FULL_TILES; tile++) begin
+      given_up = list_enter(record_tile[failed[tile]], 1);
+      for (int other = 0; other < tile; other++) begin
+        pushed[other] |= record_tile[failed[other]] == given_up;
+      end
+    end
+    late = 0;
+    late_pixels = 0;
+    reopened = 0;
+    outcomes = "";
+    for (int tile = 0; tile < FULL_STORED; tile++) begin
+      if (list_late(record_tile[failed[tile]])) begin
+        late++;
+        late_pixels += tile == FULL_STORED - 1 ? FULL_LONG_PIXELS : FULL_PIXELS;
+      end else if (pushed[tile]) begin
+        reopened++;
+        outcomes = {outcomes, $sformatf(" T%0d", tile + 1)};
+      end else begin
+        fail({check, " set-up"}, $sformatf("T%0d is neither remembered nor pushed out", tile + 1));
+      end
+    end
+    if (pushed[FULL_STORED - 1]) begin
+      fail({check, " set-up"}, "the tile with the long contribution is pushed out");
+    end
+    for (int tile = 0; tile < FULL_STORED; tile++) begin
+      if (pushed[tile]) begin
+        void'(list_enter(record_tile[failed[tile]], 0));
+      end
+    end
+    $display("%s: pushed out%s, %0d stored contributions late", check, outcomes, late);
+
+    // A leaves behind the held tiles.
+    limit = ready_cycle + FULL_LEAVE_CYCLES;
+    while (find_packet(record_tile[single], 0) < 0 && core_cycle < limit) begin
+      @(posedge core_clk);
+    end
+    index = find_packet(record_tile[single], 0);
+    if (index < 0) begin
+      fail({check, " tile A leaves"}, $sformatf("tile %04h has not left %0d cycles after the stream ran again",
+                                                record_tile[single], FULL_LEAVE_CYCLES));
+    end else begin
+      $display("%s: tile A began to leave %0d cycles after the stream ran again", check,
+               packet_start_cycle[index] - ready_cycle);
+    end
+
+    // New single tiles on lane 0
+    repeat (100) @(posedge core_clk);
+    read_lane_dropped(0, dropped_before);
+    for (int tile = 0; tile < FULL_NEW_TILES; tile++) begin
+      fresh[tile] = new_tile(1);
+      push_contribution(0, fresh[tile], 1, FULL_NEW_PIXELS, ORDER_RANDOM, 1'b1);
+    end
+    wait_lanes_sent();
+    sent_cycle = core_cycle;
+    limit = sent_cycle + FULL_LEAVE_CYCLES;
+    while (find_packet(record_tile[fresh[FULL_NEW_TILES - 1]], 0) < 0 && core_cycle < limit) begin
+      @(posedge core_clk);
+    end
+    for (int tile = 0; tile < FULL_NEW_TILES; tile++) begin
+      if (find_packet(record_tile[fresh[tile]], 0) < 0) begin
+        fail({check, " new tile leaves"}, $sformatf("tile %04h has not left %0d cycles after its last word",
+                                                    record_tile[fresh[tile]], FULL_LEAVE_CYCLES));
+      end
+    end
+    read_lane_dropped(0, dropped_after);
+    expect_equal({check, " words of the new tiles dropped"}, dropped_after - dropped_before, 0);
+
+    // The tile pushed out holds its slot until its time-out.
+    limit = ready_cycle + FULL_TIMEOUT + 2000;
+    status = '1;
+    while (status[7:0] != '0 && core_cycle < limit) begin
+      read_register(REG_STATUS, status);
+    end
+    wait_quiet(100);
+
+    // Packets
+    for (int slot = 0; slot < 8; slot++) begin
+      check_exact({check, " fill"}, fill[slot]);
+    end
+    check_exact({check, " tile A"}, single);
+    for (int tile = 0; tile < FULL_NEW_TILES; tile++) begin
+      check_exact({check, " new tile"}, fresh[tile]);
+    end
+    for (int tile = 0; tile < FULL_TILES; tile++) begin
+      if (pushed[tile]) begin
+        record_flags[failed[tile]][FLAG_TIMEOUT] = 1'b1;
+        check_exact($sformatf("%s T%0d pushed out", check, tile + 1), failed[tile]);
+      end else begin
+        check_absent($sformatf("%s T%0d", check, tile + 1), failed[tile]);
+      end
+    end
+
+    // Lane 0 drops every lost contribution, T8's overflow and the pixels of the late contributions. Which
+    // of T8's pixels are stored is left to the FIFO, so lane 0 is judged by its sum.
+    check_register({check, " LATE"}, REG_LATE, late_before + 32'(late));
+    check_register({check, " MALFORMED"}, REG_MALFORMED, malformed_before);
+    read_register(REG_LANE_DROPPED, lane_after);
+    read_register(REG_CORE_DROPPED, core_after);
+    expect_equal({check, " lane 0 dropped words"}, 16'(lane_after - lane_before[0]) + (core_after - core_before[0]),
+                 FULL_TILES * (1 + LOST_PIXELS) + late_pixels);
+    if (16'(lane_after - lane_before[0]) <= FULL_TILES * (1 + LOST_PIXELS)) begin
+      fail({check, " set-up"}, "T8's first contribution did not overflow the FIFO");
+    end
+    for (int lane = 1; lane < 4; lane++) begin
+      read_register(REG_LANE_DROPPED + 12'(4 * lane), lane_after);
+      read_register(REG_CORE_DROPPED + 12'(4 * lane), core_after);
+      expect_equal($sformatf("%s LANE_DROPPED%0d", check, lane), 16'(lane_after - lane_before[lane]), 0);
+      expect_equal($sformatf("%s CORE_DROPPED%0d", check, lane), core_after - core_before[lane], 0);
+    end
+    errors = '0;
+    errors[ERROR_TIMEOUT] = reopened > 0;
+    errors[ERROR_LATE] = late > 0;
+    errors[ERROR_LANE_DROP] = 1'b1;
+    errors[ERROR_CORE_DROP] = late > 0;
+    check_register({check, " ERRORS"}, REG_ERRORS, errors);
+    check_register({check, " slots after"}, REG_STATUS, STATUS_READY);
+
+    // A released entry lets its tile open again, and an owing or timed-out one drops it as late.
+    read_register(REG_LATE, late_before);
+    late = 0;
+    for (int tile = 0; tile < FULL_TILES; tile++) begin
+      probe[tile] = new_record(record_tile[failed[tile]], 1);
+      push_contribution(1 + tile % 3, probe[tile], 1, 4, ORDER_RASTER, 1'b1);
+    end
+    wait_quiet(100);
+    for (int tile = 0; tile < FULL_TILES; tile++) begin
+      if (list_late(record_tile[failed[tile]])) begin
+        late++;
+        if (packets_of(record_tile[failed[tile]]) != int'(pushed[tile])) begin
+          fail($sformatf("%s T%0d remembered", check, tile + 1),
+               $sformatf("tile %04h left %0d times, expected %0d", record_tile[failed[tile]],
+                         packets_of(record_tile[failed[tile]]), pushed[tile]));
+        end
+      end else begin
+        check_exact_at($sformatf("%s T%0d opens again", check, tile + 1), probe[tile], pushed[tile], 1 + pushed[tile]);
+      end
+    end
+    check_register({check, " LATE of the new tiles"}, REG_LATE, late_before + 32'(late));
+    write_register(REG_TIMEOUT, TIMEOUT_RESET);
+    check_packet_counters({check, " counters"});
+    group_done(check);
+  endtask
+
+  task automatic run_failed_tiles();
+    lost_header_behind_stored();
+    owed_failures("failed tiles whose contributions wait", 10, 2);
+    group_done("failed tiles whose other contributions wait in a FIFO");
+    owed_failures("more failed tiles than the list holds", 14, 3);
+    group_done("more failed tiles than the failed-ID list holds");
+    lost_headers_list_full();
+  endtask
+
   // STALLS WITH THE LANES IN STEP
   // Every lane at 1.0 GHz in phase sends single-contributor tiles of 257 words in raster order, so four
   // tiles complete together every 289 core cycles and their packets fill 256 of them. A 48-cycle stall
@@ -3996,20 +4715,25 @@ module tile_compositor_tb;
     group_done("recovery after a long stall");
   endtask
 
-  // REPEATED STALLS
-  // The reference workload at the full lane rate, with TIMEOUT at its reset value, and six long stalls
-  // with the stream running for 8,000 to 12,000 cycles between them. Words may be lost during a stall
-  // and the allowance after it, and then none until the next stall starts. The case file gives each
-  // stall's start and length, in core cycles from the first lane word, and the allowance. After a
-  // stall the slots hold eight tiles still to be sent and every lane waits for a slot behind a full
-  // FIFO, about twelve packets in all, which the stream works off in the time it has to spare from the
-  // traffic. The generator derives the allowance from that and keeps the case only if its stall model
-  // drops nothing after it. The drop counters are read over and over while the traffic runs, so that
-  // each window is judged from reads that lie wholly inside it. The recovery run goes on with this
-  // traffic, so the case has tile IDs of its own, and only packets and drops after its start are judged.
+  // REPEATED AND LONG STALLS
+  // The reference workload at the full lane rate, with TIMEOUT at its reset value, and six stalls of the
+  // stream. The repeated stalls case has stalls of 815 to 1,942 cycles with 8,000 to 12,000 cycles of
+  // traffic between them, and the long stalls case stalls of 4,000 to 15,000 cycles with 5,000 between
+  // them. Words may be lost during a stall and the allowance after it, and then none until the next
+  // stall starts. The case file gives each stall's start and length, in core cycles from the first lane
+  // word, and the allowance. After a stall the slots hold eight tiles still to be sent and every lane
+  // waits for a slot behind a full FIFO, about twelve packets in all, which the stream works off in the
+  // time it has to spare from the traffic. The generator derives the allowance from that and keeps the
+  // case only if its stall model drops nothing after it. In a long stall most contributions lose their
+  // headers, and every tile that holds no slot then takes an entry of the failed-ID list while its other
+  // contributions are on the way, so the list must keep up without leaving a tile to its time-out. The
+  // drop counters are read over and over while the traffic runs, so that each window is judged from
+  // reads that lie wholly inside it. The recovery run sends both cases after its own traffic, so each
+  // case has tile IDs of its own, and only packets and drops after its start are judged.
   localparam int STALLS_MAX = 8;
   localparam int DROP_READS = 8192;
   localparam int REPEATED_TILES_CHECKED = 200;
+  localparam int LONG_TILES_CHECKED = 150;
 
   logic [31:0] stall_plan [2 + 2 * STALLS_MAX];
   longint      drop_read_start [DROP_READS];
@@ -4024,7 +4748,7 @@ module tile_compositor_tb;
     start = core_cycle;
     read_dropped(total);
     if (drop_reads >= DROP_READS) begin
-      abort_run("repeated stalls reads", "too many reads of the drop counters");
+      abort_run("stall case reads", "too many reads of the drop counters");
     end
     drop_read_start[drop_reads] = start;
     drop_read_end[drop_reads] = core_cycle;
@@ -4066,7 +4790,7 @@ module tile_compositor_tb;
     end
   endtask
 
-  task automatic run_repeated_stalls();
+  task automatic run_stall_case(input string name, input string label, input int tiles_checked);
     int          rows;
     int          tiles;
     int          stalls;
@@ -4097,18 +4821,18 @@ module tile_compositor_tb;
     logic [63:0] model_header;
     logic [31:0] data;
 
-    load_case("repeated_stalls", rows, tiles);
+    load_case(name, rows, tiles);
     stall_plan[0] = '0;
-    $readmemh({CASES, "/repeated_stalls_stalls.hex"}, stall_plan);
+    $readmemh({CASES, "/", name, "_stalls.hex"}, stall_plan);
     stalls = int'(stall_plan[0]);
     allowance = int'(stall_plan[1]);
     if (stalls <= 0 || stalls > STALLS_MAX || allowance <= 0) begin
-      abort_run("repeated stalls cases", $sformatf("case file gives %0d stalls and an allowance of %0d", stalls,
+      abort_run({label, " cases"}, $sformatf("case file gives %0d stalls and an allowance of %0d", stalls,
                                                    allowance));
     end
-    check_register("repeated stalls TIMEOUT", REG_TIMEOUT, TIMEOUT_RESET);
-    check_register("repeated stalls slots before the traffic", REG_STATUS, STATUS_READY);
-    clear_errors_and_counters("repeated stalls");
+    check_register({label, " TIMEOUT"}, REG_TIMEOUT, TIMEOUT_RESET);
+    check_register({label, " slots before the traffic"}, REG_STATUS, STATUS_READY);
+    clear_errors_and_counters(label);
     lane_tile = '{0, 0, 0, 0};
     for (int row = 1; row <= rows; row++) begin
       for (int lane = 0; lane < 4; lane++) begin
@@ -4178,19 +4902,19 @@ module tile_compositor_tb;
     // none from the end of the allowance to the next stall
     drops_between(start_cycle, limit_cycle[0], dropped, first, last);
     if (drop_read_total[0] != dropped_before || dropped != 0) begin
-      fail("repeated stalls drops", $sformatf("%0d words dropped before the first stall",
+      fail({label, " drops"}, $sformatf("%0d words dropped before the first stall",
                                               dropped + drop_read_total[0] - dropped_before));
     end
     for (int number = 0; number < stalls; number++) begin
       drops_between(stall_start[number], stall_end[number] + allowance, dropped, first, last);
-      $display("repeated stalls: stall %0d of %0d cycles drops %0d words, the last seen %0d cycles after it ends",
+      $display("%s: stall %0d of %0d cycles drops %0d words, the last seen %0d cycles after it ends", label,
                number, stall_end[number] - stall_start[number], dropped, last < 0 ? 0 : last - stall_end[number]);
       if (dropped == 0) begin
-        fail("repeated stalls set-up", $sformatf("stall %0d dropped no word", number));
+        fail({label, " set-up"}, $sformatf("stall %0d dropped no word", number));
       end
       drops_between(stall_end[number] + allowance, limit_cycle[number + 1], dropped, first, last);
       if (dropped != 0) begin
-        fail("repeated stalls drops", $sformatf("%0d words dropped from %0d to %0d cycles after stall %0d ended",
+        fail({label, " drops"}, $sformatf("%0d words dropped from %0d to %0d cycles after stall %0d ended",
                                                 dropped, first - stall_end[number], last - stall_end[number], number));
       end
     end
@@ -4210,31 +4934,31 @@ module tile_compositor_tb;
         end
       end
       if (packets_of(tile_id, first_packet) > 1) begin
-        fail("repeated stalls packet", $sformatf("tile %04h left %0d times", tile_id,
+        fail({label, " packet"}, $sformatf("tile %04h left %0d times", tile_id,
                                                  packets_of(tile_id, first_packet)));
         continue;
       end
       if (index < 0) begin
         if (window >= 0) begin
-          fail("repeated stalls packet", $sformatf("tile %04h, sent between stalls, never left", tile_id));
+          fail({label, " packet"}, $sformatf("tile %04h, sent between stalls, never left", tile_id));
         end
         continue;
       end
       header = packet_beats[index][0];
       if (header[24 + FLAG_TIMEOUT]) begin
-        fail("repeated stalls time-out", $sformatf("tile %04h left by time-out, header %016h", tile_id, header));
+        fail({label, " time-out"}, $sformatf("tile %04h left by time-out, header %016h", tile_id, header));
       end
       if (window >= 0 || header[29:24] == '0) begin
         for (int beat = 0; beat < 64; beat++) begin
           if (packet_beats[index][beat] !== workload_beats[1 + 64 * tile + beat]) begin
-            fail("repeated stalls packet", $sformatf("tile %04h beat %0d is %016h, expected %016h", tile_id, beat,
+            fail({label, " packet"}, $sformatf("tile %04h beat %0d is %016h, expected %016h", tile_id, beat,
                                                      packet_beats[index][beat], workload_beats[1 + 64 * tile + beat]));
             break;
           end
         end
       end else if (header[29:24] != 6'(1 << FLAG_LOST_WORDS) || header[21:19] != model_header[18:16]
                    || header[18:0] != model_header[18:0] || header[33:30] != model_header[33:30]) begin
-        fail("repeated stalls packet", $sformatf("tile %04h header %016h, expected lost words, %0d arrivals, lanes %04b",
+        fail({label, " packet"}, $sformatf("tile %04h header %016h, expected lost words, %0d arrivals, lanes %04b",
                                                  tile_id, header, model_header[18:16], model_header[33:30]));
       end
       // A stall holds back the tiles that complete shortly before it, so only those done well ahead of
@@ -4245,7 +4969,7 @@ module tile_compositor_tb;
         if (window == stalls || tile_done_time[tile_id] < limit_time[window] - RECOVERY_LATENCY * core_period_ns) begin
           slowest = latency > slowest ? latency : slowest;
           if (latency > RECOVERY_LATENCY) begin
-            fail("repeated stalls packet rate", $sformatf("tile %04h began to leave %0d cycles after its last word",
+            fail({label, " packet rate"}, $sformatf("tile %04h began to leave %0d cycles after its last word",
                                                           tile_id, latency));
           end
         end
@@ -4253,27 +4977,35 @@ module tile_compositor_tb;
     end
     for (int packet = first_packet; packet < packet_count; packet++) begin
       if (case_record[packet_beats[packet][0][15:0]] < 0) begin
-        fail("repeated stalls packet", $sformatf("packet %0d has tile %04h, which the lanes never send", packet,
+        fail({label, " packet"}, $sformatf("packet %0d has tile %04h, which the lanes never send", packet,
                                                  packet_beats[packet][0][15:0]));
       end
     end
-    $display("repeated stalls: %0d tiles sent between the stalls, the slowest left %0d cycles after its last word",
+    $display("%s: %0d tiles sent between the stalls, the slowest left %0d cycles after its last word", label,
              checked, slowest);
-    if (checked < REPEATED_TILES_CHECKED) begin
-      fail("repeated stalls set-up", $sformatf("only %0d tiles are sent between the stalls", checked));
+    if (checked < tiles_checked) begin
+      fail({label, " set-up"}, $sformatf("only %0d tiles are sent between the stalls", checked));
     end
     if (packets_cut != 0) begin
-      fail("repeated stalls packets", "a packet was cut short");
+      fail({label, " packets"}, "a packet was cut short");
     end
 
     // Every tile has ended, so no slot stays held.
     read_register(REG_ERRORS, data);
     if (data[ERROR_TIMEOUT] !== 1'b0) begin
-      fail("repeated stalls ERRORS", $sformatf("ERRORS 0x%08h has the time-out bit", data));
+      fail({label, " ERRORS"}, $sformatf("ERRORS 0x%08h has the time-out bit", data));
     end
-    check_register("repeated stalls slots after the traffic", REG_STATUS, STATUS_READY);
-    check_packet_counters("repeated stalls counters");
-    group_done("repeated stalls");
+    check_register({label, " slots after the traffic"}, REG_STATUS, STATUS_READY);
+    check_packet_counters({label, " counters"});
+    group_done(label);
+  endtask
+
+  task automatic run_repeated_stalls();
+    run_stall_case("repeated_stalls", "repeated stalls", REPEATED_TILES_CHECKED);
+  endtask
+
+  task automatic run_long_stalls();
+    run_stall_case("long_stalls", "long stalls", LONG_TILES_CHECKED);
   endtask
 
   // HAZARDS
@@ -4883,6 +5615,7 @@ module tile_compositor_tb;
       "backpressure": begin
         run_backpressure();
         run_lost_headers();
+        run_failed_tiles();
       end
       "timeout": run_timeout();
       "errors": run_errors();
@@ -4892,10 +5625,13 @@ module tile_compositor_tb;
       "recovery": begin
         run_recovery();
         run_repeated_stalls();
+        run_long_stalls();
       end
       "reset_outputs": run_reset_outputs();
       "lost_headers": run_lost_headers();
+      "failed_tiles": run_failed_tiles();
       "repeated_stalls": run_repeated_stalls();
+      "long_stalls": run_long_stalls();
       default: abort_run("plusargs", $sformatf("unknown test %s", test_name));
     endcase
     finish_run();
