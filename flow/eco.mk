@@ -58,6 +58,7 @@ eco:
 	$(MAKE) --no-print-directory eco_shift
 	$(MAKE) --no-print-directory eco_power
 	$(MAKE) --no-print-directory eco_rails
+	$(MAKE) --no-print-directory eco_clock_power
 
 # The clock repair moves clock wires that the timing repair sees only as estimates, and on run
 # fourth_route the extracted result missed hold by 10.9 ps on scan inputs that the estimate had
@@ -104,7 +105,7 @@ eco_power:
 	$(MAKE) --no-print-directory eco_finish
 
 # Clock buffers in the rows along the macros' row halos, whose outer rails are fed only from
-# their ends, move two rows away from the macro (flow/eco_rails.tcl), as the last pass.
+# their ends, move two rows away from the macro (flow/eco_rails.tcl).
 ECO_RAILS_LOG := $(WORK_HOME)/logs/asap7/tile_compositor/$(ECO_VARIANT)/6_0_eco_rails.log
 
 .PHONY: eco_rails
@@ -115,6 +116,24 @@ eco_rails:
 	  $(ECO_ORFS) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN),6_0_eco_rails,$(ECO_RAILS_LOG))
 	grep -E 'FLW-019[01]' $(ECO_RAILS_LOG) || true
 	grep -q 'FLW-0132' $(ECO_RAILS_LOG) || $(MAKE) --no-print-directory eco_finish
+
+# Clock buffers whose sinks have insertion and slack to spare take slower threshold flavours of
+# their footprint (flow/eco_clock_power.tcl), to lower the idle power of the clock trees at SS. It
+# is the last pass, since it changes no wire and holds slack only to the ECO's margins, so no
+# later reroute may move the clock nets.
+ECO_CLOCK_POWER_LOG := $(WORK_HOME)/logs/asap7/tile_compositor/$(ECO_VARIANT)/6_0_eco_clock_power.log
+
+.PHONY: eco_clock_power
+
+eco_clock_power:
+	mkdir -p $(dir $(ECO_CLOCK_POWER_LOG))
+	POWER_ODB=$(ECO_RESULTS)/6_final.odb POWER_SPEF=$(ECO_RESULTS)/6_final.spef POWER_OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) NUM_CORES=$(NUM_CORES) \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/eco_clock_power.tcl > $(ECO_CLOCK_POWER_LOG) 2>&1 \
+	  || { tail -30 $(ECO_CLOCK_POWER_LOG); exit 1; }
+	grep -E 'FLW-02(0[3-6]|09|1[0-8])' $(ECO_CLOCK_POWER_LOG)
+	cp $(ECO_RESULTS)/6_0_flow.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(MAKE) --no-print-directory eco_finish
 
 # The variant has no routing stage of its own, so its final constraints are the ECO's.
 eco_finish:
