@@ -146,6 +146,9 @@ foreach inst [$block getInsts] {
     dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] $edge max] {
       set clock [lindex $key 0]
     }
+    if {$clock eq ""} {
+      continue
+    }
     set chain [clock_chain $iterm]
     dict set sinks $pin [list $edge $chain [$master isBlock] $clock [$iterm getNet]]
     dict lappend inst_sinks $inst $pin
@@ -163,6 +166,9 @@ dict for {inst chain} $ancestors {
       && [[$inst findITerm Y] getNet] ne "NULL"} {
     incr unloaded
   }
+}
+if {![dict size $sinks]} {
+  utl::error FLW 219 "no register or macro clock pin takes a clock"
 }
 utl::info FLW 203 "[dict size $ancestors] clock cells above [dict size $sinks] register and macro clock pins,\
   $unloaded buffers with none below them"
@@ -379,18 +385,28 @@ proc nearest_swap {pin} {
   return ""
 }
 
-# Clock pins that one end of a path follows: a register's own, or a port clock's reference pins
-proc end_clock_pins {path_end end} {
+# {chain net} of each clock path that one end of a path follows: a register's own, a clock
+# gate's, or at a port its clock's reference pins
+proc end_clocks {path_end end} {
   set pin [get_property $path_end $end]
+  set clock_pins {}
   if {[$pin is_top_level_port]} {
     set clock [expr {$end eq "startpoint" ? [get_property $path_end startpoint_clock] : [$path_end target_clk]}]
     if {$clock ne "NULL" && [dict exists $::reference_pins [get_name $clock]]} {
-      return [dict get $::reference_pins [get_name $clock]]
+      set clock_pins [dict get $::reference_pins [get_name $clock]]
     }
-    return {}
+  } else {
+    set cell [sta::sta_to_db_inst [$pin instance]]
+    if {[dict exists $::inst_sinks $cell]} {
+      set clock_pins [dict get $::inst_sinks $cell]
+    } elseif {[dict exists $::ancestors $cell]} {
+      return [list [list [dict get $::ancestors $cell] [[clock_input $cell] getNet]]]
+    }
   }
-  set cell [sta::sta_to_db_inst [$pin instance]]
-  return [expr {[dict exists $::inst_sinks $cell] ? [dict get $::inst_sinks $cell] : {}}]
+  return [lmap clock_pin $clock_pins {
+    set sink [dict get $::sinks $clock_pin]
+    list [lindex $sink 1] [lindex $sink 4]
+  }]
 }
 
 # Swapped cells to restore for a path end under its floor: the nearest one above the register
@@ -404,10 +420,10 @@ proc path_swaps {path_end side} {
   set nets {}
   foreach end [list $late $early] {
     dict set chains $end {}
-    foreach clock_pin [end_clock_pins $path_end $end] {
-      set sink [dict get $::sinks $clock_pin]
-      dict lappend chains $end {*}[lindex $sink 1]
-      lappend nets [lindex $sink 4] {*}[lmap cell [lindex $sink 1] {[clock_input $cell] getNet}]
+    foreach clock [end_clocks $path_end $end] {
+      lassign $clock chain net
+      dict lappend chains $end {*}$chain
+      lappend nets $net {*}[lmap cell $chain {[clock_input $cell] getNet}]
     }
   }
 
