@@ -160,7 +160,43 @@ set design_repair [expr {![info exists ::env(ECO_DESIGN_REPAIR)] || $::env(ECO_D
 if {$design_repair && !$rail_moves} {
   repair_design
   repair_timing_helper
-  repair_design
+
+  # The second design repair stopped on run sixth_route's second round on a net that the global
+  # route had left with a route to one of its two pins (RSZ-0074). The round then goes on with the
+  # nets as the timing repair left them, which sign-off holds to the Liberty limits.
+  if {[catch {repair_design} message]} {
+    utl::warn FLW 147 "the design repair after the timing repair stopped: $message"
+  }
+
+  # SETUP FLAVOURS
+  # A cell on a path that still misses setup takes the fastest flavour of its footprint, swapped in
+  # the database so that its site and wires stay. The timing repair leaves such a cell where a
+  # larger size would overlap a neighbour (FLW-0149), and the placement is frozen. Clock tree cells
+  # keep their flavour.
+  for {set round 0} {$round < 4} {incr round} {
+    set swaps {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $::env(SETUP_SLACK_MARGIN)] {
+      foreach pin [[$path_end path] pins] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq "" || [string match ICG* [get_property $cell ref_name]]
+            || [regexp {^(clkbuf|clkload|delaybuf)} [get_name $cell]]} {
+          continue
+        }
+        if {[regsub {_(L|R)$} [get_property $cell ref_name] _SL faster] && [[ord::get_db] findMaster $faster] ne "NULL"} {
+          dict set swaps [get_full_name $cell] [list $cell $faster]
+        }
+      }
+    }
+    if {![dict size $swaps]} {
+      break
+    }
+    dict for {name swap} $swaps {
+      lassign $swap cell faster
+      utl::info FLW 146 "$name takes $faster for setup"
+      [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster $faster]
+    }
+  }
 } elseif {!$rail_moves} {
   # In the shift pass the driver of each scan enable pin that misses hold takes the next slower
   # threshold flavour of its footprint, swapped in the database so that its wires stay (the
