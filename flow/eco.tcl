@@ -158,21 +158,12 @@ set ::env(HOLD_SLACK_MARGIN) [expr {max($::env(HOLD_SLACK_MARGIN), $::env(ECO_HO
 set ::env(SKIP_BUFFER_REMOVAL) 1
 set design_repair [expr {![info exists ::env(ECO_DESIGN_REPAIR)] || $::env(ECO_DESIGN_REPAIR)}]
 if {$design_repair && !$rail_moves} {
-  repair_design
-  repair_timing_helper
-
-  # The second design repair stopped on run sixth_route's second round on a net that the global
-  # route had left with a route to one of its two pins (RSZ-0074). The round then goes on with the
-  # nets as the timing repair left them, which sign-off holds to the Liberty limits.
-  if {[catch {repair_design} message]} {
-    utl::warn FLW 147 "the design repair after the timing repair stopped: $message"
-  }
-
   # SETUP FLAVOURS
-  # A cell on a path that still misses setup takes the fastest flavour of its footprint, swapped in
-  # the database so that its site and wires stay. The timing repair leaves such a cell where a
-  # larger size would overlap a neighbour (FLW-0149), and the placement is frozen. Clock tree cells
-  # keep their flavour.
+  # A cell on a path that misses setup on the extracted wires takes the fastest flavour of its
+  # footprint, swapped in the database so that its site and wires stay. The repair below times
+  # these paths on its estimates, which on run sixth_route passed scheduler paths that the
+  # extraction found 14 ps worse, and it cannot upsize a cell whose larger size would overlap a
+  # neighbour (FLW-0149), since the placement is frozen. Clock tree cells keep their flavour.
   for {set round 0} {$round < 4} {incr round} {
     set swaps {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
@@ -196,6 +187,16 @@ if {$design_repair && !$rail_moves} {
       utl::info FLW 146 "$name takes $faster for setup"
       [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster $faster]
     }
+  }
+
+  repair_design
+  repair_timing_helper
+
+  # The second design repair stopped on run sixth_route's second round on a net that the global
+  # route had left with a route to one of its two pins (RSZ-0074). The round then goes on with the
+  # nets as the timing repair left them, which sign-off holds to the Liberty limits.
+  if {[catch {repair_design} message]} {
+    utl::warn FLW 147 "the design repair after the timing repair stopped: $message"
   }
 } elseif {!$rail_moves} {
   # In the shift pass the driver of each scan enable pin that misses hold takes the next slower
