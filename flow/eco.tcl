@@ -169,8 +169,11 @@ if {$design_repair && !$rail_moves} {
     foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
         -slack_max $::env(SETUP_SLACK_MARGIN)] {
       foreach pin [[$path_end path] pins] {
-        set cell [get_cells -quiet -of_objects $pin]
-        if {$cell eq "" || [string match ICG* [get_property $cell ref_name]]
+        if {[$pin is_top_level_port]} {
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        if {[string match ICG* [get_property $cell ref_name]]
             || [regexp {^(clkbuf|clkload|delaybuf)} [get_name $cell]]} {
           continue
         }
