@@ -190,6 +190,13 @@ if {$design_repair && !$rail_moves} {
       utl::info FLW 146 "$name takes $faster for setup"
       [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster $faster]
     }
+    set swapped_setup 1
+  }
+
+  # The swaps are edits after the estimate, which the repair refuses (EST-0104), so the
+  # parasitics are made again. The swapped cells keep their nets and wires.
+  if {[info exists swapped_setup]} {
+    read_parasitics
   }
 
   repair_design
