@@ -2284,99 +2284,194 @@ module tile_compositor_tb;
   endtask
 
   // LOST HEADER AT A TIME-OUT
-  // Seven open tiles and a tile that lane 1 opens hold every slot, so a header waits on lane 0 and its
-  // pixels fill the FIFO. Lane 0 then loses a header of the open tile, which reaches the scheduler
-  // close to the tile's time-out. TIMEOUT moves by one cycle a trial, down after the lost header joined
-  // and up after it came late, so the trials keep crossing the cycle in which the slot times out. A
-  // lost header that sets its lane's bit must also count as an arrival with lost words.
-  localparam int RACE_TRIALS = 20;
+  // Eight open tiles hold every slot, and before the trials of each slot the tile in that slot completes,
+  // so it is the only free one. In every trial lane 1 opens a tile there, and lane 0 overflows behind a
+  // header that waits for a slot and then loses a header of the open tile, which reaches the scheduler
+  // close to the cycle in which the slot closes. Each slot's trials end once the lost header has met that
+  // cycle, and the trials of the next slot start where they ended.
+  //
+  // In the time-out trials the open tile has a count of 2 and lane 1's contribution ends at once, so the
+  // lost header would complete the tile. Looked up before the cycle in which the slot times out, it
+  // completes the tile with lost words. Looked up in that cycle, it still counts as an arrival with lost
+  // words, and the packet also carries the time-out flag. Looked up later, it comes late and sets no lane
+  // bit. TIMEOUT moves one cycle down after a completion and one cycle up after a late header.
+  //
+  // In the completion trials the open tile has a count of 1, so that lane 1's last pixel completes it. The
+  // packet must carry one arrival, its count, and the lost-words flag only when the lost header came
+  // first. Lane 0's bit on a clean packet steers the trials but is not checked, because the slot rules
+  // (Interface, section Tiles and slots) do not say whether a lost header looked up in the cycle in which
+  // its tile completes has joined the tile. The last pixel moves one word earlier after the lost header
+  // came first, and one word later after a clean packet without lane 0.
   localparam int RACE_TIMEOUT = 105;
   localparam int RACE_GAP = 40;               // idle words on lane 0 between the overflow and the lost header
+  localparam int RACE_TRIALS = 30;            // time-out trials per slot, at most
+  localparam int FINISH_TRIALS = 16;          // completion trials per slot, at most
+  localparam int FINISH_DELAY = 88;           // idle words before lane 1's last pixel at the start
+
+  // Where the lost header is looked up, against the cycle in which the slot closes
+  localparam int OUTCOME_BEFORE = 0;
+  localparam int OUTCOME_MET = 1;
+  localparam int OUTCOME_AFTER = 2;
+
+  // Header that waits for a slot, its overflow, and the lost header of the open tile
+  task automatic push_race_overflow(input int waiting, input int open_tile, input int count);
+    lane_idle(0, 8);
+    push_header(0, waiting, 1);
+    for (int pixel = 0; pixel < 48; pixel++) begin
+      push_pixel(0, waiting, $urandom_range(4095, 1), $urandom_range(255, 1), pixel, pixel == 47, 1'b0);
+    end
+    lane_idle(0, RACE_GAP);
+    push_header(0, open_tile, count);
+    for (int pixel = 0; pixel < 3; pixel++) begin
+      push_pixel(0, open_tile, 4095, 255, 255 - pixel, pixel == 2, 1'b0);
+    end
+  endtask
 
   task automatic lost_header_at_time_out();
-    int          holders [7];
+    int          holders [8];
+    int          refills [7];
     int          open_tile;
     int          waiting;
     int          timeout;
-    int          joined;
-    int          late;
+    int          delay;
+    int          index;
+    int          outcome;
+    int          time_out_outcomes [8][3];
+    int          completion_outcomes [8][3];
+    string       trial_name;
+    logic [63:0] header;
     logic [31:0] late_before;
     logic [31:0] late_after;
     logic [31:0] status;
 
-    // Seven open tiles
+    // Eight open tiles
     write_register(REG_TIMEOUT, 32'd100000);
-    for (int tile = 0; tile < 7; tile++) begin
-      holders[tile] = new_tile(2);
-      push_contribution(3, holders[tile], 2, 4, ORDER_RASTER, 1'b1);
+    for (int slot = 0; slot < 8; slot++) begin
+      holders[slot] = new_tile(2);
+      push_contribution(3, holders[slot], 2, 4, ORDER_RASTER, 1'b1);
     end
     wait_quiet(20);
     read_register(REG_STATUS, status);
-    if ($countones(status[7:0]) != 7) begin
-      fail("lost header at a time-out set-up", $sformatf("STATUS 0x%08h with seven tiles open", status));
+    if (status[7:0] !== 8'hFF) begin
+      fail("lost header at a time-out set-up", $sformatf("STATUS 0x%08h with eight tiles open", status));
     end
 
     timeout = RACE_TIMEOUT;
-    joined = 0;
-    late = 0;
-    for (int trial = 0; trial < RACE_TRIALS; trial++) begin
-      write_register(REG_TIMEOUT, 32'(timeout));
-      read_register(REG_LATE, late_before);
+    delay = FINISH_DELAY;
+    for (int slot = 0; slot < 8; slot++) begin
+      // Refill the slot tested last, and free the slot under test
+      write_register(REG_TIMEOUT, 32'd100000);
+      if (slot > 0) begin
+        refills[slot - 1] = new_tile(2);
+        push_contribution(3, refills[slot - 1], 2, 4, ORDER_RASTER, 1'b1);
+      end
+      push_contribution(3, holders[slot], 2, 4, ORDER_COLUMN, 1'b1);
+      wait_packets(packet_count + 1, 1000);
+      wait_quiet(20);
+      check_exact("lost header at a time-out holders", holders[slot]);
+      read_register(REG_STATUS, status);
+      if (status[7:0] !== ~8'(1 << slot)) begin
+        fail("lost header at a time-out set-up", $sformatf("STATUS 0x%08h with slot %0d free", status, slot));
+      end
 
-      // Open tile, then the waiting header, its overflow and the lost header. The pause moves the
-      // lanes' phases against the core, since the lost header's delay otherwise repeats with the trials.
-      repeat ($urandom_range(7, 0)) @(posedge core_clk);
-      open_tile = new_tile(2);
-      push_header(1, open_tile, 2);
-      for (int pixel = 0; pixel < 3; pixel++) begin
-        push_pixel(1, open_tile, $urandom_range(4095, 1), $urandom_range(255, 1), pixel, 1'b0, 1'b1);
-      end
-      lane_idle(0, 8);
-      waiting = new_tile(1);
-      push_header(0, waiting, 1);
-      for (int pixel = 0; pixel < 48; pixel++) begin
-        push_pixel(0, waiting, $urandom_range(4095, 1), $urandom_range(255, 1), pixel, pixel == 47, 1'b0);
-      end
-      lane_idle(0, RACE_GAP);
-      push_header(0, open_tile, 2);
-      for (int pixel = 0; pixel < 3; pixel++) begin
-        push_pixel(0, open_tile, 4095, 255, 255 - pixel, pixel == 2, 1'b0);
-      end
-      wait_packets(packet_count + 2, 2000);
+      // Time-out trials
+      time_out_outcomes[slot] = '{0, 0, 0};
+      for (int trial = 0; trial < RACE_TRIALS && time_out_outcomes[slot][OUTCOME_MET] == 0; trial++) begin
+        write_register(REG_TIMEOUT, 32'(timeout));
+        read_register(REG_LATE, late_before);
 
-      // Lane 1's last pixel comes after the time-out and is dropped.
-      push_pixel(1, open_tile, 4095, 255, 3, 1'b1, 1'b0);
-      wait_quiet(30);
+        // The pause moves the lanes' phases against the core, since the lost header's delay otherwise
+        // repeats with the trials.
+        repeat ($urandom_range(7, 0)) @(posedge core_clk);
+        open_tile = new_tile(2);
+        push_contribution(1, open_tile, 2, 4, ORDER_RANDOM, 1'b1);
+        waiting = new_tile(1);
+        push_race_overflow(waiting, open_tile, 2);
+        wait_packets(packet_count + 2, 2000);
+        wait_quiet(30);
 
-      // A lost header that joined leaves LATE as it was.
-      read_register(REG_LATE, late_after);
-      record_flags[open_tile][FLAG_TIMEOUT] = 1'b1;
-      if (late_after == late_before) begin
-        joined++;
-        record_arrivals[open_tile] = 1;
-        record_flags[open_tile][FLAG_LOST_WORDS] = 1'b1;
-      end else begin
-        late++;
-        record_lanes[open_tile][0] = 1'b0;
-        expect_equal("lost header after a time-out LATE", late_after - late_before, 1);
+        // A lost header that joined leaves LATE as it was.
+        read_register(REG_LATE, late_after);
+        index = find_packet(record_tile[open_tile], 0);
+        header = index >= 0 ? packet_beats[index][0] : '0;
+        if (late_after != late_before) begin
+          outcome = OUTCOME_AFTER;
+          record_lanes[open_tile][0] = 1'b0;
+          record_flags[open_tile][FLAG_TIMEOUT] = 1'b1;
+          expect_equal("lost header after a time-out LATE", late_after - late_before, 1);
+        end else begin
+          outcome = header[24 + FLAG_TIMEOUT] ? OUTCOME_MET : OUTCOME_BEFORE;
+          record_arrivals[open_tile] = 2;
+          record_flags[open_tile][FLAG_LOST_WORDS] = 1'b1;
+          record_flags[open_tile][FLAG_TIMEOUT] = outcome == OUTCOME_MET;
+        end
+        time_out_outcomes[slot][outcome]++;
+        trial_name = $sformatf("lost header at a time-out, slot %0d, TIMEOUT %0d", slot, timeout);
+        check_exact(trial_name, open_tile);
+        check_header({trial_name, ", waiting tile"}, waiting, 1, 6'(1 << FLAG_LOST_WORDS));
+        timeout += outcome == OUTCOME_BEFORE ? -1 : outcome == OUTCOME_AFTER ? 1 : 0;
       end
-      check_exact($sformatf("lost header at a time-out, TIMEOUT %0d", timeout), open_tile);
-      check_header("lost header at a time-out waiting tile", waiting, 1, 6'(1 << FLAG_LOST_WORDS));
-      timeout = late_after == late_before ? timeout - 1 : timeout + 1;
+
+      // Completion trials
+      write_register(REG_TIMEOUT, 32'd100000);
+      completion_outcomes[slot] = '{0, 0, 0};
+      for (int trial = 0; trial < FINISH_TRIALS && completion_outcomes[slot][OUTCOME_MET] == 0; trial++) begin
+        repeat ($urandom_range(7, 0)) @(posedge core_clk);
+        open_tile = new_tile(1);
+        push_header(1, open_tile, 1);
+        for (int pixel = 0; pixel < 3; pixel++) begin
+          push_pixel(1, open_tile, $urandom_range(4095, 1), $urandom_range(255, 1), pixel, 1'b0, 1'b1);
+        end
+        lane_idle(1, delay);
+        push_pixel(1, open_tile, $urandom_range(4095, 1), $urandom_range(255, 1), 3, 1'b1, 1'b1);
+        waiting = new_tile(1);
+        push_race_overflow(waiting, open_tile, 1);
+        wait_packets(packet_count + 2, 2000);
+        wait_quiet(30);
+
+        // Lane 1's pixels may have been dropped after a lost header that came first, so only the header
+        // is compared then.
+        trial_name = $sformatf("lost header at a completion, slot %0d, %0d words before the last pixel", slot, delay);
+        index = find_packet(record_tile[open_tile], 0);
+        header = index >= 0 ? packet_beats[index][0] : '0;
+        if (header[24 + FLAG_LOST_WORDS]) begin
+          outcome = OUTCOME_BEFORE;
+          check_header(trial_name, open_tile, 1, 6'(1 << FLAG_LOST_WORDS));
+        end else begin
+          outcome = header[30] ? OUTCOME_MET : OUTCOME_AFTER;
+          record_lanes[open_tile][0] = header[30];
+          check_exact(trial_name, open_tile);
+        end
+        completion_outcomes[slot][outcome]++;
+        check_header({trial_name, ", waiting tile"}, waiting, 1, 6'(1 << FLAG_LOST_WORDS));
+        delay += outcome == OUTCOME_BEFORE ? -1 : outcome == OUTCOME_AFTER ? 1 : 0;
+      end
     end
-    $display("lost header at a time-out: joined %0d times, late %0d times", joined, late);
-    if (joined == 0 || late == 0) begin
-      fail("lost header at a time-out set-up", "the trials never crossed the cycle in which the slot times out");
+
+    for (int slot = 0; slot < 8; slot++) begin
+      $display("lost header in slot %0d: before, at and after a time-out %0d %0d %0d, a completion %0d %0d %0d", slot,
+               time_out_outcomes[slot][OUTCOME_BEFORE], time_out_outcomes[slot][OUTCOME_MET],
+               time_out_outcomes[slot][OUTCOME_AFTER], completion_outcomes[slot][OUTCOME_BEFORE],
+               completion_outcomes[slot][OUTCOME_MET], completion_outcomes[slot][OUTCOME_AFTER]);
+      if (time_out_outcomes[slot][OUTCOME_MET] == 0) begin
+        fail("lost header at a time-out set-up",
+             $sformatf("the trials in slot %0d never met the cycle in which the slot times out", slot));
+      end
+      if (completion_outcomes[slot][OUTCOME_MET] == 0
+          && (completion_outcomes[slot][OUTCOME_BEFORE] == 0 || completion_outcomes[slot][OUTCOME_AFTER] == 0)) begin
+        fail("lost header at a completion set-up",
+             $sformatf("the trials in slot %0d never crossed the cycle in which the tile completes", slot));
+      end
     end
 
-    // Open tiles complete
+    // Refills complete
     write_register(REG_TIMEOUT, 32'd100000);
-    for (int tile = 0; tile < 7; tile++) begin
-      push_contribution(3, holders[tile], 2, 4, ORDER_COLUMN, 1'b1);
+    for (int slot = 0; slot < 7; slot++) begin
+      push_contribution(3, refills[slot], 2, 4, ORDER_COLUMN, 1'b1);
     end
     wait_quiet(150);
-    for (int tile = 0; tile < 7; tile++) begin
-      check_exact("lost header at a time-out holders", holders[tile]);
+    for (int slot = 0; slot < 7; slot++) begin
+      check_exact("lost header at a time-out refills", refills[slot]);
     end
     write_register(REG_TIMEOUT, TIMEOUT_RESET);
     check_packet_counters("lost header at a time-out counters");
