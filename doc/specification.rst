@@ -414,7 +414,9 @@ Each enable comes straight from a flop one cycle ahead, because a gate near the 
 Gates of finer grain (reader window entries, scheduler slots, closed-ID entries and the reducer's row buffers) also take the ungated clock, with their unit's enable ANDed into their own.
 No gate is fed by another gate's output, so every gated register sits behind exactly one gate and the tree has one gate level to balance.
 
-At SS and 100 C an SLVT cell leaks about six times as much as its LVT twin, which leaks about six times as much as RVT. The ECO's leakage pass therefore gives every logic cell and data buffer with 100 ps of setup slack at both corners the LVT flavour, and then every one with 200 ps the RVT flavour, in the database, so that no wire changes. A cell goes back to its old flavour when a path through it or beside it ends under 10 ps of setup, under the hold margin, or over a slew or capacitance limit. Clock buffers, clock gates, registers and cells on clock nets keep their flavour, since ``core_clk`` insertion is close to its limit.
+At SS and 100 C an SLVT cell leaks about six times as much as its LVT twin, which leaks about six times as much as RVT. The ECO's leakage pass therefore gives every logic cell and data buffer with 100 ps of setup slack at both corners the LVT flavour, and then every one with 200 ps the RVT flavour, in the database, so that no wire changes. A cell goes back to its old flavour when a path through it or beside it ends under 10 ps of setup, under the hold margin, or over a slew or capacitance limit. Clock buffers, clock gates, registers and cells on clock nets keep their flavour in that pass.
+
+The clock trees draw most of the idle power, and the flow builds them from SLVT buffers. The 350 ps insertion limit binds only on the latest branches (the lane FIFO read clocks at the west edge and the ungated leaves in the south-west), and hold at FF limits the rest. The ECO's last pass therefore gives each clock buffer, delay buffer and dummy load the LVT flavour and then the RVT flavour, always-running cells before gated ones and cells near the registers before those near the root, and gives back the old flavour to the cell nearest each miss until insertion is at most 345 ps, the ``core_clk`` and ``cfg_clk`` skew at most 75 ps at SS and FF, the clock-pin slew at most 60 ps at SS, and setup and hold at least 5 ps (or where an endpoint already was). Clock gates and the lane capture buffers keep their flavour. The 5 ps margin is the ECO's own, and it holds only because the pass changes no wire and runs last.
 
 Modes
 -----
