@@ -366,6 +366,11 @@ if {[info exists ::env(ECO_ACCESS_PINS)] && [file isfile $::env(ECO_ACCESS_PINS)
   }
   close $file
 }
+# A clock buffer that the rail pass moved and the placer put back on its site has lost its wires
+# all the same, so the nets of every moved buffer are routed again.
+if {$rail_moves} {
+  lappend nets {*}$rail_nets
+}
 set rerouted 0
 foreach name [lsort -unique $nets] {
   set net [$block findNet $name]
