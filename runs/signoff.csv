@@ -7,19 +7,19 @@ tile_compositor,bench_idle_to_ns,6140.8
 tile_compositor,bench_lane_words_per_core_cycle,3.556
 tile_compositor,bench_workload_from_ns,142.2
 tile_compositor,bench_workload_to_ns,10223.3
-tile_compositor,cell_area_um2,9333.34
+tile_compositor,cell_area_um2,9531.5
 tile_compositor,core_area_um2,18220.7
 tile_compositor,die_area_um2,19461.1
-tile_compositor,excepted_endpoints,79636
+tile_compositor,excepted_endpoints,81108
 tile_compositor,exceptions,14
-tile_compositor,hold_slack_ns,0.00332
+tile_compositor,hold_slack_ns,0.004029
 tile_compositor,max_delays_ns,10.889
 tile_compositor,period_ns,0.889
-tile_compositor,power_mw,104.79
-tile_compositor,setup_slack_ns,0.011917
-tile_compositor,synth_cells,52215
-tile_compositor,timed_endpoints,53806
-tile_compositor,wire_length_um,363284
+tile_compositor,power_mw,100.834
+tile_compositor,setup_slack_ns,0.006625
+tile_compositor,synth_cells,53146
+tile_compositor,timed_endpoints,54718
+tile_compositor,wire_length_um,372665
 tile_compositor_eco,bench_cycles,11340
 tile_compositor_eco,bench_drain_cycles_per_tile,64
 tile_compositor_eco,bench_dropped_words,0
