@@ -4,13 +4,13 @@ Integration notes
 The tile compositor is a flat ASAP7 block with twelve memory macros inside it. The aggregation
 chip places four of them, each fed by the four lanes of one warp die and each sending tiles to
 the storage neighbour on its own AXI4-Stream. This note lists what the chip level must provide
-and what it can expect at the block's boundary, for the database of run ``fifth_route``
-(release 1.3). The ports themselves are specified in the Interface note, and the block's
-function, clocks and resets in the specification. The sign-off command passes release 1.3,
-but its idle power ratio at SS misses its limit, and its cells fill the outline fixed at RTL
-freeze beyond the floorplan's utilization targets (run record of ``fifth_route``). The outline,
-pins and supply feed points are those of release 1.2.2. A chip that integrates release 1.3 must
-load the views of the release 1.3 hand-off folder, whose manifest names its commit and database.
+and what it can expect at the block's boundary, for the database of run ``sixth_route``
+(release 1.4). The ports themselves are specified in the Interface note, and the block's
+function, clocks and resets in the specification. The sign-off command passes release 1.4,
+but its cells fill the outline fixed at RTL freeze beyond the floorplan's utilization targets
+(run record of ``sixth_route``). The outline, pins and supply feed points are those of release
+1.2.2. A chip that integrates release 1.4 must load the views of the release 1.4 hand-off folder,
+whose manifest names its commit and database.
 
 Outline and pins
 ----------------
@@ -89,7 +89,7 @@ Clocks
 * Each lane's capture flops are clocked from the pin through one buffer (about 60 ps at SS), the
   rest of the lane domain through a tree. The lane budgets count from the clock at the pin.
 * The budgets of all other ports count from the mean clock arrival at the block's registers (see
-  Port budgets). The insertion figures of run ``fifth_route`` are in its run record.
+  Port budgets). The insertion figures of run ``sixth_route`` are in its run record.
 
 Resets
 ------
@@ -166,9 +166,9 @@ arrival of their clock at the block's registers, not against the clock pin.
      - the mean register arrival
      - 45% of the period max, 0 min
 
-In run ``fifth_route`` the least lane window margin inside the block is 91.0 ps at SS and
-121.3 ps at FF, and the clock-minus-data spread of the worst lane and edge is 4.0 ps at SS and
-2.5 ps at FF. The capture reports of both corners are in the hand-off folder.
+In run ``sixth_route`` the least lane window margin inside the block is 93.8 ps at SS and
+123.8 ps at FF, and the clock-minus-data spread of the worst lane and edge is 3.0 ps at SS and
+2.3 ps at FF. The capture reports of both corners are in the hand-off folder.
 
 The storage neighbour must keep its stalls within the limit of the Interface note, section
 Back-pressure: "With all four lanes at the full rate and tiles of 257 words or more, the block
@@ -214,11 +214,11 @@ that of the chip's own grid and bumps, so the 2.5% is shared between the two lev
      - power counted
      - VDD
      - VSS
-   * - sign-off IR check, routed database of run ``fifth_route``
+   * - sign-off IR check, routed database of run ``sixth_route``
      - each memory's own Liberty power plus its budget of 2.0 mW (128x64) or 0.6 mW (32x46),
        68.6 mW of memories in all
-     - 2.11%
-     - 2.26%
+     - 2.08%
+     - 2.23%
    * - floorplan IR check (``make floorplan_ir``)
      - the specification's memory figures (18.4 mW) and 35 mW of standard cells spread over the
        tap cells
@@ -227,7 +227,7 @@ that of the chip's own grid and bumps, so the 2.5% is shared between the two lev
 
 Both figures are estimates. The sign-off check overstates the drop, because it counts 68.6 mW of
 memories where the specification counts 18.4 mW. Taken at the sign-off check's figure the block
-uses most of the 2.5%, with 0.24 points left on VSS. The chip must therefore either feed the
+uses most of the 2.5%, with 0.27 points left on VSS. The chip must therefore either feed the
 block as the feed points assume and budget its own grid's drop against the floorplan check's
 figure, or agree the block's share of the 2.5%. No chip-level budget is set in this note.
 
@@ -238,13 +238,13 @@ Power figures
    :header-rows: 1
 
    * - figure
-     - run ``fifth_route``
+     - run ``sixth_route``
      - source
    * - sign-off power at TT, workload run (estimate)
-     - 104.8 mW
+     - 100.8 mW
      - sign-off run, memories counted as in the sign-off IR check
    * - idle standard-cell power, share of full load at SS, 0.63 V, 100 C (estimate)
-     - 19.09%, against a limit of 15%
+     - 14.71%, against a limit of 15%
      - ``make power_ratio``
 
 Typical-only memory views

@@ -62,3 +62,8 @@ fifth_route,detailed route and final report,LVT RVT SLVT,,,165.40 x 110.16,11.6,
 fifth_route,ECO with the leakage pass and sign-off (IR and crossings failed),LVT RVT SLVT,62996,4.32,165.40 x 110.16,12.4,0,3.6,,0,12096,fifth_route.rst
 fifth_route,ECO rail pass and sign-off (passed),LVT RVT SLVT,62996,4.32,165.40 x 110.16,11.9,0,3.3,,0,12096,fifth_route.rst
 rebuild_1_3,make signoff from a clean clone (same database),LVT RVT SLVT,62996,4.32,165.40 x 110.16,11.9,0,3.3,0,0,12096,fifth_route.rst
+sixth_route,synthesis,LVT RVT SLVT,53146,,,,,,,,9976,sixth_route.rst
+sixth_route,global route,LVT RVT SLVT,,,165.40 x 110.16,-3.9,,9.9,0,,,sixth_route.rst
+sixth_route,detailed route and final report,LVT RVT SLVT,,,165.40 x 110.16,-7.7,,,,0,,sixth_route.rst
+sixth_route,ECO first start (stopped in its second round on RSZ-0074),LVT RVT SLVT,,,165.40 x 110.16,-6.9,,-13.7,,,,sixth_route.rst
+sixth_route,ECO with the setup flavour swap and the clock power pass and sign-off (passed),LVT RVT SLVT,64490,1.84,165.40 x 110.16,6.6,0,4.0,,0,12294,sixth_route.rst
