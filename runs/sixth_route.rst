@@ -1,5 +1,5 @@
 Sixth route: no tile waits for its time-out after a lost header
-==============================================================
+===============================================================
 
 Run ``sixth_route`` lays out the RTL in which a lost header no longer waits behind a stored header
 of its tile and the failed-ID list keeps the entries that still owe contributions.
@@ -200,7 +200,9 @@ top.
 
 ``.ci/run`` from a clean clone of bceba20 with an empty HOME at 4 threads passed every step in
 14.8 min, with mutants 100% (100% in control) and coverage 99.8% of lines and 98.4% of branches.
-The commits after it change the ECO, the sign-off record and documents, which CI does not run.
+At the release commit 04affa2, from a clean clone with an empty HOME at 8 threads, every step
+passed again in 14.6 min with the same figures, and the floorplan check printed the starting
+utilization as open.
 
 Not run for this release: ``make signoff`` from a clean clone, the whole ECO again from the routed
 database with the mended rail pass, and the slot protocol model, whose file did not change.

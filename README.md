@@ -11,7 +11,7 @@ The block is one flat level (`tile_compositor`) in ASAP7, with about 53,000 cell
 
 Release 1.4 is a new layout of the RTL in which a lost header no longer waits behind a stored header of its tile while every slot is held, and the failed-ID list gives up an entry that still owes contributions only when every other entry owes, in the outline fixed at RTL freeze (commit ea2199d): die 169.775 x 114.629 um (19,461 um2), core 165.40 x 110.16 um.
 Its database is the ECO's result of run `sixth_route` (`runs/sixth_route.rst`). The flow stages ran from commit e4acd69, whose RTL, constraints and flow settings are those of the release, and `make eco` followed in the same checkout at commit a5cb8f6, which adds the ECO's setup flavour swap and its clock power pass; its rail pass stopped there and ran again, with the clock power pass after it, at commit 0352d78, which mends it. The sign-off and the project's own checks ran at 0352d78, and the hand-off folder and its view checks at 3a7b979, with a clean tree.
-`signoff run signoff/tile_compositor.toml --record` gave SIGNOFF PASS on the database of release 1.4, with 28 checks passed. **Release 1.4 is not signed off as a whole:** the floorplan check's utilization targets miss and stand in `signoff/pending`. The idle power ratio at SS, 14.71% of full load, now meets its 15% limit. Every other project check passes. CI passes at bceba20 (from a clean clone with an empty HOME at 4 threads, 14.8 min), and prints the starting utilization as an open item. `make signoff` was not run again from a clean clone for this release.
+`signoff run signoff/tile_compositor.toml --record` gave SIGNOFF PASS on the database of release 1.4, with 28 checks passed. **Release 1.4 is not signed off as a whole:** the floorplan check's utilization targets miss and stand in `signoff/pending`. The idle power ratio at SS, 14.71% of full load, now meets its 15% limit. Every other project check passes. CI passes at 04affa2 (from a clean clone with an empty HOME at 8 threads, 14.6 min), and prints the starting utilization as an open item. `make signoff` was not run again from a clean clone for this release.
 The figures below come from run `sixth_route`.
 
 | closed | open |
@@ -22,7 +22,7 @@ The figures below come from run `sixth_route`.
 | idle standard-cell power 14.71% of full load at SS, 0.63 V, 100 C (`make power_ratio`, estimate), from the ECO's new clock power pass, which moves clock buffers with insertion and slack to spare to LVT and RVT | `make model_check` measures flat timing as `make views` does, and neither it nor `make top_check` covers the reset and `scan_in` arcs |
 | sign-off on the routed database: setup +6.6 ps at SS, hold +4.0 ps at FF, both modes, clock-pin slew 47.7 ps at TT, crossings, equivalence, DRC and LVS, static IR drop 2.08% VDD, 2.23% VSS | the slot protocol model leaves out the size of the failed-ID list and the pick order among lanes (Models, section Slot protocol) |
 | project checks: lane capture, clock trees, scan shift through every chain, four-state reset, floorplan IR; `make model_check` (SS and FF), `make top_check` (every slack within 3 ps of the flat top) and `make macro_check` (271 pins) on the views of release 1.4 | |
-| mutants 100%, 100% in control, coverage 99.8% of lines, 98.4% of branches (CI at bceba20); the slot protocol model, unchanged, passes (24,475,279 states, 196 s, run at release 1.3) | |
+| mutants 100%, 100% in control, coverage 99.8% of lines, 98.4% of branches (CI at 04affa2); the slot protocol model, unchanged, passes (24,475,279 states, 196 s, run at release 1.3) | |
 | the hand-off folder of release 1.4 (`make handoff HANDOFF_RUN=sixth_route` at 3a7b979, manifest with a clean tree and the database's SHA-256 `e427e5a7...`) | |
 
 ## Release
@@ -39,7 +39,7 @@ Releases are named by commit; the repository carries no tag. Each is rebuilt fro
 | 1.2.1 | d2eff33 | the layout of 1.2 with its clock trees mended by the ECO, run `clock_repair` |
 | 1.2.2 | e1dd170 | the database of 1.2.1 after the ECO's leakage pass, run `vt_recovery` |
 | 1.3 | d7f419b | a new layout of the RTL with the lost-header queues, run `fifth_route` |
-| 1.4 | the commit that adds this row | a new layout of the repaired pick and failed-ID list, run `sixth_route` |
+| 1.4 | 04affa2 |  a new layout of the repaired pick and failed-ID list, run `sixth_route` |
 
 ECO 1's patches (`eco/rtl.patch`, `eco/bench.patch`), its layout script `flow/eco1.tcl` with `flow/eco1.mk`, its sign-off configuration `signoff/tile_compositor_eco1.toml` and the scripts `scripts/eco_cells_image.tcl` and `scripts/ndr_spacing.tcl` run at commit 4a41779. The RTL and bench carry ECO 1 from 1.2 on, so these files stay in the tree outside the build and CI.
 
@@ -131,7 +131,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 
 | command | what it does |
 | --- | --- |
-| `bash .ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff`, beside the flow through global placement, then `signoff --early` on the placed database, the floorplan check, with a bad floorplan that it must reject, and the floorplan IR check. A failure of the floorplan check whose item `signoff/pending` lists as `floorplan_scan.ITEM` is printed as OPEN and passes, as the sign-off command treats its own pending rows; any other failure fails. From a clean clone of bceba20 with an empty HOME at 4 threads, every step passed in 14.8 minutes, with the starting utilization open |
+| `bash .ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff`, beside the flow through global placement, then `signoff --early` on the placed database, the floorplan check, with a bad floorplan that it must reject, and the floorplan IR check. A failure of the floorplan check whose item `signoff/pending` lists as `floorplan_scan.ITEM` is printed as OPEN and passes, as the sign-off command treats its own pending rows; any other failure fails. From a clean clone of 04affa2 with an empty HOME at 8 threads, every step passed in 14.6 minutes, with the starting utilization open |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each from the database of the stage before; placement ends with a timing repair, whose reports `make placed` prints |
 | `make eco` | the clock and timing repair of the routed database with its extracted parasitics, written as the flow variant `eco`, which is the database that is signed off: a first pass that mends the clock trees (`flow/eco_clock.tcl`) and repairs timing, a timing-only round on its extracted result while that misses setup or hold (two at most), a pass under the shift constraints that gives each scan enable driver ahead of a hold miss a slower threshold flavour (`make eco_shift`), the leakage pass that moves slack-rich logic cells to slower flavours (`make eco_power`, `flow/eco_power.tcl`), the rail pass that moves clock buffers off the rails along the macros' row halos (`make eco_rails`, `flow/eco_rails.tcl`), and the clock power pass that moves clock buffers with insertion and slack to spare to LVT and RVT (`make eco_clock_power`, `flow/eco_clock_power.tcl`). Before its repair, each timing pass gives the cells on paths that miss setup on the extracted wires the fastest flavour of their footprint. A pass that the router stops on a pin without an access point (DRT-1231) runs again with that pin's net rerouted. Endpoints under zero slack start a timing pass, and `ECO_VARIANT` and `ECO_SETUP_TRIGGER` or `ECO_HOLD_TRIGGER` run a trial in a variant of its own. Changed nets are routed in place among the other wires, and a pass that changes no wire leaves the routing alone |
 | `make eco_signoff ECO_VARIANT=NAME` | the sign-off of an ECO's database under `signoff/tile_compositor_eco.toml`: the block's limits with a frozen table of what the ECO may change, in `build/signoff/tile_compositor_NAME` |
