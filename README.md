@@ -39,7 +39,7 @@ Releases are named by commit; the repository carries no tag. Each is rebuilt fro
 | 1.2.1 | d2eff33 | the layout of 1.2 with its clock trees mended by the ECO, run `clock_repair` |
 | 1.2.2 | e1dd170 | the database of 1.2.1 after the ECO's leakage pass, run `vt_recovery` |
 | 1.3 | d7f419b | a new layout of the RTL with the lost-header queues, run `fifth_route` |
-| 1.4 | 04affa2 |  a new layout of the repaired pick and failed-ID list, run `sixth_route` |
+| 1.4 | 04affa2 | a new layout of the repaired pick and failed-ID list, run `sixth_route` |
 
 ECO 1's patches (`eco/rtl.patch`, `eco/bench.patch`), its layout script `flow/eco1.tcl` with `flow/eco1.mk`, its sign-off configuration `signoff/tile_compositor_eco1.toml` and the scripts `scripts/eco_cells_image.tcl` and `scripts/ndr_spacing.tcl` run at commit 4a41779. The RTL and bench carry ECO 1 from 1.2 on, so these files stay in the tree outside the build and CI.
 
